@@ -1,0 +1,407 @@
+..
+   ===========================================================================
+   spec.rst : specification and micro-architecture of lenc
+   ===========================================================================
+
+===================================
+Moers-LENC block specification
+===================================
+
+1. Design
+=========
+
+Moers-LENC (``lenc``) is the transmit LDPC encoder, stream parser and
+tone mapper of the 6 GHz radio of an access-point baseband chip. It
+serves four spatial streams at 320 MHz and up to 16 OFDMA users, in
+ASAP7 at 1.0 GHz, as one flat block with 16 tone banks and two
+codeword-buffer macros. Information bits enter on the west edge and are
+encoded one Z-bit sub-block per cycle. The coded bits are parsed over
+streams and 80 MHz subblocks, held one OFDM symbol per bank half, and
+leave in LDPC tone-mapping order on four stream outputs on the east
+edge. A 256-bit LLR bus of the receive path crosses the block from north
+to south through two register stages.
+
+What is seen at the ports and registers, and the function from
+descriptors and information bits to stream words, is defined in the
+interface specification (doc/interface.rst). This document gives the
+micro-architecture, the clocking and the floorplan, and derives the
+sizes and margins.
+
+2. Units
+========
+
+The units below form one pipeline on clk_core, except the register
+file. The data flows from the west pins to the east pins in the order
+of the table.
+
+.. table:: Units
+
+   ===================== ============================================================= =========
+   module                function                                                      clock
+   ===================== ============================================================= =========
+   lenc_reset            reset synchronizer of one domain                               both
+   lenc_regs             AXI4-Lite slave, registers, crossing of events and commands    both
+   lenc_desc             descriptor table, per-user progress, symbol schedule, requests clk_core
+   lenc_ingress          64-bit words to Z-bit sub-blocks with shortening zeros          clk_core
+   lenc_parity           ROWS shifter lanes, row sums, base matrices, parity recursion  clk_core
+   lenc_cwbuf            codeword buffer on two 64x64 macros, coded-bit emitter         clk_core
+   lenc_parser           stream and segment parser, 48 bits per cycle                   clk_core
+   lenc_lane (x4)        one stream: four bank slices, tone-order reader, read-ahead    clk_core
+   lenc_stream_out (x4)  output register and skid buffer of one stream                  clk_core
+   lenc_passthrough      two register stages of the LLR bus                             clk_core
+   ===================== ============================================================= =========
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+lenc_sram_tone, lenc_sram_cw, lenc_clock_gate and lenc_sync. A unit may
+be split into submodules, one module per file.
+
+3. Internal interfaces
+======================
+
+Every internal transfer uses valid and ready as at the ports. The
+synchronous resets rst_core and rst_reg are active high and come from
+lenc_reset. Every handshake output of a unit is low while its reset is
+high.
+
+3.1 User table
+--------------
+
+lenc_desc holds the descriptors of the PPDU in flight and drives them to
+the parser and the lanes on user_table, 16 records of 26 bits, user u in
+bits 26u + 25 to 26u. The table is stable from the start of a PPDU until
+its last symbol has left, because no descriptor is accepted in between.
+
+.. table:: User record
+
+   ======= ============== ===========================================
+   bits    field          meaning
+   ======= ============== ===========================================
+   3:0     bpt            coded bits per tone
+   5:4     stream_first   first stream
+   7:6     stream_count   streams minus 1
+   9:8     sub_first      first subblock
+   11:10   sub_count      subblocks minus 1
+   21:12   tone_start     first data tone in the subblock
+   24:22   ru_size        RU size code
+   25      member         the user belongs to the PPDU
+   ======= ============== ===========================================
+
+streams_used (4 bits) marks the streams that some member holds.
+
+3.2 Encode jobs
+---------------
+
+For each request handshake on din_req, lenc_desc passes one encode job
+to lenc_ingress (enc_valid, enc_ready) with the user (4 bits), length
+code, rate code and the codeword's shrt_c (11 bits). The ingress
+consumes the job's ceil((K - shrt_c) / 64) words from din and delivers
+the k_b information sub-blocks to lenc_parity, shortened positions set
+to zero. At most two encode jobs wait ahead of the ingress.
+
+3.3 Sub-blocks
+--------------
+
+lenc_ingress delivers info_valid, info_ready, info_data (81 bits, bit i
+is information bit j x Z + i of sub-block j, bits Z to 80 zero),
+info_index (5 bits), info_last (the codeword's last information
+sub-block), and the codeword's length and rate codes. lenc_parity passes
+each information sub-block to lenc_cwbuf in the cycle it takes it, and
+later the m_b parity sub-blocks, one per cycle.
+
+3.4 Emit jobs
+-------------
+
+lenc_desc gives lenc_cwbuf one emit job (emit_valid, emit_ready) for
+each piece of a user's symbol. A codeword job emits coded bits
+emit_offset to emit_offset + emit_count - 1 of the next encoded
+codeword, and carries that codeword's length and rate codes, shrt_c,
+punc_c and rep_c. A padding job emits emit_count zero bits. Codeword
+jobs follow the encode jobs one to one and in order. Each job also
+carries the user, the group size s (1 to 6), and the flags user_last
+(the job ends the user's symbol), symbol_last (it ends the symbol) and
+ppdu_last (it ends the PPDU). emit_offset has 12 bits and emit_count 18.
+The codeword's buffer slot is freed when its job has been emitted.
+
+3.5 Coded chunks
+----------------
+
+lenc_cwbuf delivers the coded bits of each user's symbol to
+lenc_parser in chunks of up to eight groups of s bits (cb_valid,
+cb_ready, cb_data 48 bits, first bit in bit 0, cb_groups 1 to 8,
+cb_user, cb_user_last, cb_symbol_last, cb_ppdu_last). Every chunk but
+the last of a user's symbol holds eight groups. A chunk can hold bits of
+two codewords, or of a codeword and padding.
+
+3.6 Events
+----------
+
+The core reports to lenc_regs, each as a one-cycle pulse, a symbol
+completed on every stream in use, a PPDU completed, a word with a wrong
+din_user, and an invalid PPDU discarded, with the level busy. lenc_regs
+returns the level enable (CTRL.ENABLE, 1 while the register domain is
+in reset) and a one-cycle pulse clear_counts in the core domain.
+
+4. Encoding
+===========
+
+4.1 Ingress
+-----------
+
+The ingress packs 64-bit words into Z-bit sub-blocks. It brings 64 bits
+per cycle, so a codeword needs max(k_b, ceil(K / 64)) cycles to enter.
+Sub-blocks that lie wholly in the shortened part are generated without
+consuming words.
+
+4.2 Parity engine
+-----------------
+
+Each of the ROWS shifter lanes takes the information sub-block of the
+cycle, shifts it cyclically by the base-matrix entry of its row and the
+sub-block's column, and adds it into that row's sum. A cyclic shift by
+i moves bit (r + i) mod Z to bit r. The engine keeps all m_b row sums
+(up to 12 x 81 bits), because the first parity sub-block is their total
+and the recursion can start only after it. With ROWS smaller than m_b
+the engine runs a second pass over rows ROWS to m_b - 1, reading the
+information sub-blocks back from the codeword buffer. The recursion
+then produces one parity sub-block per cycle. The 12 base matrices are
+held in logic.
+
+4.3 Cycles per codeword
+-----------------------
+
+A codeword takes max(k_b, ceil(K / 64)) + (ceil(m_b / ROWS) - 1) x k_b
++ m_b + 2 cycles in the engine. The table below gives the cycles and the
+coded bits per cycle of each code for the two allowed values of ROWS.
+The codeword buffer emits at most 48 bits per cycle, which bounds the
+high-rate codes.
+
+.. table:: Cycles per codeword
+
+   ======= ====== ====== ============= ============= ============= =============
+   length  rate   K      ROWS 8 cycles bits/cycle    ROWS 12 cycles bits/cycle
+   ======= ====== ====== ============= ============= ============= =============
+   648     1/2    324    38            17.1          26            24.9
+   648     2/3    432    26            24.9          26            24.9
+   648     3/4    486    26            24.9          26            24.9
+   648     5/6    540    26            24.9          26            24.9
+   1296    1/2    648    38            34.1          26            49.8
+   1296    2/3    864    26            49.8          26            49.8
+   1296    3/4    972    26            49.8          26            49.8
+   1296    5/6    1080   26            49.8          26            49.8
+   1944    1/2    972    42            46.3          30            64.8
+   1944    2/3    1296   31            62.7          31            62.7
+   1944    3/4    1458   31            62.7          31            62.7
+   1944    5/6    1620   32            60.8          32            60.8
+   ======= ====== ====== ============= ============= ============= =============
+
+ROWS of 9 to 11 still needs two passes at rate 1/2, and ROWS below 8
+gives rate 2/3 a second pass, so ROWS is 8 or 12. The value is fixed by
+the first synthesis (section 9).
+
+4.4 Codeword buffer
+-------------------
+
+The two 64x64 macros stand side by side as one 64 x 128-bit memory with
+one sub-block per word. Each codeword has a slot of 32 words (sub-block
+j at word j), and the buffer holds two codewords, so the engine writes
+one codeword while the emitter reads the other. The single read port
+serves the second pass of the engine ahead of the emitter. The emitter
+skips the shortened information bits and the punctured parity bits,
+repeats from the first coded bit, and packs groups into chunks.
+
+5. Symbol schedule
+==================
+
+The banks hold one OFDM symbol per half, and the codeword buffer holds
+two codewords. That is too small to park the unfinished codeword of
+each of 16 users (16 x 1,944 bits against 8,192), so the schedule is
+symbol-major and a codeword that straddles a symbol boundary is encoded
+again in the next symbol (interface specification, section 5). lenc_desc
+keeps for each user the index of its current codeword and the offset of
+the next coded bit in it. For each symbol and each member in ascending
+index, it issues the codeword requests and the emit jobs that cover the
+user's N_u bits, and a padding job once the user's coded bits are
+exhausted. The PPDU ends after the first symbol at whose end every
+member is exhausted.
+
+A symbol touches at most two extra codewords per user, one at each end.
+The worst symbol of the targets (16 users on 242-tone RUs, 648-bit rate
+1/2, four streams at 12 bits per tone) carries 188,160 bits in 290.4
+codewords, which take 11,035 cycles at ROWS = 8, plus 16 x 2 x 38 =
+1,216 cycles of re-encoding, or 12,251 cycles against the 13,440 of one
+symbol at 14 bits per cycle. At ROWS = 12 the same symbol takes 8,382
+cycles.
+
+6. Parser and tone banks
+========================
+
+6.1 Parser
+----------
+
+The parser takes one chunk per cycle and sends its groups, with the
+destination of each, on one pipelined 48-bit bus along the middle band.
+The destination of every group follows from the rules of the interface
+specification, section 6.1. Each lane takes the groups of its stream,
+so a single-stream user can use the full 48 bits per cycle.
+
+6.2 Bank slices
+---------------
+
+Bank (s, b) holds stream s and subblock b, eight 16-bit tone slots to a
+128-bit word. Half h holds the symbols of the PPDU with t mod 2 = h, at
+addresses h x 128 to h x 128 + 127. In each bank the members that hold
+its stream and subblock have regions in ascending user order, each
+starting at a word boundary. A member with N_sd tones takes ceil(N_sd /
+8) words, and the tone with parser index k lies in slot k mod 8 of word
+base + floor(k / 8). The regions of one half never exceed 126 words
+(980 tones and at most 6 unused slots in each of at most four RUs that
+leave unused slots). The slice assembles words from its groups and
+writes each word once, with unused slots of a region's last word set
+to zero, so no write mask is needed.
+
+6.3 Tone-order reader
+---------------------
+
+The reader of each stream walks the data tones of subblocks 0 to 3 in
+order, one tone per cycle. For the tone t of a member's RU it computes
+the parser index k = (t mod D) x (N_sd / D) + floor(t / D), the inverse
+of the tone mapping, and reads word base + floor(k / 8) of the bank.
+A tone that no member holds on the stream enters the read-ahead FIFO as
+zero without a read. Four tones make one output word, so a full-band
+symbol takes 3,920 read cycles, which is below the writer's time at
+every load that the throughput targets name.
+
+6.4 Port arbitration and read-ahead
+-----------------------------------
+
+Each bank has one port, arbitrated in the slice beside the macro. The
+arbiter grants and drives the macro's enable, write enable, address and
+write data in the cycle of the request, from registers of the slice. In
+the base revision a write always wins, and a read that loses is asked
+again in the next cycle. A granted read delivers its tone to the
+read-ahead FIFO three cycles after the request (request register,
+macro, slot selection), within the four cycles allowed.
+
+The read-ahead FIFO holds 16 tones. The reader requests a read only
+while the tones held plus the reads in flight are below 16, so the FIFO
+never overflows. Eight tones cover the three cycles of latency and one
+output word of four tones at the full output rate, and the other eight
+absorb the stalls of lost arbitration while writes take the port.
+
+6.5 Bank halves
+---------------
+
+A half changes owner only when it is complete (writer) or fully read
+(reader). The writer completes a half at the end of a symbol, after the
+last word of every region has been written. The reader of each stream
+in use reads the whole half, and a stream that no member holds counts as
+having read it at once. The writer starts a symbol in a half only when
+every stream in use has read that half.
+
+7. Clocks, resets and modes
+===========================
+
+.. table:: Clocks
+
+   ======== ======= ======= ==========================================
+   clock    port    period  use
+   ======== ======= ======= ==========================================
+   clk_core clk_core 1.0 ns everything but the register file
+   clk_reg  clk_reg  2.0 ns AXI4-Lite and the register file
+   ======== ======= ======= ==========================================
+
+clk_reg is divided from clk_core outside the block and arrives on its
+own port, its rising edges aligned with every other rising edge of
+clk_core. The two are timed together as synchronous clocks, and every
+crossing is a single-cycle path. The two clock ports may differ in
+arrival by at most the skew given in the integration notes, which the
+constraints add to the uncertainty of the paths between the clocks.
+
+A clk_reg toggle register, sampled in the core, marks the core edges
+that are also clk_reg edges. A core event crosses as a level held until
+such an edge, and a register command acts in the core exactly once, at
+the first such edge after it is written.
+
+Each reset pin goes through lenc_reset: a two-stage synchronizer of
+non-scan flops with asynchronous reset, followed by two plain flops, so
+that the domain enters and leaves reset on clock edges and a reset of
+one domain never changes a signal of the other domain between its
+edges. test_mode holds the synchronizers released. The rest of the
+logic resets synchronously, because the kit's scan flops have no
+asynchronous reset. Every clock gate's enable includes its domain's
+reset, so the synchronous reset always gets clock edges. The
+pass-through has no reset.
+
+The modes are func and shift. In shift (scan_en = 1, test_mode = 1)
+both clock ports carry the 200 MHz scan clock. The corners are SS for
+setup and hold, TT for power and FF for hold.
+
+8. Memories
+===========
+
+.. table:: Memories
+
+   =============== ================== ===== =========== =================================
+   role            macro              count size (um)   organisation
+   =============== ================== ===== =========== =================================
+   tone banks      fakeram_256x128    16    16.72 x 84  one per stream and subblock
+   codeword buffer fakeregfile_64x64  2     8.36 x 28   side by side as 64 x 128 bits
+   =============== ================== ===== =========== =================================
+
+The bank pins are all on one long edge on M4, and the macros block M1
+to M4 only. The kit's views are typical only, so every SRAM timing
+figure is an estimate and carries a 10% derate. The project writes its
+own simulation model of each macro with the pins of its LEF.
+
+9. Sizing
+=========
+
+ROWS is 8 or 12 (section 4.3). Cells are counted on the synthesized
+netlist without buffers and ties, and of the two values the one whose
+count comes nearer 51,000 is taken. The counts and the choice are
+recorded in runs/.
+
+10. Floorplan
+=============
+
+The outline is a rectangle 1.4 times as wide as high at 52%
+utilization. The 16 banks stand in two rows of eight, the north row
+flush with the north core edge and the south row with the south edge.
+In each row the banks form four facing pairs (MY on the left, R0 on the
+right) with a lane channel of about 15 um between their pin edges, and
+the pairs stand back to back. Each channel is the lane of one stream,
+subblocks 0 and 1 in the north row and 2 and 3 in the south row. The
+middle band between the rows carries the parser bus, the stream outputs
+and the pass-through registers. The west region holds the registers,
+descriptor unit, ingress, parity engine, codeword buffer and parser, in
+data-flow order from the west pins towards the middle band. The LLR bus
+pins stand over the banks, its wires run on M5 and M7 over the bank
+rows, and both register stages sit in the middle band.
+
+11. Clock tree, power grid and scan
+===================================
+
+The clk_core tree starts at the west pin on the middle band, runs a
+trunk east along the band, and branches up and down each lane channel
+and into the west region. The SRAM clock pins hang on the register tree
+on leaves that arrive early by about the SRAMs' hold time. Each bank
+slice has a clock leaf beside the macro pins, enabled by its write
+request or read request, which clocks the arbiter's registers.
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core
+including the banks, and M7 to M9 straps, with the supply pins on M9.
+Signals stay on M1 to M7.
+
+Scan replaces every flop but the synchronizers with a scan flop after
+the floorplan and stitches 16 chains by location after the first global
+placement: 15 on clk_core of equal length and one on clk_reg.
+
+12. Late change
+===============
+
+In the ECO revision a read wins a bank's port whenever its stream holds
+fewer than eight tones (two output words) read ahead, counting reads in
+flight, and the losing write waits exactly one cycle and then wins. The
+change adds one flop and a few gates to each bank's arbiter, on the
+arbiter's clock leaf, which is enabled in every cycle that the new flop
+must change.
