@@ -1,0 +1,42 @@
+{
+  "top": "lenc",
+  "files": [
+    "rtl/lenc_sync.v",
+    "rtl/lenc_reset.v",
+    "rtl/lenc_clock_gate.v",
+    "rtl/lenc_regs.v",
+    "rtl/lenc_desc.v",
+    "rtl/lenc_ingress.v",
+    "rtl/lenc_parity.v",
+    "rtl/lenc_cwbuf.v",
+    "rtl/lenc_sram_cw.v",
+    "rtl/lenc_parser.v",
+    "rtl/lenc_lane.v",
+    "rtl/lenc_sram_tone.v",
+    "rtl/lenc_stream_out.v",
+    "rtl/lenc_passthrough.v",
+    "rtl/lenc.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_reg", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lenc_tb",
+    "files": ["tb/lenc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/make_cases.py",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lenc_func.sdc"]},
+  "goal": {"figure": "bench_worst_code_bits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["IEEE Std 802.11, Annex F, LDPC matrix definitions", "High Throughput, Parallel, Scalable LDPC Encoder/Decoder Architecture for OFDM Systems, section 2"]}
+}
