@@ -1,0 +1,82 @@
+..
+   ===========================================================================
+   design_review.rst : findings of the plan reviews and their cover
+   ===========================================================================
+
+==========================
+Moers-LENC design review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed twice before design work, each time by reviewers
+who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through the plan and reported the faults they
+could show. The tables below keep each failing case, its severity, the
+fix that the specification now carries, and the bench run or flow run
+that covers it. A run named here is defined in doc/verification.rst.
+
+2. First review
+===============
+
+The first review gave the findings below.
+
+.. table:: First review
+
+   ==== ========= ================================================ ================================================ ================================================
+   id   severity  failing case                                     fix                                              cover
+   ==== ========= ================================================ ================================================ ================================================
+   R1   serious   A codeword that straddles two symbols is         Symbol-major schedule, straddling codewords      bench run ofdma checks every request against
+                  encoded from the wrong information bits when     requested and encoded again, request ports       the model, with codewords spanning one and many
+                  upstream sends each codeword once.               din_req_* (interface section 5).                 symbols
+   R2   serious   Lanes sized to one stream's share starve a       One 48-bit parser bus, each lane takes up to     bench run single, with each symbol's interval
+                  single-stream user (15,680 cycles against        48 bits per cycle.                               checked against 13,440 cycles
+                  13,440).
+   R3   serious   The last symbol of a PPDU never fills its bank   Post-FEC padding of every user's symbol to its   bench run ofdma, PPDUs whose last symbols are
+                  halves, so a half never completes.               N_u bits, so every region is written in full.    filled to 1/4, 2/4, 3/4 and 4/4
+   R4   serious   Handshake outputs stay live after the reset      Ports closed while the domain is in reset,       bench runs reset_core and reset_reg
+                  pin falls.                                       assertion on clock edges (see S1).
+   R5   serious   The ECO flop on a gated leaf breaks the          Each bank slice has its own arbiter leaf,        ECO equivalence proof and ECO bench run, which
+                  one-cycle wait.                                  enabled by its write or read request.            come with the ECO revision
+   R6   serious   One-cycle events across the 2:1 crossing are     Phase marker from a clk_reg toggle, events       bench run registers
+                  lost or doubled.                                 held to an aligned edge, commands act once.
+   R7   serious   A clock gate without a reset term blocks the     Every gate's enable includes its domain's        four-state simulation and gate-level runs,
+                  synchronous reset.                               reset.                                           which come with the first full pass
+   R8   serious   The outline sized on synthesized area ends       First floorplan from 9,400 um2 of cells, then    utilization check on the routed design, which
+                  above 52% utilization.                           recomputed from the first routed pass.           comes with the first full pass
+   R9   serious   The throughput figure is capped by the           Workload at 12 bits per tone on four streams,    bench run workload
+                  tone-order read-out at low modulation.           read-out limit stated (spec section 6.3).
+   R10  serious   ROWS of 9 to 11 adds lanes that speed up no      ROWS is 8 or 12, chosen by the first             synthesis record in runs/
+                  code.                                            synthesis.
+   R11  minor     Ingress and re-encoding overheads were           Cycle formula with max(k_b, ceil(K / 64)), two   bench run workload (ofdma_bits_per_cycle)
+                  understated.                                     extra codewords per user and symbol.
+   ==== ========= ================================================ ================================================ ================================================
+
+3. Second review
+================
+
+The second review gave the cases below. Each held for the plan, and
+each is now settled in the specification.
+
+.. table:: Second review
+
+   ==== ========= ================================================ ================================================ ================================================
+   id   severity  failing case                                     fix                                              cover
+   ==== ========= ================================================ ================================================ ================================================
+   S1   serious   A reset asserted asynchronously changes          Two plain flops after each synchronizer, so      bench runs reset_core and reset_reg, with the
+                  outputs and neighbours between clock edges.      each domain enters reset on an edge (interface   pin falling at several phases
+                                                                   section 10). This replaces the immediate
+                                                                   closing of R4.
+   S2   serious   din_req has no handshake, and one codeword can   din_req_ready added. Each handshake asks for     bench runs ofdma and workload, whose cases
+                  be requested twice in a row.                     one copy of one codeword.                        hold a codeword requested in two consecutive
+                                                                                                                    handshakes
+   S3   serious   The next PPDU's descriptors replace the RU       desc_ready stays low until the last symbol of    bench runs ofdma and registers, PPDUs back to
+                  allocation that the reader still needs.          the PPDU has left every stream in use.           back with different allocations
+   S4   serious   Crossings are signed off with no skew between    A maximum skew between the clock ports is        constraints and sign-off timing, with the
+                  the two clock ports.                             specified and added to the uncertainty of the    skew handed off in the integration notes
+                                                                   paths between the clocks.
+   S5   serious   Streams that no user holds block the bank        Completion per stream in use, a stream that no   bench run ofdma, with a PPDU that leaves
+                  halves for ever.                                 user holds sends nothing, and a user that        stream 3 unused and a user that lacks a stream
+                                                                   lacks a stream gets zero tones.                  its neighbours use
+   ==== ========= ================================================ ================================================ ================================================
