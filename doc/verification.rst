@@ -1,0 +1,190 @@
+..
+   ===========================================================================
+   verification.rst : testbench runs and what each one checks
+   ===========================================================================
+
+==============================
+Moers-LENC verification plan
+==============================
+
+1. Testbench
+============
+
+The self-checking testbench ``lenc_tb`` (tb/lenc_tb.sv) is written from
+the interface specification alone. It instantiates ``lenc`` once as
+``dut``, with no parameter overrides, and sees only its ports. It runs
+in Verilator (``--binary --timing``) and in the four-state simulator.
+Each run is selected by ``+test=NAME``. ``+period_ns`` sets the core
+clock period (1.0 ns by default), and ``+seed`` changes the random
+sequences.
+
+clk_reg toggles at every rising edge of clk_core, so its rising edges
+fall on every other core edge. The bench drives every input with
+non-blocking assignments on the rising edge of its clock and moves the
+reset pins only between edges.
+
+The bench contains the parts below.
+
+.. table:: Testbench parts
+
+   ================== ==========================================================
+   part               function
+   ================== ==========================================================
+   upstream model     answers din_req handshakes in order, checks each request
+                      against the case, sends the request's words with its user
+                      on din_user, never before the handshake, with random gaps
+                      and random din_req_ready where the run asks for them
+   descriptor driver  sends the case's descriptors in order, holding each until
+                      accepted, and can insert invalid PPDUs
+   stream sinks       check every word against the case, with ready always
+                      high, random, held for long stalls, or held at a chosen
+                      word
+   AXI4-Lite master   one write and one read channel, random axi_bready and
+                      axi_rready where the run asks for them
+   port monitors      protocol and reset rules of section 3, on every edge
+   watchdogs          no transfer for 60,000 core cycles while work is left, an
+                      AXI transaction open for 2,000 cycles, a run limit
+   ================== ==========================================================
+
+2. Expected data
+================
+
+The reference model (model/make_cases.py) writes the expected data of
+the cases codes, ofdma, single, small and workload into tests/cases/.
+Each case holds its descriptors, the expected requests with their word
+counts, the information words in request order, the words of every
+stream, one record per symbol (PPDU, streams in use, coded bits that
+are not padding) and the counts of all of these. The bench reads the
+files with $readmemh from the project root and checks that they agree
+with each other before it starts.
+
+3. Checks in every run
+======================
+
+The checks below are made on every edge of every run.
+
+* Every request equals the next one of the case, and is made only while
+  a PPDU is in flight.
+* Every stream word equals the next word of its stream, belongs to the
+  PPDU in flight, and each stream in use sends exactly 980 words per
+  symbol. A stream that no user of the PPDU holds sends nothing.
+* A stream starts symbol t + 2 only after every other stream in use has
+  delivered symbol t, up to the words that may wait in its read-ahead
+  and output stage (8 words).
+* din_req_valid with its payload, every streamN_valid with its data, and
+  axi_bvalid and axi_rvalid with their responses are held until taken.
+* desc_ready equals CTRL.ENABLE and no PPDU in flight, exactly: it is
+  low from the cycle after the descriptor that closes a valid PPDU and
+  high from the cycle after the last word of the PPDU on every stream in
+  use. It is not judged for 12 core cycles after CTRL.ENABLE changes and
+  around a reset of the register domain.
+* A write is accepted exactly when axi_awvalid and axi_wvalid are high
+  and axi_bvalid is low, with axi_awready and axi_wready together, and a
+  read exactly when axi_arvalid is high and axi_rvalid is low. The
+  response is valid in the next cycle, and every response is OKAY.
+* While a domain is in reset, its handshake outputs are low
+  (din_req_valid, din_ready, desc_ready and streamN_valid for the core,
+  the AXI ready and valid outputs for the register domain), while the
+  bench keeps its own valid and ready inputs high. Outside reset no
+  handshake output is unknown.
+* llr_out equals llr_in of two core cycles before, bit for bit.
+* At the end of a case every request, word and symbol has been seen,
+  PPDU_COUNT and SYMBOL_COUNT equal the events since the last clear or
+  core reset, and STATUS.BUSY is 0.
+
+4. Runs
+=======
+
+The runs are listed below with the findings of the design review that
+they cover. Together they take under 40 seconds in Verilator.
+
+.. table:: Runs
+
+   ============= ========= ============================================================== ===========
+   run           case      checks                                                         covers
+   ============= ========= ============================================================== ===========
+   codes         codes     all twelve codes with shortening, puncturing and repetition    \-
+                           at their limits, random gaps and ready
+   ofdma         ofdma     16 users on all RU sizes, codewords spanning one and many      R1, R3,
+                           symbols, every request checked, last symbols filled to 1/4     S2, S3, S5
+                           to 4/4, stream 3 used by one PPDU only, a user lacking a
+                           stream its neighbours use, PPDUs back to back
+   single        single    one single-stream user at full rate, then four single-stream   R2
+                           users, every symbol starting at most 13,440 cycles after the
+                           previous one, all ready and no gaps
+   reset_core    small     rst_core_n alone four times (while requests are answered, in   R4, S1
+                           mid-symbol, after a counted symbol with CTRL.ENABLE 0, in the
+                           second PPDU), the pin falling and rising at four phases of
+                           clk_reg, no transfer in reset, STATUS and counters 0 in reset,
+                           CTRL and ERROR kept, the case offered through the reset and its
+                           first descriptor accepted in the first cycle after it, then
+                           the whole case
+   reset_reg     small     rst_reg_n alone three times in mid-traffic, traffic completes  R4, R6, S1
+                           correctly, AXI channels closed in reset, CTRL and ERROR back
+                           to reset values, an error inside the reset not recorded,
+                           descriptors accepted in reset while CTRL.ENABLE was 0, a read
+                           or write waiting through the reset accepted in the first
+                           cycle after it
+   registers     small     reset values, read-only and unlisted addresses, byte strobes,  R6, S3
+                           a write and a read of CTRL in the same cycle, four invalid
+                           PPDUs (discarded, ERROR.DESC, no request), write-one-to-clear,
+                           CTRL.ENABLE 0 holding desc_ready low, STATUS.BUSY, wrong
+                           din_user words on both core phases with clears near them,
+                           COMMAND.CLEAR_COUNTS written from 3 cycles before to 41 cycles
+                           after a symbol end placed on either phase, the case repeated
+                           as often as these trials need
+   backpressure  ofdma     one stream held at the start of a symbol while the others      S5
+                           finish it and stay within one symbol, then random ready and
+                           stalls of 500 to 3,000 cycles
+   passthrough   none      random llr_in every cycle through resets of each domain alone  \-
+                           and of both
+   workload      workload  the worst code on four streams across 320 MHz at 12 bits per   R9, R11
+                           tone, one user then 16 users, all ready and no gaps, printing
+                           the two throughput figures of section 5
+   ============= ========= ============================================================== ===========
+
+The power-up reset of every run ends with a read of ID that waits on
+the channel through the reset and must be accepted in the first cycle
+after it.
+
+5. Throughput figures
+=====================
+
+The workload run prints ``FIGURE worst_code_bits_per_cycle`` for the
+one-user PPDU and ``FIGURE ofdma_bits_per_cycle`` for the 16-user PPDU.
+For each symbol the bench takes its coded bits that are not padding
+over the core cycles between the first word of the previous symbol and
+its own first word at the stream outputs, which is the writer's time
+for the symbol while every output is ready. The first symbol of a PPDU
+has no previous start and is left out. The last symbol is counted only
+when it holds at least 99% of the PPDU's fullest symbol. The figure is
+the lowest of the counted symbols, and the run fails below 16 and 14
+bits per cycle.
+
+6. Readings of the interface specification
+===========================================
+
+Where the interface specification leaves room, the bench takes the
+readings below.
+
+* The domain is in reset at the third rising edge after the pin falls
+  and at every edge before the third rising edge after the pin rises,
+  which is the first edge out of reset.
+* A write is not accepted in a cycle in which axi_bvalid is high, even
+  when axi_bready is high too.
+* Bits that a register does not list read as 0, and COMMAND reads 0.
+* STATUS reads 0 while the core is in reset, so STATUS.CORE_RESET is not
+  checked.
+* The latency of an event or of CLEAR_COUNTS across the domains is not
+  specified at the ports. A counter read is judged against the events
+  at least 32 core cycles before it and after the last clear, and may
+  include those within 32 cycles. For a clear near an event, and a
+  write-one-to-clear of ERROR near a wrong din_user word, the bench
+  checks that the outcome changes only once as the distance grows.
+
+7. Not covered here
+===================
+
+The ECO revision's bench run (R5), the four-state simulation after reset
+and the gate-level runs (R7) come with the ECO and the first full pass.
+Scan is not exercised by the testbench.
