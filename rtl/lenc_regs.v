@@ -14,8 +14,11 @@ module lenc_regs (
   input  wire [7:0]  axi_awaddr,
   input  wire        axi_wvalid,
   output wire        axi_wready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only byte 0 of the map holds writable bits.
   input  wire [31:0] axi_wdata,
   input  wire [3:0]  axi_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire        axi_bvalid,
   input  wire        axi_bready,
   output wire [1:0]  axi_bresp,
@@ -108,7 +111,6 @@ module lenc_regs (
     end
   end
 
-  // Only byte 0 holds writable bits
   assign write_bits    = axi_wdata[1:0] & {2{axi_wstrb[0]}};
   assign write_ctrl    = write_accept & (axi_awaddr == ADDR_CTRL);
   assign write_error   = write_accept & (axi_awaddr == ADDR_ERROR);
