@@ -5,14 +5,27 @@
     "rtl/lenc_reset.v",
     "rtl/lenc_clock_gate.v",
     "rtl/lenc_regs.v",
+    "rtl/lenc_desc_check.v",
+    "rtl/lenc_schedule.v",
     "rtl/lenc_desc.v",
     "rtl/lenc_ingress.v",
+    "rtl/lenc_base_matrix.v",
+    "rtl/lenc_parity_lane.v",
     "rtl/lenc_parity.v",
-    "rtl/lenc_cwbuf.v",
+    "rtl/lenc_emit_packer.v",
+    "rtl/lenc_emit_divider.v",
+    "rtl/lenc_emit_setup.v",
+    "rtl/lenc_emitter.v",
     "rtl/lenc_sram_cw.v",
+    "rtl/lenc_cwbuf.v",
     "rtl/lenc_parser.v",
-    "rtl/lenc_lane.v",
+    "rtl/lenc_halves.v",
+    "rtl/lenc_bank_arbiter.v",
     "rtl/lenc_sram_tone.v",
+    "rtl/lenc_bank_slice.v",
+    "rtl/lenc_read_ahead.v",
+    "rtl/lenc_tone_reader.v",
+    "rtl/lenc_lane.v",
     "rtl/lenc_stream_out.v",
     "rtl/lenc_passthrough.v",
     "rtl/lenc.v"
