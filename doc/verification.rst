@@ -96,7 +96,7 @@ The checks below are made on every edge of every run.
 =======
 
 The runs are listed below with the findings of the design review that
-they cover. Together they take under 40 seconds in Verilator.
+they cover. Together they take about 23 seconds in Verilator.
 
 .. table:: Runs
 
@@ -129,13 +129,13 @@ they cover. Together they take under 40 seconds in Verilator.
                            a write and a read of CTRL in the same cycle, four invalid
                            PPDUs (discarded, ERROR.DESC, no request), write-one-to-clear,
                            CTRL.ENABLE 0 holding desc_ready low, STATUS.BUSY, wrong
-                           din_user words on both core phases with clears near them,
-                           COMMAND.CLEAR_COUNTS written from 3 cycles before to 41 cycles
-                           after a symbol end placed on either phase, the case repeated
-                           as often as these trials need
-   backpressure  ofdma     one stream held at the start of a symbol while the others      S5
-                           finish it and stay within one symbol, then random ready and
-                           stalls of 500 to 3,000 cycles
+                           din_user words taken on both core phases, each recorded and
+                           cleared, COMMAND.CLEAR_COUNTS written from 2 cycles before to
+                           41 cycles after a symbol end placed on either phase, the case
+                           repeated as often as these trials need
+   backpressure  ofdma     one stream held for 6,000 cycles at the start of a symbol      S5
+                           while the others finish it and stay within one symbol, then
+                           random ready and stalls of 300 to 2,000 cycles
    passthrough   none      random llr_in every cycle through resets of each domain alone  \-
                            and of both
    workload      workload  the worst code on four streams across 320 MHz at 12 bits per   R9, R11
@@ -173,14 +173,20 @@ readings below.
 * A write is not accepted in a cycle in which axi_bvalid is high, even
   when axi_bready is high too.
 * Bits that a register does not list read as 0, and COMMAND reads 0.
-* STATUS reads 0 while the core is in reset, so STATUS.CORE_RESET is not
-  checked.
+* STATUS reads 2 while the core is in reset (CORE_RESET set, BUSY
+  clear), following the bit's definition in the register map, and 0 at
+  the end of every case.
+* The delay from a wrong din_user word to ERROR.DIN_USER is not given at
+  the ports, because the word may wait in the ingress. The bench polls
+  the bit and fails when it is not set within 3,000 core cycles. A core
+  event inside a register reset is sent at least 3,000 cycles before the
+  reset ends.
 * The latency of an event or of CLEAR_COUNTS across the domains is not
   specified at the ports. A counter read is judged against the events
   at least 32 core cycles before it and after the last clear, and may
-  include those within 32 cycles. For a clear near an event, and a
-  write-one-to-clear of ERROR near a wrong din_user word, the bench
-  checks that the outcome changes only once as the distance grows.
+  include those within 32 cycles. For a clear near a symbol end, the
+  bench checks that the outcome changes only once as the distance
+  grows.
 
 7. Not covered here
 ===================

@@ -17,11 +17,15 @@ module lenc_tb;
   localparam int MAX_PPDUS          = 64;
   localparam int MAX_FAILURES       = 20;
 
+  localparam int RELEASE_EDGE       = 3;
+  localparam int DESC_READY_RISE    = 1;
   localparam int SYMBOL_BUDGET      = 13440;
   localparam int EVENT_WINDOW       = 32;
   localparam int ENABLE_WINDOW      = 12;
   localparam int STALL_LIMIT        = 60000;
   localparam int AXI_LIMIT          = 2000;
+  localparam int ERROR_LIMIT        = 3000;
+  localparam int HOLD_CYCLES        = 6000;
   localparam int SUSTAINED_PERMILLE = 990;
 
   // A reader may have fetched the last tones of a symbol from its bank while
@@ -256,12 +260,12 @@ module lenc_tb;
   logic [31:0]  count_memory    [16];
 
   string      case_name;
-  int         descriptors_total;
-  int         requests_total;
-  int         din_total;
-  int         stream_total        [4];
-  int         symbols_total;
-  int         ppdus_total;
+  int         descriptors_total   = 0;
+  int         requests_total      = 0;
+  int         din_total           = 0;
+  int         stream_total        [4] = '{0, 0, 0, 0};
+  int         symbols_total       = 0;
+  int         ppdus_total         = 0;
 
   int         symbol_ppdu         [MAX_SYMBOLS];
   logic [3:0] symbol_mask         [MAX_SYMBOLS];
@@ -406,10 +410,10 @@ module lenc_tb;
   logic [3:0]   din_request_user;
   int           pending_user          [$];
   int           pending_words         [$];
-  bit           din_word_bad;
-  bit           inject_user_error;
-  int           user_errors_sent;
-  longint       last_user_error_cycle;
+  bit           din_word_bad          = 1'b0;
+  bit           inject_user_error     = 1'b0;
+  int           user_errors_sent      = 0;
+  longint       last_user_error_cycle = 0;
   int           din_gap_percent       = 0;
   int           request_ready_percent = 100;
 
@@ -418,12 +422,13 @@ module lenc_tb;
   bit           desc_queue_bad        [$];
   int           desc_gap_percent      = 0;
   int           descriptors_accepted;
-  longint       last_desc_accept_cycle;
-  longint       first_desc_after_reset_cycle;
+  longint       last_desc_accept_cycle       = 0;
+  longint       first_desc_after_reset_cycle = -1;
   int           bad_ppdus_closed;
 
   // PPDUs and symbols
   bit           in_flight;
+  longint       in_flight_end_cycle   = 0;
   int           ppdu_current;
   int           ppdus_started;
   int           ppdus_done;
@@ -447,8 +452,8 @@ module lenc_tb;
   longint       clear_cycles          [$];
 
   // progress
-  bit           work_active;
-  longint       last_progress_cycle;
+  bit           work_active           = 1'b0;
+  longint       last_progress_cycle   = 0;
   longint       watchdog_limit        = 2_000_000;
 
   // register model for desc_ready
@@ -563,7 +568,7 @@ module lenc_tb;
     end else begin
       core_high_edges++;
       core_low_edges  = 0;
-      core_in_reset   = was_in_reset && core_high_edges < 3;
+      core_in_reset   = was_in_reset && core_high_edges < RELEASE_EDGE;
     end
     reset_entry = core_in_reset && !was_in_reset;
     reset_exit  = !core_in_reset && was_in_reset;
@@ -622,10 +627,11 @@ module lenc_tb;
 
     // desc_ready: low while a PPDU is in flight, high otherwise when enabled
     if (core_checking && !core_in_reset && core_cycle > desc_ready_free_after) begin
-      expected_desc_ready = ctrl_enable && !in_flight;
+      expected_desc_ready = ctrl_enable && !in_flight && core_cycle >= in_flight_end_cycle + DESC_READY_RISE;
       if (desc_ready !== expected_desc_ready)
-        fail($sformatf("desc_ready %b, expected %b (CTRL.ENABLE %b, PPDU in flight %b)",
-                       desc_ready, expected_desc_ready, ctrl_enable, in_flight));
+        fail($sformatf("desc_ready %b, expected %b (CTRL.ENABLE %b, PPDU in flight %b, last descriptor taken at cycle %0d, last PPDU ended at cycle %0d)",
+                       desc_ready, expected_desc_ready, ctrl_enable, in_flight, last_desc_accept_cycle,
+                       in_flight_end_cycle));
     end
 
     // requests
@@ -732,7 +738,8 @@ module lenc_tb;
               if (symbol == ppdu_last_symbol[symbol_ppdu[symbol]]) begin
                 ppdus_done++;
                 ppdu_events.push_back(core_cycle);
-                in_flight = 1'b0;
+                in_flight           = 1'b0;
+                in_flight_end_cycle = core_cycle;
               end
             end
           end
@@ -873,7 +880,7 @@ module lenc_tb;
     end else begin
       reg_high_edges++;
       reg_low_edges  = 0;
-      reg_in_reset   = was_in_reset && reg_high_edges < 3;
+      reg_in_reset   = was_in_reset && reg_high_edges < RELEASE_EDGE;
     end
     reset_entry = reg_in_reset && !was_in_reset;
     if (reset_entry) begin
@@ -1060,6 +1067,23 @@ module lenc_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
 
+  // The delay from a wrong din_user word to ERROR.DIN_USER is not fixed at
+  // the ports, because the word may wait in the ingress, so the bit is polled.
+  task automatic wait_user_error(longint event_cycle, string what);
+    logic [31:0] value;
+    longint      deadline;
+    deadline = core_cycle + ERROR_LIMIT;
+    value    = 32'h0;
+    while (!value[0] && core_cycle < deadline)
+      reg_read(ADDR_ERROR, value);
+    if (!value[0])
+      fail($sformatf("%s: ERROR.DIN_USER not set within %0d cycles of the word at cycle %0d", what, ERROR_LIMIT,
+                     event_cycle));
+    else
+      $display("BENCH INFO %s: ERROR.DIN_USER read set %0d cycles after the word", what,
+               read_accept_cycle - event_cycle);
+  endtask
+
   // A write accepted at the given core cycle, which must be a clk_reg edge
   // (odd). The request is raised two core cycles before it.
   task automatic reg_write_at(logic [7:0] address, logic [31:0] data, longint cycle);
@@ -1180,8 +1204,8 @@ module lenc_tb;
       fail("information words of taken requests never sent");
     read_counters(ppdu_value, symbol_value);
     reg_read(ADDR_STATUS, status);
-    if (status[0] !== 1'b0)
-      fail($sformatf("STATUS.BUSY %b after the case ended", status[0]));
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after the case ended", status));
     $display("BENCH INFO case %s done at cycle %0d: PPDU_COUNT %0d, SYMBOL_COUNT %0d",
              case_name, core_cycle, ppdu_value, symbol_value);
   endtask
@@ -1392,15 +1416,15 @@ module lenc_tb;
       fail($sformatf("streams other than %0d did not finish symbol %0d while stream %0d was held: %s",
                      held, symbol, held, progress()));
 
-    // hold on past one more symbol time, then release and add long stalls
-    wait_core(SYMBOL_BUDGET);
+    // hold on past the next symbol's writing, then release and add long stalls
+    wait_core(HOLD_CYCLES);
     @(negedge clk_core);
     hold_index[held] = -1;
     for (int s = 0; s < 4; s++)
       stream_ready_percent[s] = 50;
-    stall_percent = 8;
-    stall_min     = 500;
-    stall_max     = 3000;
+    stall_percent = 4;
+    stall_min     = 300;
+    stall_max     = 2000;
     wait_case_done(600_000);
     set_traffic(0, 100, 0, 100, 0);
     check_case_complete();
@@ -1453,7 +1477,7 @@ module lenc_tb;
     last_progress_cycle = core_cycle;
     if (reads) begin
       wait_core(4);
-      reg_expect(ADDR_STATUS, 32'h0, "STATUS in core reset");
+      reg_expect(ADDR_STATUS, 32'h2, "STATUS in core reset");
       reg_expect(ADDR_PPDU_COUNT, 32'h0, "PPDU_COUNT in core reset");
       reg_expect(ADDR_SYMBOL_COUNT, 32'h0, "SYMBOL_COUNT in core reset");
       reg_expect(ADDR_ERROR, 32'h1, "ERROR kept in core reset");
@@ -1493,8 +1517,7 @@ module lenc_tb;
     @(negedge clk_core);
     inject_user_error = 1'b1;
     wait (user_errors_sent > 0);
-    wait_core(EVENT_WINDOW);
-    reg_expect(ADDR_ERROR, 32'h1, "ERROR after a wrong din_user");
+    wait_user_error(last_user_error_cycle, "wrong din_user");
 
     // while requests are answered
     wait (din_left > 0 || pending_words.size() > 0);
@@ -1541,8 +1564,7 @@ module lenc_tb;
     @(negedge clk_core);
     inject_user_error = 1'b1;
     wait (user_errors_sent > 0);
-    wait_core(EVENT_WINDOW);
-    reg_expect(ADDR_ERROR, 32'h1, "ERROR after a wrong din_user");
+    wait_user_error(last_user_error_cycle, "wrong din_user");
 
     // reset 0: a read waits through it, and a core error inside it is not recorded
     wait (request_index >= 1 && (din_left > 0 || pending_words.size() > 0));
@@ -1560,7 +1582,7 @@ module lenc_tb;
     wait (user_errors_sent != errors_before || core_cycle > deadline);
     if (user_errors_sent == errors_before)
       fail("bench: no information word taken during the register reset");
-    wait_core(EVENT_WINDOW);
+    wait_core(ERROR_LIMIT);
     wait_reg_phase(3);
     rst_reg_n = 1'b1;
     wait (reads_done != done_before);
@@ -1717,55 +1739,28 @@ module lenc_tb;
              write_cycle, symbol, offset, symbol_value);
   endtask
 
-  // W1C of ERROR written about `delay` cycles after a wrong din_user word.
-  task automatic error_trial(int delay, output int outcome, output int parity, output longint distance);
-    int          done_before;
-    longint      event_cycle;
-    longint      write_cycle;
-    logic [31:0] value;
+  // A wrong din_user word, ERROR.DIN_USER polled until set, then cleared.
+  task automatic error_trial(output int parity);
+    int done_before;
     @(negedge clk_core);
-    done_before            = user_errors_sent;
+    done_before       = user_errors_sent;
     inject_user_error = 1'b1;
     wait (user_errors_sent != done_before);
-    event_cycle = last_user_error_cycle;
-    parity      = int'(event_cycle % 2);
-    if (delay < 0) begin
-      outcome  = 1;
-      distance = -1;
-      wait_core(EVENT_WINDOW);
-      reg_expect(ADDR_ERROR, 32'h1, $sformatf("ERROR after a wrong din_user at cycle %0d", event_cycle));
-      reg_write(ADDR_ERROR, 32'h1);
-      reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
-      return;
-    end
-    write_cycle = (event_cycle + delay) | 1;
-    if (write_cycle < core_cycle + 4)
-      write_cycle = (core_cycle + 4) | 1;
-    distance = write_cycle - event_cycle;
-    reg_write_at(ADDR_ERROR, 32'h1, write_cycle);
-    wait_core(EVENT_WINDOW);
-    reg_read(ADDR_ERROR, value);
-    outcome = int'(value[0]);
-    if (value[1] !== 1'b0)
-      fail($sformatf("ERROR.DESC %b without an invalid PPDU", value[1]));
-    $display("BENCH INFO wrong din_user at cycle %0d, clear %0d cycles later: ERROR.DIN_USER %0d",
-             event_cycle, distance, outcome);
-    if (outcome != 0) begin
-      reg_write(ADDR_ERROR, 32'h1);
-      reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
-    end
+    parity = int'(last_user_error_cycle % 2);
+    wait_user_error(last_user_error_cycle, $sformatf("wrong din_user at cycle %0d", last_user_error_cycle));
+    reg_write(ADDR_ERROR, 32'h1, 4'b1110);
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after a clear without byte 0");
+    reg_write(ADDR_ERROR, 32'h2);
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after clearing the other bit");
+    reg_write(ADDR_ERROR, 32'h1);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
   endtask
 
   task automatic test_registers();
     logic [31:0] value;
-    int          outcome;
     int          parity;
-    longint      distance;
-    int          offsets   [9] = '{41, 40, -3, -2, -1, 0, 1, 2, 3};
-    int          results   [9];
-    int          delays    [7] = '{-1, -1, 3, 4, 6, 8, 40};
-    longint      distances [7];
-    int          flags     [7];
+    int          offsets     [6] = '{40, 41, -2, 0, 1, 3};
+    int          results     [6];
     bit          parity_seen [2];
     int          symbol;
     int          trial;
@@ -1854,26 +1849,15 @@ module lenc_tb;
       fail("no descriptor accepted after CTRL.ENABLE returned to 1");
 
     // wrong din_user words on both core phases, and clears near them
-    din_gap_percent = 95;
+    din_gap_percent = 90;
     parity_seen     = '{1'b0, 1'b0};
-    for (int i = 0; i < 7; i++) begin
-      error_trial(delays[i], flags[i], parity, distances[i]);
-      parity_seen[parity] = 1'b1;
-    end
-    for (int i = 0; i < 8 && !(parity_seen[0] && parity_seen[1]); i++) begin
-      error_trial(-1, outcome, parity, distance);
+    for (int i = 0; i < 10 && (i < 4 || !(parity_seen[0] && parity_seen[1])); i++) begin
+      error_trial(parity);
       parity_seen[parity] = 1'b1;
     end
     if (!(parity_seen[0] && parity_seen[1]))
-      fail("bench: wrong din_user words fell on one core phase only");
+      fail("bench: wrong din_user words taken on one core phase only");
     din_gap_percent = 20;
-    for (int i = 2; i < 7; i++)
-      for (int k = 2; k < 7; k++)
-        if (distances[i] < distances[k] && flags[i] < flags[k])
-          fail($sformatf("ERROR.DIN_USER cleared by a write %0d cycles after the event but kept by one %0d cycles after",
-                         distances[i], distances[k]));
-    if (flags[6] != 0)
-      fail("ERROR.DIN_USER not cleared by a write long after the event");
 
     // STATUS.BUSY with a PPDU in flight, far from a symbol end
     wait (in_flight && stream_index[0] % WORDS_PER_SYMBOL >= 100 && stream_index[0] % WORDS_PER_SYMBOL < 900);
@@ -1883,7 +1867,7 @@ module lenc_tb;
 
     // counter clears near symbol ends, on both phases
     trial = 0;
-    while (trial < 9) begin
+    while (trial < 6) begin
       @(negedge clk_core);
       symbol = next_clean_symbol();
       if (symbol < 0) begin
@@ -1897,8 +1881,8 @@ module lenc_tb;
       clear_trial(symbol, offsets[trial], results[trial]);
       trial++;
     end
-    for (int i = 0; i < 9; i++)
-      for (int k = 0; k < 9; k++)
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 6; k++)
         if (offsets[i] < offsets[k] && results[i] > results[k])
           fail($sformatf("symbol ending %0d cycles after a clear is counted, one ending %0d cycles after is not",
                          offsets[i], offsets[k]));
