@@ -159,14 +159,9 @@ module lenc_base_matrix (
   // ==========================================================================
   // Entry of the column
   // ==========================================================================
-  reg [6:0] entry;
-
-  always @* begin
-    if (column < 5'd24)
-      entry = entries[(5'd23 - column) * 7 +: 7];
-    else
-      entry = NONE;
-  end
+  // Columns 24 to 31 read as zero sub-matrices.
+  wire [223:0] columns = {entries, {8{NONE}}};
+  wire [6:0]   entry   = columns[(5'd31 - column) * 7 +: 7];
 
   assign present = (entry != NONE);
   assign shift   = present ? entry : 7'd0;
