@@ -7,13 +7,14 @@ module lenc_reset (
   input  wire clk,
   input  wire rst_n,
   input  wire test_mode,
-  output reg  rst
+  output wire rst
 );
 
   wire clear_n;
   wire released_sync;
   wire released;
   reg  rst_early;
+  reg  rst_held;
 
   // Synchronizer
   assign clear_n = rst_n | test_mode;
@@ -28,13 +29,17 @@ module lenc_reset (
   assign released = released_sync | test_mode;
 
   // Domain reset
-  // Entry takes both flops after the asynchronous assertion, and release only
-  // the last one after the synchronizer, so the domain is in reset from the
-  // third clock edge after the pin falls to the third after it rises.
+  // Entry waits two edges after the asynchronous assertion and release follows
+  // the synchronizer directly, so the third edge after the pin falls is the
+  // first in reset and the third after it rises is the first out of it. rst
+  // changes between edges only if the pin falls again in the cycle after a
+  // release.
   always @(posedge clk) begin
     rst_early <= ~released;
-    rst       <= rst_early & ~released;
+    rst_held  <= rst_early & ~released;
   end
+
+  assign rst = rst_held & ~released;
 
 endmodule
 
