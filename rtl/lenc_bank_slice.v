@@ -56,7 +56,6 @@ module lenc_bank_slice (
   reg  [2:0]   buffer_tail [0:2];
 
   wire [1:0]  next_buffer  = (current_buffer == 2'd2) ? 2'd0 : current_buffer + 2'd1;
-  wire [1:0]  after_buffer = (current_buffer == 2'd0) ? 2'd2 : current_buffer - 2'd1;
 
   reg  [7:0]  match;
   reg  [7:0]  in_current;
@@ -87,8 +86,9 @@ module lenc_bank_slice (
   wire        word_complete = |(match & in_current & beat_word_end);
   wire        any_match     = |match;
   wire        user_end      = beat_take & beat_user_last;
+  // The last chunk of a user never both fills a word of a bank and leaves
+  // a part word there, so a flush always closes the current buffer.
   wire        flush         = user_end & (beat_tail != 3'd0) & (active | any_match);
-  wire [1:0]  flush_buffer  = word_complete ? next_buffer : current_buffer;
   wire        write_grant;
 
   // buffer state
@@ -101,19 +101,11 @@ module lenc_bank_slice (
     if (write_grant) begin
       pending_next[write_pointer] = 1'b0;
     end
-    if (word_complete) begin
+    if (word_complete || flush) begin
       pending_next[current_buffer] = 1'b1;
-    end
-    if (flush) begin
-      pending_next[flush_buffer] = 1'b1;
-    end
-
-    if (word_complete && flush) begin
-      current_next = after_buffer;
-    end else if (word_complete || flush) begin
-      current_next = next_buffer;
+      current_next                 = next_buffer;
     end else begin
-      current_next = current_buffer;
+      current_next                 = current_buffer;
     end
     current_next_plus = (current_next == 2'd2) ? 2'd0 : current_next + 2'd1;
   end
@@ -169,13 +161,9 @@ module lenc_bank_slice (
 
   // word format of each finished buffer
   always @(posedge clk) begin
-    if (word_complete) begin
+    if (word_complete || flush) begin
       buffer_pair[current_buffer] <= beat_pair;
-      buffer_tail[current_buffer] <= 3'd0;
-    end
-    if (flush) begin
-      buffer_pair[flush_buffer] <= beat_pair;
-      buffer_tail[flush_buffer] <= beat_tail;
+      buffer_tail[current_buffer] <= flush ? beat_tail : 3'd0;
     end
   end
 
