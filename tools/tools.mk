@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk : the team's tools and their command lines
+# ============================================================================
+
+# ============================================================================
+# Tools
+# ============================================================================
+SYNTH       := gatesyn
+PNR         := laypnr
+SIM         := poppy
+EQUIV       := eqcheck
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_RUN    = $(SYNTH) tools/synth.tcl
+SYNTH_REF    = $(SYNTH) ref
+
+# ============================================================================
+# Place and route
+# ============================================================================
+# Each stage runs one script of flow/ under the hook, and ends by the
+# checks that suit it. From the swap to the stitch the scan inputs of the
+# flops are open, so those stages are not held to every end being timed.
+PNR_RUN      = $(PNR) --no-guess -no_init -no_splash -exit tools/pnr_stage.tcl
+
+PNR_CHECKS_floorplan    := clocked timed
+PNR_CHECKS_macros       := clocked timed
+PNR_CHECKS_pins         := clocked timed
+PNR_CHECKS_taps         := clocked timed
+PNR_CHECKS_pdn          := clocked timed power_grid
+PNR_CHECKS_scan_swap    := clocked power_grid
+PNR_CHECKS_global_place := clocked
+PNR_CHECKS_scan_stitch  := clocked timed
+PNR_CHECKS_place        := clocked timed placement power_grid
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+EQUIV_JOB    = python3 tools/eqcheck_job.py
+EQUIV_RUN    = $(EQUIV) --config job.yaml
