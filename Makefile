@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile : lenc from RTL to the placed layout
+# ============================================================================
+# 'make' rebuilds every result from the committed files. A stage is redone
+# when the content of its inputs changes, whatever their dates: each stage
+# depends on a stamp that is rewritten only when the hash of its inputs and
+# settings differs from the last one.
+
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# ============================================================================
+# Design
+# ============================================================================
+TOP           := lenc
+ROWS          ?= 8
+THREADS       ?= 4
+BUILD         ?= build/flow
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS        := fakeram_256x128 fakeregfile_64x64
+SDC_FUNC      := constraints/lenc_func.sdc
+SDC_SHIFT     := constraints/lenc_shift.sdc
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS       := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                 $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+export TOP THREADS BUILD MACROS PLATFORM_DIR
+
+LOGS          := $(abspath $(BUILD)/logs)
+STAMPS        := $(BUILD)/stamps
+SYNTH_DIR     := $(BUILD)/synth
+EQUIV_DIR     := $(BUILD)/eqcheck
+NETLIST       := $(SYNTH_DIR)/$(TOP).v
+PLACED        := $(BUILD)/3_3_place
+FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tcl
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: all synth floorplan place eqcheck early check clean FORCE
+
+all: place eqcheck early check
+
+synth:     $(NETLIST)
+floorplan: $(BUILD)/2_6_scan.odb
+place:     $(PLACED).odb
+eqcheck:   $(EQUIV_DIR)/passed
+early:     $(BUILD)/early.passed
+check:     $(BUILD)/check.passed
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Stamps
+# ============================================================================
+# $(call stamp,files,settings)
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,name,command): the command's output goes to its log, and its
+# end is shown when it fails.
+define run
+	@echo "$(1)"
+	@{ $(2); } > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,ROWS=$(ROWS))
+
+$(NETLIST): $(STAMPS)/synth
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call run,synth,SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="ROWS=$(ROWS)" \
+	    SYNTH_SDC=$(SDC_FUNC) $(SYNTH_RUN))
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+# $(call pnr,stage,script,start database); the first stage starts from the
+# netlist.
+define pnr
+$(STAMPS)/$(1): $(if $(3),$(BUILD)/$(3).odb,$(NETLIST)) FORCE
+	$$(call stamp,$(if $(3),$(BUILD)/$(3).def,$(NETLIST)) flow/$(2).tcl $(FLOW_COMMON))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	$$(call run,$(1),$(if $(3),START_DB=$(BUILD)/$(3).odb,NETLIST=$(NETLIST)) SDC=$(SDC_FUNC) \
+	    STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(PNR_CHECKS_$(2))" $(PNR_RUN))
+endef
+
+$(eval $(call pnr,2_1_floorplan,floorplan,))
+$(eval $(call pnr,2_2_macros,macros,2_1_floorplan))
+$(eval $(call pnr,2_3_pins,pins,2_2_macros))
+$(eval $(call pnr,2_4_taps,taps,2_3_pins))
+$(eval $(call pnr,2_5_pdn,pdn,2_4_taps))
+$(eval $(call pnr,2_6_scan,scan_swap,2_5_pdn))
+$(eval $(call pnr,3_1_global,global_place,2_6_scan))
+$(eval $(call pnr,3_2_stitch,scan_stitch,3_1_global))
+$(eval $(call pnr,3_3_place,place,3_2_stitch))
+
+# ============================================================================
+# Equivalence of the placed netlist with the RTL
+# ============================================================================
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# layout, so both sides leave them out, and shift is held off.
+$(STAMPS)/eqcheck: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).v $(NETLIST) $(RTL_FILES) tools/eqcheck_job.py,ROWS=$(ROWS))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call run,reference,$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G ROWS=$(ROWS) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES))
+	$(call run,eqcheck_job,$(EQUIV_JOB) --job $(EQUIV_DIR) --top $(TOP) --netlist $(PLACED).v \
+	    --hints $(SYNTH_DIR)/hints $(addprefix --lib ,$(SS_LIBS)) --clock clk_core --clock clk_reg \
+	    --constant scan_en=0 --remove-port scan_out --threads $(THREADS))
+	$(call run,eqcheck,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN))
+	@touch $@
+
+# ============================================================================
+# Early sign-off and the floorplan check
+# ============================================================================
+$(STAMPS)/early: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).def $(SDC_FUNC) $(SDC_SHIFT) signoff/lenc.toml signoff/lenc.limits.toml design.json)
+
+$(BUILD)/early.passed: $(STAMPS)/early
+	$(call run,early,signoff run signoff/lenc.toml --early $(PLACED).def)
+	@touch $@
+
+$(STAMPS)/check: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).def flow/settings.tcl scripts/check_floorplan.tcl)
+
+$(BUILD)/check.passed: $(STAMPS)/check
+	$(call run,check,DEF=$(PLACED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@touch $@
