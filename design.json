@@ -50,7 +50,7 @@
   "model": "model/make_cases.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lenc_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lenc_func.sdc"]},
   "goal": {"figure": "bench_worst_code_bits_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["IEEE Std 802.11, Annex F, LDPC matrix definitions", "High Throughput, Parallel, Scalable LDPC Encoder/Decoder Architecture for OFDM Systems, section 2"]}
 }
