@@ -32,11 +32,23 @@ module lenc_desc_check (
     end
   end
 
+  // The code is decoded and the extra counts are tested on capture, so that
+  // the checks behind the register fit one cycle together with the close.
   reg [127:0] entry_data;
+  reg [11:0]  code_select;
+  reg         has_shrt_extra;
+  reg         has_punc_extra;
+
+  integer c;
 
   always @(posedge clk) begin
     if (load) begin
-      entry_data <= desc_data;
+      entry_data     <= desc_data;
+      has_shrt_extra <= |desc_data[49:35];
+      has_punc_extra <= |desc_data[74:60];
+      for (c = 0; c < 12; c = c + 1) begin
+        code_select[c] <= ({desc_data[6:5], desc_data[8:7]} == c[3:0]);
+      end
     end
   end
 
@@ -45,8 +57,6 @@ module lenc_desc_check (
   // ==========================================================================
   wire [3:0]  user;
   wire        last;
-  wire [1:0]  length;
-  wire [1:0]  rate;
   wire [14:0] codewords;
   wire [10:0] shrt;
   wire [14:0] shrt_extra;
@@ -64,8 +74,6 @@ module lenc_desc_check (
 
   assign user         = entry_data[3:0];
   assign last         = entry_data[4];
-  assign length       = entry_data[6:5];
-  assign rate         = entry_data[8:7];
   assign codewords    = entry_data[23:9];
   assign shrt         = entry_data[34:24];
   assign shrt_extra   = entry_data[49:35];
@@ -84,63 +92,64 @@ module lenc_desc_check (
   // ==========================================================================
   // Code limits
   // ==========================================================================
-  // Information bits K, and K - 1 for a codeword with one extra shortened bit
-  reg [10:0] information_bits;
-  reg [10:0] information_bits_less;
-  reg [9:0]  parity_bits;
+  // Each limit is compared with all twelve codes at once, and the code
+  // selects the outcome.
+  reg shrt_legal;
+  reg punc_legal;
 
-  always @(*) begin
-    case ({length, rate})
-      4'b00_00: information_bits = 11'd324;
-      4'b00_01: information_bits = 11'd432;
-      4'b00_10: information_bits = 11'd486;
-      4'b00_11: information_bits = 11'd540;
-      4'b01_00: information_bits = 11'd648;
-      4'b01_01: information_bits = 11'd864;
-      4'b01_10: information_bits = 11'd972;
-      4'b01_11: information_bits = 11'd1080;
-      4'b10_00: information_bits = 11'd972;
-      4'b10_01: information_bits = 11'd1296;
-      4'b10_10: information_bits = 11'd1458;
-      4'b10_11: information_bits = 11'd1620;
-      default:  information_bits = 11'd0;
-    endcase
-  end
+  integer i;
 
-  always @(*) begin
-    case ({length, rate})
-      4'b00_00: information_bits_less = 11'd323;
-      4'b00_01: information_bits_less = 11'd431;
-      4'b00_10: information_bits_less = 11'd485;
-      4'b00_11: information_bits_less = 11'd539;
-      4'b01_00: information_bits_less = 11'd647;
-      4'b01_01: information_bits_less = 11'd863;
-      4'b01_10: information_bits_less = 11'd971;
-      4'b01_11: information_bits_less = 11'd1079;
-      4'b10_00: information_bits_less = 11'd971;
-      4'b10_01: information_bits_less = 11'd1295;
-      4'b10_10: information_bits_less = 11'd1457;
-      4'b10_11: information_bits_less = 11'd1619;
-      default:  information_bits_less = 11'd0;
-    endcase
-  end
+  function [10:0] information_limit;
+    input [3:0] code;
+    begin
+      case (code)
+        4'd0:    information_limit = 11'd324;
+        4'd1:    information_limit = 11'd432;
+        4'd2:    information_limit = 11'd486;
+        4'd3:    information_limit = 11'd540;
+        4'd4:    information_limit = 11'd648;
+        4'd5:    information_limit = 11'd864;
+        4'd6:    information_limit = 11'd972;
+        4'd7:    information_limit = 11'd1080;
+        4'd8:    information_limit = 11'd972;
+        4'd9:    information_limit = 11'd1296;
+        4'd10:   information_limit = 11'd1458;
+        default: information_limit = 11'd1620;
+      endcase
+    end
+  endfunction
 
+  function [9:0] parity_limit;
+    input [3:0] code;
+    begin
+      case (code)
+        4'd0:    parity_limit = 10'd324;
+        4'd1:    parity_limit = 10'd216;
+        4'd2:    parity_limit = 10'd162;
+        4'd3:    parity_limit = 10'd108;
+        4'd4:    parity_limit = 10'd648;
+        4'd5:    parity_limit = 10'd432;
+        4'd6:    parity_limit = 10'd324;
+        4'd7:    parity_limit = 10'd216;
+        4'd8:    parity_limit = 10'd972;
+        4'd9:    parity_limit = 10'd648;
+        4'd10:   parity_limit = 10'd486;
+        default: parity_limit = 10'd324;
+      endcase
+    end
+  endfunction
+
+  // Largest shortening below K, largest puncturing at most n - K. A length
+  // code of 3 selects no code and fails both.
   always @(*) begin
-    case ({length, rate})
-      4'b00_00: parity_bits = 10'd324;
-      4'b00_01: parity_bits = 10'd216;
-      4'b00_10: parity_bits = 10'd162;
-      4'b00_11: parity_bits = 10'd108;
-      4'b01_00: parity_bits = 10'd648;
-      4'b01_01: parity_bits = 10'd432;
-      4'b01_10: parity_bits = 10'd324;
-      4'b01_11: parity_bits = 10'd216;
-      4'b10_00: parity_bits = 10'd972;
-      4'b10_01: parity_bits = 10'd648;
-      4'b10_10: parity_bits = 10'd486;
-      4'b10_11: parity_bits = 10'd324;
-      default:  parity_bits = 10'd0;
-    endcase
+    shrt_legal = 1'b0;
+    punc_legal = 1'b0;
+    for (i = 0; i < 12; i = i + 1) begin
+      if (code_select[i]) begin
+        shrt_legal = has_shrt_extra ? (shrt < information_limit(i[3:0]) - 11'd1) : (shrt < information_limit(i[3:0]));
+        punc_legal = has_punc_extra ? (punc < parity_limit(i[3:0])) : (punc <= parity_limit(i[3:0]));
+      end
+    end
   end
 
   // ==========================================================================
@@ -148,10 +157,6 @@ module lenc_desc_check (
   // ==========================================================================
   reg        bpt_legal;
   reg [9:0]  ru_tones;
-  wire       has_shrt_extra;
-  wire       has_punc_extra;
-  wire       shrt_legal;
-  wire       punc_legal;
   wire [2:0] stream_last;
   wire [2:0] sub_last;
   wire [10:0] tone_end;
@@ -175,18 +180,11 @@ module lenc_desc_check (
     endcase
   end
 
-  assign has_shrt_extra = |shrt_extra;
-  assign has_punc_extra = |punc_extra;
-
-  assign shrt_legal = has_shrt_extra ? (shrt < information_bits_less) : (shrt < information_bits);
-  assign punc_legal = has_punc_extra ? (punc < parity_bits) : (punc <= parity_bits);
-
   assign stream_last = {1'b0, stream_first} + {1'b0, stream_count};
   assign sub_last    = {1'b0, sub_first} + {1'b0, sub_count};
   assign tone_end    = {1'b0, tone_start} + {1'b0, ru_tones};
 
-  assign field_error = (length == 2'd3)
-                     | ~bpt_legal
+  assign field_error = ~bpt_legal
                      | (ru_size > 3'd5)
                      | (|reserved)
                      | (codewords == 15'd0)

@@ -209,6 +209,7 @@ module lenc_schedule (
   reg        full;
   reg        user_done;
   reg [17:0] take;
+  reg [17:0] need_left;
   wire       exhausted_after;
 
   always @(posedge clk) begin
@@ -236,6 +237,7 @@ module lenc_schedule (
       full      <= need >= {6'd0, available};
       user_done <= need <= {6'd0, available};
       take      <= (need >= {6'd0, available}) ? {6'd0, available} : need;
+      need_left <= need - {6'd0, available};
     end
   end
 
@@ -394,7 +396,7 @@ module lenc_schedule (
       SETUP_3: need <= tone_scaled;
       REQUEST: begin
         if (request_done) begin
-          need <= need - take;
+          need <= full ? need_left : 18'd0;
         end
       end
       default: need <= need;
