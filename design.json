@@ -43,8 +43,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=codes", "+test=ofdma", "+test=single", "+test=reset_core", "+test=reset_reg",
-                 "+test=registers", "+test=backpressure", "+test=passthrough", "+test=workload"]
+    "plusargs": ["+test=codes", "+test=ofdma", "+test=ofdma +seed=2", "+test=single", "+test=reset_core",
+                 "+test=reset_reg", "+test=registers", "+test=backpressure", "+test=stalls",
+                 "+test=passthrough", "+test=workload"]
   },
   "spec": "doc/spec.rst",
   "model": "model/make_cases.py",

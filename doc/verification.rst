@@ -96,7 +96,8 @@ The checks below are made on every edge of every run.
 =======
 
 The runs are listed below with the findings of the design review that
-they cover. Together they take about 23 seconds in Verilator.
+they cover. The eleven runs together take about 25 seconds of simulation
+in Verilator.
 
 .. table:: Runs
 
@@ -109,6 +110,7 @@ they cover. Together they take about 23 seconds in Verilator.
                            symbols, every request checked, last symbols filled to 1/4     S2, S3, S5
                            to 4/4, stream 3 used by one PPDU only, a user lacking a
                            stream its neighbours use, PPDUs back to back
+   ofdma seed 2  ofdma     the same with other random gaps and ready                      R1, R3
    single        single    one single-stream user at full rate, then four single-stream   R2
                            users, every symbol starting at most 13,440 cycles after the
                            previous one, all ready and no gaps
@@ -136,6 +138,9 @@ they cover. Together they take about 23 seconds in Verilator.
    backpressure  ofdma     one stream held for 6,000 cycles at the start of a symbol      S5
                            while the others finish it and stay within one symbol, then
                            random ready and stalls of 300 to 2,000 cycles
+   stalls        single    all four streams in use with random ready and stalls of 200    S5
+                           to 1,500 cycles on each, so the writer waits for bank halves
+                           and every lane holds its parser groups
    passthrough   none      random llr_in every cycle through resets of each domain alone  \-
                            and of both
    workload      workload  the worst code on four streams across 320 MHz at 12 bits per   R9, R11

@@ -194,8 +194,7 @@ module lenc_tb;
   localparam int SOURCE_STREAM   = 3;
   localparam int SOURCE_AXI      = 7;
   localparam int SOURCE_LLR      = 8;
-  localparam int SOURCE_SEQUENCE = 9;
-  localparam int RANDOM_SOURCES  = 10;
+  localparam int RANDOM_SOURCES  = 9;
 
   longint unsigned random_state [RANDOM_SOURCES];
 
@@ -527,7 +526,6 @@ module lenc_tb;
   int     reg_high_edges         = 0;
   bit     reg_in_reset           = 1'b0;
   bit     reg_checking           = 1'b0;
-  longint reg_reset_entry_cycle  = 0;
   longint reg_reset_exit_cycle   = 0;
 
   // ==========================================================================
@@ -843,7 +841,6 @@ module lenc_tb;
   int          reads_done             = 0;
   longint      write_accept_cycle;
   longint      read_accept_cycle;
-  logic [1:0]  write_response;
   logic [31:0] read_result;
   bit          write_aborted;
   bit          read_aborted;
@@ -883,10 +880,8 @@ module lenc_tb;
       reg_in_reset   = was_in_reset && reg_high_edges < RELEASE_EDGE;
     end
     reset_entry = reg_in_reset && !was_in_reset;
-    if (reset_entry) begin
-      reg_checking          = 1'b1;
-      reg_reset_entry_cycle = core_cycle;
-    end
+    if (reset_entry)
+      reg_checking = 1'b1;
     if (!reg_in_reset && was_in_reset)
       reg_reset_exit_cycle = core_cycle;
 
@@ -971,7 +966,6 @@ module lenc_tb;
     end
     if (b_fire && write_outstanding) begin
       write_outstanding = 1'b0;
-      write_response    = axi_bresp;
       writes_done++;
     end
     if (r_fire && read_outstanding) begin
@@ -1046,6 +1040,8 @@ module lenc_tb;
     write_request_strobe  = strobe;
     write_request         = 1'b1;
     wait (writes_done != done_before);
+    if (write_aborted)
+      fail($sformatf("write of %h lost in a reset", address));
   endtask
 
   task automatic reg_read(logic [7:0] address, output logic [31:0] data);
@@ -1323,6 +1319,19 @@ module lenc_tb;
     check_case_complete();
   endtask
 
+  // Four streams in use with random ready and long stalls on each, so the
+  // writer waits for bank halves and every lane holds its parser groups.
+  task automatic test_stalls();
+    load_case("single");
+    set_traffic(30, 60, 10, 60, 6);
+    stall_min = 200;
+    stall_max = 1500;
+    start_case();
+    wait_case_done(300_000);
+    set_traffic(0, 100, 0, 100, 0);
+    check_case_complete();
+  endtask
+
   task automatic test_single();
     test_case("single", 0, 100, 0, 100, 200_000);
     check_symbol_budget();
@@ -1370,7 +1379,6 @@ module lenc_tb;
   task automatic test_backpressure();
     int     symbol;
     int     held;
-    int     ppdu;
     longint deadline;
     bit     done;
 
@@ -1389,7 +1397,6 @@ module lenc_tb;
     held = 0;
     while (!symbol_mask[symbol][held])
       held++;
-    ppdu = symbol_ppdu[symbol];
 
     start_case();
     @(negedge clk_core);
@@ -1465,7 +1472,6 @@ module lenc_tb;
 
   task automatic core_reset_trial(int trial, int fall_quarter, int rise_quarter, int low_cycles,
                                   bit reads, bit enable_after);
-    logic [31:0] value;
     $display("BENCH INFO core reset %0d at cycle %0d: %s", trial, core_cycle, progress());
     wait_reg_phase(fall_quarter);
     rst_core_n = 1'b0;
@@ -1918,6 +1924,7 @@ module lenc_tb;
       "reset_reg":    test_reset_reg();
       "registers":    test_registers();
       "backpressure": test_backpressure();
+      "stalls":       test_stalls();
       "passthrough":  test_passthrough();
       "workload":     test_workload();
       default:        fail($sformatf("unknown test %s", test_name));
