@@ -12,7 +12,6 @@ module lenc_bank_slice (
   input  wire [7:0]   beat_hit,
   input  wire [15:0]  beat_subblock,
   input  wire [31:0]  beat_position,
-  input  wire [7:0]   beat_parity,
   input  wire [7:0]   beat_word_end,
   input  wire [47:0]  beat_data,
   input  wire         beat_pair,
@@ -43,58 +42,67 @@ module lenc_bank_slice (
   // Group placement
   // ==========================================================================
 
-  reg         current_parity;
-  reg  [1:0]  current_buffer;
+  reg         current_buffer;
   reg         active;
-  reg  [2:0]  pending;
-  reg  [1:0]  write_pointer;
+  reg  [1:0]  pending;
+  reg         write_pointer;
   reg  [6:0]  write_count;
 
-  // three word buffers of 16 groups, group p of buffer b at 96 b + 6 p
-  reg  [287:0] buffers;
-  reg  [2:0]   buffer_pair;
-  reg  [2:0]   buffer_tail [0:2];
-
-  wire [1:0]  next_buffer  = (current_buffer == 2'd2) ? 2'd0 : current_buffer + 2'd1;
+  // two word buffers of 16 groups, group p of buffer b at 96 b + 6 p
+  reg  [191:0] buffers;
+  reg  [1:0]   buffer_pair;
+  reg  [2:0]   buffer_tail [0:1];
 
   reg  [7:0]  match;
-  reg  [7:0]  in_current;
+  reg  [7:0]  column_write;
+  reg  [7:0]  column_upper;
+  reg  [47:0] column_data;
   reg  [15:0] position_write;
-  reg  [15:0] position_spill;
   reg  [95:0] position_data;
 
+  // The groups that one chunk gives a bank run over at most 8 consecutive
+  // columns (group count modulo 8), so each column gets at most one. Paired
+  // groups fill positions 0 to 15, single groups the even positions.
   always @* begin
     for (i = 0; i < 8; i = i + 1) begin
-      match[i]      = beat_take & beat_hit[i] & (beat_subblock[2*i +: 2] == subblock_index);
-      in_current[i] = beat_parity[i] == current_parity;
+      match[i] = beat_take & beat_hit[i] & (beat_subblock[2*i +: 2] == subblock_index);
     end
 
-    position_write = 16'd0;
-    position_spill = 16'd0;
-    position_data  = 96'd0;
-    for (p = 0; p < 16; p = p + 1) begin
+    column_write = 8'd0;
+    column_upper = 8'd0;
+    column_data  = 48'd0;
+    for (p = 0; p < 8; p = p + 1) begin
       for (i = 0; i < 8; i = i + 1) begin
-        if (match[i] && beat_position[4*i +: 4] == p[3:0]) begin
-          position_write[p]       = 1'b1;
-          position_spill[p]       = position_spill[p] | ~in_current[i];
-          position_data[6*p +: 6] = position_data[6*p +: 6] | beat_data[6*i +: 6];
+        if (match[i] && beat_position[4*i +: 3] == p[2:0]) begin
+          column_write[p]       = 1'b1;
+          column_upper[p]       = column_upper[p] | beat_position[4*i + 3];
+          column_data[6*p +: 6] = column_data[6*p +: 6] | beat_data[6*i +: 6];
         end
+      end
+    end
+
+    for (p = 0; p < 16; p = p + 1) begin
+      if (beat_pair) begin
+        position_write[p]       = column_write[p % 8] & (column_upper[p % 8] == p[3]);
+        position_data[6*p +: 6] = column_data[6*(p % 8) +: 6];
+      end else begin
+        position_write[p]       = column_write[p / 2] & ~p[0];
+        position_data[6*p +: 6] = column_data[6*(p / 2) +: 6];
       end
     end
   end
 
-  wire        word_complete = |(match & in_current & beat_word_end);
+  // A word of a bank ends after 8 or 16 of its groups, that is after a
+  // multiple of 8 groups of the user, so no chunk runs past a word's end.
+  wire        word_complete = |(match & beat_word_end);
   wire        any_match     = |match;
   wire        user_end      = beat_take & beat_user_last;
-  // The last chunk of a user never both fills a word of a bank and leaves
-  // a part word there, so a flush always closes the current buffer.
   wire        flush         = user_end & (beat_tail != 3'd0) & (active | any_match);
   wire        write_grant;
 
   // buffer state
-  reg  [2:0]  pending_next;
-  reg  [1:0]  current_next;
-  reg  [1:0]  current_next_plus;
+  reg  [1:0]  pending_next;
+  wire        current_next = current_buffer ^ (word_complete | flush);
 
   always @* begin
     pending_next = pending;
@@ -103,32 +111,23 @@ module lenc_bank_slice (
     end
     if (word_complete || flush) begin
       pending_next[current_buffer] = 1'b1;
-      current_next                 = next_buffer;
-    end else begin
-      current_next                 = current_buffer;
     end
-    current_next_plus = (current_next == 2'd2) ? 2'd0 : current_next + 2'd1;
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      pending        <= 3'd0;
-      current_buffer <= 2'd0;
-      current_parity <= 1'b0;
+      pending        <= 2'd0;
+      current_buffer <= 1'b0;
       active         <= 1'b0;
-      write_pointer  <= 2'd0;
+      write_pointer  <= 1'b0;
       write_count    <= 7'd0;
       hold_request   <= 1'b0;
     end else begin
       pending        <= pending_next;
       current_buffer <= current_next;
-      hold_request   <= pending_next[current_next] | pending_next[current_next_plus];
-
-      if (user_end) begin
-        current_parity <= 1'b0;
-      end else if (word_complete) begin
-        current_parity <= ~current_parity;
-      end
+      // A write can wait for the port, so the bus holds while the buffer
+      // that the next chunk fills is still waiting for its write.
+      hold_request   <= pending_next[current_next];
 
       if (user_end) begin
         active <= 1'b0;
@@ -137,7 +136,7 @@ module lenc_bank_slice (
       end
 
       if (write_grant) begin
-        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= ~write_pointer;
       end
 
       if (write_restart) begin
@@ -150,9 +149,9 @@ module lenc_bank_slice (
 
   // group storage
   always @(posedge clk) begin
-    for (b = 0; b < 3; b = b + 1) begin
+    for (b = 0; b < 2; b = b + 1) begin
       for (q = 0; q < 16; q = q + 1) begin
-        if (position_write[q] && (position_spill[q] ? next_buffer : current_buffer) == b[1:0]) begin
+        if (position_write[q] && current_buffer == b[0]) begin
           buffers[96*b + 6*q +: 6] <= position_data[6*q +: 6];
         end
       end
@@ -175,25 +174,17 @@ module lenc_bank_slice (
 
   // A slot holds the even group in bits 5:0 and the odd group in bits 11:6.
   // The reader joins them by the group size of the tone.
-  reg  [95:0]  write_groups;
-  reg  [2:0]   write_tail;
-  reg          write_pair;
+  wire [95:0]  write_groups = write_pointer ? buffers[191:96] : buffers[95:0];
+  wire [2:0]   write_tail   = buffer_tail[write_pointer];
+  wire         write_pair   = buffer_pair[write_pointer];
   reg  [127:0] write_data;
   reg          slot_valid;
 
   always @* begin
-    case (write_pointer)
-      2'd0:    write_groups = buffers[95:0];
-      2'd1:    write_groups = buffers[191:96];
-      default: write_groups = buffers[287:192];
-    endcase
-    write_tail = buffer_tail[write_pointer];
-    write_pair = buffer_pair[write_pointer];
-
     for (k = 0; k < 8; k = k + 1) begin
-      slot_valid                = (write_tail == 3'd0) || (k[2:0] < write_tail);
-      write_data[16*k +: 6]     = slot_valid ? write_groups[12*k +: 6] : 6'd0;
-      write_data[16*k + 6 +: 6] = (slot_valid && write_pair) ? write_groups[12*k + 6 +: 6] : 6'd0;
+      slot_valid                 = (write_tail == 3'd0) || (k[2:0] < write_tail);
+      write_data[16*k +: 6]      = slot_valid ? write_groups[12*k +: 6] : 6'd0;
+      write_data[16*k + 6 +: 6]  = (slot_valid && write_pair) ? write_groups[12*k + 6 +: 6] : 6'd0;
       write_data[16*k + 12 +: 4] = 4'd0;
     end
   end

@@ -15,7 +15,6 @@ module lenc_lane (
   input  wire [15:0]  bus_stream,
   input  wire [15:0]  bus_subblock,
   input  wire [31:0]  bus_position,
-  input  wire [7:0]   bus_parity,
   input  wire [7:0]   bus_word_end,
   input  wire         bus_pair,
   input  wire [2:0]   bus_tail,
@@ -48,7 +47,6 @@ module lenc_lane (
   reg  [7:0]  beat_hit;
   reg  [15:0] beat_subblock;
   reg  [31:0] beat_position;
-  reg  [7:0]  beat_parity;
   reg  [7:0]  beat_word_end;
   reg  [47:0] beat_data;
   reg         beat_pair;
@@ -76,7 +74,6 @@ module lenc_lane (
       beat_hit         <= stream_hit;
       beat_subblock    <= bus_subblock;
       beat_position    <= bus_position;
-      beat_parity      <= bus_parity;
       beat_word_end    <= bus_word_end;
       beat_data        <= bus_data;
       beat_pair        <= bus_pair;
@@ -162,7 +159,6 @@ module lenc_lane (
         .beat_hit       (beat_hit),
         .beat_subblock  (beat_subblock),
         .beat_position  (beat_position),
-        .beat_parity    (beat_parity),
         .beat_word_end  (beat_word_end),
         .beat_data      (beat_data),
         .beat_pair      (beat_pair),

@@ -25,7 +25,6 @@ module lenc_parser (
   output reg  [15:0]  bus_stream,
   output reg  [15:0]  bus_subblock,
   output reg  [31:0]  bus_position,
-  output reg  [7:0]   bus_parity,
   output reg  [7:0]   bus_word_end,
   output reg          bus_pair,
   output reg  [2:0]   bus_tail,
@@ -34,46 +33,64 @@ module lenc_parser (
 );
 
   integer i;
+  integer j;
   integer u;
   integer g;
+  integer h;
 
   // ==========================================================================
-  // Small modulo and quotient
+  // Small divisions
   // ==========================================================================
 
-  function [1:0] remainder_of_three;
-    input [3:0] value;
+  // Divides a group offset below period + 8 by the period of the user's
+  // banks, giving {quotient, remainder}. Both are below 16, so the
+  // subtractions run on four bits.
+  function [7:0] divide_by_period;
+    input [4:0] value;
+    input [4:0] period;
+    reg   [3:0] low;
     begin
-      case (value)
-        4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: remainder_of_three = 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       remainder_of_three = 2'd1;
-        default:                              remainder_of_three = 2'd2;
+      low = value[3:0];
+      case (period)
+        5'd1:    divide_by_period = {low, 4'd0};
+        5'd2:    divide_by_period = {value[4:1], 3'd0, value[0]};
+        5'd3:    begin
+                   if (value >= 5'd9)      divide_by_period = {4'd3, low - 4'd9};
+                   else if (value >= 5'd6) divide_by_period = {4'd2, low - 4'd6};
+                   else if (value >= 5'd3) divide_by_period = {4'd1, low - 4'd3};
+                   else                    divide_by_period = {4'd0, low};
+                 end
+        5'd4:    divide_by_period = {1'b0, value[4:2], 2'd0, value[1:0]};
+        5'd6:    begin
+                   if (value >= 5'd12)     divide_by_period = {4'd2, low - 4'd12};
+                   else if (value >= 5'd6) divide_by_period = {4'd1, low - 4'd6};
+                   else                    divide_by_period = {4'd0, low};
+                 end
+        5'd8:    divide_by_period = {2'd0, value[4:3], 1'b0, value[2:0]};
+        5'd9:    divide_by_period = (value >= 5'd9)  ? {4'd1, low - 4'd9}  : {4'd0, low};
+        5'd12:   divide_by_period = (value >= 5'd12) ? {4'd1, low - 4'd12} : {4'd0, low};
+        default: divide_by_period = {3'd0, value[4], low};
       endcase
     end
   endfunction
 
-  function [1:0] remainder_of;
-    input [3:0] value;
-    input [1:0] divisor_m1;
+  // Splits a bank residue into {subblock offset, stream offset}.
+  function [3:0] split_residue;
+    input [3:0] residue;
+    input [1:0] streams_m1;
+    reg   [1:0] sub;
     begin
-      case (divisor_m1)
-        2'd0:    remainder_of = 2'd0;
-        2'd1:    remainder_of = {1'b0, value[0]};
-        2'd2:    remainder_of = remainder_of_three(value);
-        default: remainder_of = value[1:0];
-      endcase
-    end
-  endfunction
-
-  function [3:0] quotient_of;
-    input [3:0] value;
-    input [1:0] divisor_m1;
-    begin
-      case (divisor_m1)
-        2'd0:    quotient_of = value;
-        2'd1:    quotient_of = {1'b0, value[3:1]};
-        2'd2:    quotient_of = value / 4'd3;
-        default: quotient_of = {2'd0, value[3:2]};
+      case (streams_m1)
+        2'd0:    split_residue = {residue[1:0], 2'd0};
+        2'd1:    split_residue = {residue[2:1], 1'b0, residue[0]};
+        2'd2:    begin
+                   if (residue >= 4'd9)      sub = 2'd3;
+                   else if (residue >= 4'd6) sub = 2'd2;
+                   else if (residue >= 4'd3) sub = 2'd1;
+                   else                      sub = 2'd0;
+                   split_residue = {sub, residue[1:0] - {sub[0], 1'b0} - sub};
+                 end
+        default: split_residue = {residue[3:2], residue[1:0]};
       endcase
     end
   endfunction
@@ -156,20 +173,8 @@ module lenc_parser (
 
   wire [3:0] record_bpt = head_record[3:0];
   wire [2:0] record_ru  = head_record[14:12];
-
-  reg         stage_valid;
-  reg  [47:0] stage_data;
-  reg  [3:0]  stage_groups;
-  reg         stage_user_last;
-  reg         stage_symbol_last;
-  reg  [2:0]  stage_size;
-  reg         stage_pair;
-  reg  [1:0]  stage_stream_first;
-  reg  [1:0]  stage_stream_m1;
-  reg  [1:0]  stage_sub_first;
-  reg  [1:0]  stage_sub_m1;
-  reg  [2:0]  stage_tail;
-  reg  [2:0]  record_tail;
+  reg  [2:0] record_tail;
+  reg  [4:0] record_period;
 
   // tones of the RU modulo 8, the filled slots of a region's last word
   always @* begin
@@ -181,6 +186,34 @@ module lenc_parser (
       default: record_tail = 3'd0;
     endcase
   end
+
+  // banks of the user, streams times subblocks
+  always @* begin
+    case ({head_record[7:6], head_record[11:10]})
+      4'b0000:                   record_period = 5'd1;
+      4'b0001, 4'b0100:          record_period = 5'd2;
+      4'b0010, 4'b1000:          record_period = 5'd3;
+      4'b0011, 4'b1100, 4'b0101: record_period = 5'd4;
+      4'b0110, 4'b1001:          record_period = 5'd6;
+      4'b0111, 4'b1101:          record_period = 5'd8;
+      4'b1010:                   record_period = 5'd9;
+      4'b1011, 4'b1110:          record_period = 5'd12;
+      default:                   record_period = 5'd16;
+    endcase
+  end
+
+  reg         stage_valid;
+  reg  [47:0] stage_data;
+  reg  [3:0]  stage_groups;
+  reg         stage_user_last;
+  reg         stage_symbol_last;
+  reg  [2:0]  stage_size;
+  reg         stage_pair;
+  reg  [1:0]  stage_stream_first;
+  reg  [1:0]  stage_stream_m1;
+  reg  [1:0]  stage_sub_first;
+  reg  [2:0]  stage_tail;
+  reg  [4:0]  stage_period;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -201,71 +234,86 @@ module lenc_parser (
       stage_stream_first <= head_record[5:4];
       stage_stream_m1    <= head_record[7:6];
       stage_sub_first    <= head_record[9:8];
-      stage_sub_m1       <= head_record[11:10];
       stage_tail         <= record_tail;
+      stage_period       <= record_period;
     end
   end
 
   // ==========================================================================
-  // Group destinations
+  // Bank of each group
   // ==========================================================================
 
-  // Running position of the user's next group: its stream offset, its
-  // subblock offset and its group count within the bank, modulo 32.
-  reg  [1:0]  stream_offset;
-  reg  [1:0]  sub_offset;
-  reg  [4:0]  bank_group;
-
-  reg  [3:0]  stream_sum;
-  reg  [3:0]  stream_carry;
-  reg  [3:0]  sub_sum;
-  reg  [3:0]  sub_carry;
-  reg  [1:0]  group_stream_offset [0:8];
-  reg  [1:0]  group_sub_offset    [0:8];
-  reg  [4:0]  group_bank_group    [0:8];
-  reg  [47:0] spread_data;
+  // Group G of a user goes to the bank of residue G mod P, P being the
+  // user's streams times subblocks, as group G / P of that bank. The
+  // running residue and bank group count belong to the user's next group.
+  reg  [3:0]  residue;
+  reg  [3:0]  bank_group;
+  reg  [7:0]  group_division [0:8];
   reg  [7:0]  group_valid;
 
   always @* begin
     for (i = 0; i <= 8; i = i + 1) begin
-      stream_sum             = {2'd0, stream_offset} + i[3:0];
-      group_stream_offset[i] = remainder_of(stream_sum, stage_stream_m1);
-      stream_carry           = quotient_of(stream_sum, stage_stream_m1);
-      sub_sum                = {2'd0, sub_offset} + stream_carry;
-      group_sub_offset[i]    = remainder_of(sub_sum, stage_sub_m1);
-      sub_carry              = quotient_of(sub_sum, stage_sub_m1);
-      group_bank_group[i]    = bank_group + {1'b0, sub_carry};
+      group_division[i] = divide_by_period({1'b0, residue} + i[4:0], stage_period);
     end
-
-    // s-bit groups to 6-bit fields, zero above the group
-    spread_data = 48'd0;
     for (i = 0; i < 8; i = i + 1) begin
-      case (stage_size)
-        3'd1:    spread_data[6*i +: 6] = {5'd0, stage_data[i]};
-        3'd2:    spread_data[6*i +: 6] = {4'd0, stage_data[2*i +: 2]};
-        3'd3:    spread_data[6*i +: 6] = {3'd0, stage_data[3*i +: 3]};
-        3'd4:    spread_data[6*i +: 6] = {2'd0, stage_data[4*i +: 4]};
-        3'd5:    spread_data[6*i +: 6] = {1'd0, stage_data[5*i +: 5]};
-        default: spread_data[6*i +: 6] = stage_data[6*i +: 6];
-      endcase
       group_valid[i] = (i[3:0] < stage_groups);
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      stream_offset <= 2'd0;
-      sub_offset    <= 2'd0;
-      bank_group    <= 5'd0;
+      residue    <= 4'd0;
+      bank_group <= 4'd0;
     end else if (advance && stage_valid) begin
       if (stage_user_last) begin
-        stream_offset <= 2'd0;
-        sub_offset    <= 2'd0;
-        bank_group    <= 5'd0;
+        residue    <= 4'd0;
+        bank_group <= 4'd0;
       end else begin
-        stream_offset <= group_stream_offset[8];
-        sub_offset    <= group_sub_offset[8];
-        bank_group    <= group_bank_group[8];
+        residue    <= group_division[8][3:0];
+        bank_group <= bank_group + group_division[8][7:4];
+      end
+    end
+  end
+
+  reg         split_valid;
+  reg  [47:0] split_data;
+  reg  [7:0]  split_group_valid;
+  reg  [31:0] split_residue_of;
+  reg  [31:0] split_wrap;
+  reg  [3:0]  split_bank_group;
+  reg  [2:0]  split_size;
+  reg         split_pair;
+  reg  [1:0]  split_stream_first;
+  reg  [1:0]  split_stream_m1;
+  reg  [1:0]  split_sub_first;
+  reg  [2:0]  split_tail;
+  reg         split_user_last;
+  reg         split_symbol_last;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
+    end else if (advance) begin
+      split_valid <= stage_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance && stage_valid) begin
+      split_data         <= stage_data;
+      split_group_valid  <= group_valid;
+      split_bank_group   <= bank_group;
+      split_size         <= stage_size;
+      split_pair         <= stage_pair;
+      split_stream_first <= stage_stream_first;
+      split_stream_m1    <= stage_stream_m1;
+      split_sub_first    <= stage_sub_first;
+      split_tail         <= stage_tail;
+      split_user_last    <= stage_user_last;
+      split_symbol_last  <= stage_symbol_last;
+      for (h = 0; h < 8; h = h + 1) begin
+        split_residue_of[4*h +: 4] <= group_division[h][3:0];
+        split_wrap[4*h +: 4]       <= group_division[h][7:4];
       end
     end
   end
@@ -274,36 +322,57 @@ module lenc_parser (
   // Bus register
   // ==========================================================================
 
-  // A word holds 16 groups of paired tones or 8 single-group tones. The
-  // single groups take the even positions so that every slot has the same
-  // layout.
-  always @(posedge clk) begin
-    if (rst) begin
-      bus_valid <= 1'b0;
-    end else if (advance) begin
-      bus_valid <= stage_valid;
+  reg  [47:0] spread_data;
+  reg  [3:0]  group_split [0:7];
+  reg  [3:0]  group_bank_group [0:7];
+
+  always @* begin
+    for (j = 0; j < 8; j = j + 1) begin
+      group_split[j]      = split_residue(split_residue_of[4*j +: 4], split_stream_m1);
+      group_bank_group[j] = split_bank_group + split_wrap[4*j +: 4];
+    end
+
+    // s-bit groups to 6-bit fields, zero above the group
+    spread_data = 48'd0;
+    for (j = 0; j < 8; j = j + 1) begin
+      case (split_size)
+        3'd1:    spread_data[6*j +: 6] = {5'd0, split_data[j]};
+        3'd2:    spread_data[6*j +: 6] = {4'd0, split_data[2*j +: 2]};
+        3'd3:    spread_data[6*j +: 6] = {3'd0, split_data[3*j +: 3]};
+        3'd4:    spread_data[6*j +: 6] = {2'd0, split_data[4*j +: 4]};
+        3'd5:    spread_data[6*j +: 6] = {1'd0, split_data[5*j +: 5]};
+        default: spread_data[6*j +: 6] = split_data[6*j +: 6];
+      endcase
     end
   end
 
   always @(posedge clk) begin
-    if (advance && stage_valid) begin
-      bus_group_valid <= group_valid;
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else if (advance) begin
+      bus_valid <= split_valid;
+    end
+  end
+
+  // A word holds 16 groups of paired tones or 8 single-group tones. The
+  // position is the group count in the word, less its top bit for single
+  // groups.
+  always @(posedge clk) begin
+    if (advance && split_valid) begin
+      bus_group_valid <= split_group_valid;
       bus_data        <= spread_data;
-      bus_pair        <= stage_pair;
-      bus_tail        <= stage_tail;
-      bus_user_last   <= stage_user_last;
-      bus_symbol_last <= stage_symbol_last;
+      bus_pair        <= split_pair;
+      bus_tail        <= split_tail;
+      bus_user_last   <= split_user_last;
+      bus_symbol_last <= split_symbol_last;
       for (g = 0; g < 8; g = g + 1) begin
-        bus_stream[2*g +: 2]   <= stage_stream_first + group_stream_offset[g];
-        bus_subblock[2*g +: 2] <= stage_sub_first + group_sub_offset[g];
-        if (stage_pair) begin
-          bus_position[4*g +: 4] <= group_bank_group[g][3:0];
-          bus_parity[g]          <= group_bank_group[g][4];
-          bus_word_end[g]        <= (group_bank_group[g][3:0] == 4'd15);
+        bus_stream[2*g +: 2]   <= split_stream_first + group_split[g][1:0];
+        bus_subblock[2*g +: 2] <= split_sub_first + group_split[g][3:2];
+        bus_position[4*g +: 4] <= {split_pair & group_bank_group[g][3], group_bank_group[g][2:0]};
+        if (split_pair) begin
+          bus_word_end[g] <= (group_bank_group[g] == 4'd15);
         end else begin
-          bus_position[4*g +: 4] <= {group_bank_group[g][2:0], 1'b0};
-          bus_parity[g]          <= group_bank_group[g][3];
-          bus_word_end[g]        <= (group_bank_group[g][2:0] == 3'd7);
+          bus_word_end[g] <= (group_bank_group[g][2:0] == 3'd7);
         end
       end
     end
