@@ -128,9 +128,10 @@ in Verilator.
                            or write waiting through the reset accepted in the first
                            cycle after it
    registers     small     reset values, read-only and unlisted addresses, byte strobes,  R6, S3
-                           a write and a read of CTRL in the same cycle, four invalid
-                           PPDUs (discarded, ERROR.DESC, no request), write-one-to-clear,
-                           CTRL.ENABLE 0 holding desc_ready low, STATUS.BUSY, wrong
+                           a write and a read of CTRL in the same cycle, 17 invalid
+                           PPDUs, one per rule of validity (discarded, ERROR.DESC, no
+                           request), write-one-to-clear, CTRL.ENABLE 0 holding
+                           desc_ready low, STATUS.BUSY, wrong
                            din_user words taken on both core phases, each recorded and
                            cleared, COMMAND.CLEAR_COUNTS written from 2 cycles before to
                            41 cycles after a symbol end placed on either phase, the case

@@ -1660,15 +1660,63 @@ module lenc_tb;
 
   // ---- registers ---------------------------------------------------------------------
 
-  function automatic logic [127:0] corrupt_descriptor(logic [127:0] descriptor, int variant);
-    logic [127:0] bad;
-    bad = descriptor;
-    case (variant)
-      0:       bad[6:5]     = 2'd3;
-      1:       bad[127]     = 1'b1;
-      2:       bad[108:105] = 4'd3;
-      default: bad[23:9]    = 15'd0;
+  function automatic int code_length(logic [127:0] descriptor);
+    return 648 * (int'(descriptor[6:5]) + 1);
+  endfunction
+
+  function automatic int information_length(logic [127:0] descriptor);
+    case (descriptor[8:7])
+      2'd0:    return code_length(descriptor) / 2;
+      2'd1:    return code_length(descriptor) * 2 / 3;
+      2'd2:    return code_length(descriptor) * 3 / 4;
+      default: return code_length(descriptor) * 5 / 6;
     endcase
+  endfunction
+
+  // One broken rule of PPDU validity per variant, on a PPDU of two users
+  // that is valid as given.
+  localparam int INVALID_VARIANTS = 17;
+
+  function automatic logic [127:0] invalid_descriptor(logic [127:0] first, logic [127:0] descriptor, int index,
+                                                       int variant);
+    logic [127:0] bad;
+    int           k;
+    int           n;
+    bad = descriptor;
+    k   = information_length(descriptor);
+    n   = code_length(descriptor);
+    if (index == 0)
+      case (variant)
+        0:  bad[6:5]     = 2'd3;
+        1:  bad[127]     = 1'b1;
+        2:  bad[108:105] = 4'd3;
+        3:  bad[23:9]    = 15'd0;
+        4:  bad[125:123] = 3'd6;
+        5:  begin bad[34:24] = 11'(k);     bad[49:35] = 15'd0; end
+        6:  begin bad[34:24] = 11'(k - 1); bad[49:35] = 15'd1; end
+        7:  begin bad[59:50] = 10'(n - k + 1); bad[74:60] = 15'd0; end
+        8:  bad[49:35]   = bad[23:9] + 15'd1;
+        9:  bad[74:60]   = bad[23:9] + 15'd1;
+        10: bad[100:86]  = bad[23:9] + 15'd1;
+        11: begin bad[102:101] = 2'd3; bad[104:103] = 2'd1; end
+        12: begin bad[110:109] = 2'd3; bad[112:111] = 2'd1; end
+        13: begin bad[112:111] = 2'd1; bad[125:123] = 3'd4; end
+        14: bad[122:113]  = 10'd979;
+        default: ;
+      endcase
+    else
+      case (variant)
+        15: bad[3:0] = first[3:0];
+        16: begin
+          bad[102:101] = first[102:101];
+          bad[104:103] = 2'd0;
+          bad[110:109] = first[110:109];
+          bad[112:111] = 2'd0;
+          bad[125:123] = first[125:123];
+          bad[122:113] = first[122:113] + 10'd1;
+        end
+        default: ;
+      endcase
     return bad;
   endfunction
 
@@ -1822,21 +1870,25 @@ module lenc_tb;
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after the joint write");
 
     // invalid PPDUs are discarded with ERROR.DESC
-    for (int variant = 0; variant < 4; variant++) begin
+    if (ppdu_users[0] != 2)
+      fail("bench: the invalid PPDUs are built on a first PPDU of two users");
+    for (int variant = 0; variant < INVALID_VARIANTS; variant++) begin
       @(negedge clk_core);
-      for (int i = 0; i < ppdu_users[0]; i++) begin
-        desc_queue.push_back(i == 0 ? corrupt_descriptor(desc_memory[i], variant) : desc_memory[i]);
+      for (int i = 0; i < 2; i++) begin
+        desc_queue.push_back(invalid_descriptor(desc_memory[0], desc_memory[i], i, variant));
         desc_queue_bad.push_back(1'b1);
       end
       wait (bad_ppdus_closed == variant + 1);
       wait_core(EVENT_WINDOW + 60);
       if (request_index != 0)
-        fail($sformatf("request made for an invalid PPDU (variant %0d)", variant));
+        fail($sformatf("request made for invalid PPDU %0d", variant));
       reg_expect(ADDR_ERROR, 32'h2, $sformatf("ERROR after invalid PPDU %0d", variant));
-      reg_write(ADDR_ERROR, 32'h2, 4'b1110);
-      reg_expect(ADDR_ERROR, 32'h2, "ERROR after a clear without byte 0");
-      reg_write(ADDR_ERROR, 32'h1);
-      reg_expect(ADDR_ERROR, 32'h2, "ERROR after clearing the other bit");
+      if (variant == 0) begin
+        reg_write(ADDR_ERROR, 32'h2, 4'b1110);
+        reg_expect(ADDR_ERROR, 32'h2, "ERROR after a clear without byte 0");
+        reg_write(ADDR_ERROR, 32'h1);
+        reg_expect(ADDR_ERROR, 32'h2, "ERROR after clearing the other bit");
+      end
       reg_write(ADDR_ERROR, 32'h2);
       reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
     end
