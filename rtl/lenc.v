@@ -331,7 +331,6 @@ module lenc #(
   wire [15:0]  bus_stream;
   wire [15:0]  bus_subblock;
   wire [31:0]  bus_position;
-  wire [7:0]   bus_parity;
   wire [7:0]   bus_word_end;
   wire         bus_pair;
   wire [2:0]   bus_tail;
@@ -365,7 +364,6 @@ module lenc #(
     .bus_stream      (bus_stream),
     .bus_subblock    (bus_subblock),
     .bus_position    (bus_position),
-    .bus_parity      (bus_parity),
     .bus_word_end    (bus_word_end),
     .bus_pair        (bus_pair),
     .bus_tail        (bus_tail),
@@ -427,7 +425,6 @@ module lenc #(
         .bus_stream      (bus_stream),
         .bus_subblock    (bus_subblock),
         .bus_position    (bus_position),
-        .bus_parity      (bus_parity),
         .bus_word_end    (bus_word_end),
         .bus_pair        (bus_pair),
         .bus_tail        (bus_tail),
