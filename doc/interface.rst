@@ -338,8 +338,9 @@ stream in use, and a PPDU when its last symbol is completed. Each
 counter increments by exactly one for each event, and a COMMAND write
 with CLEAR_COUNTS set clears both counters exactly once. An event in
 the same core cycle as the clear is counted after it, so the counter
-reads 1. PPDU_COUNT, SYMBOL_COUNT and STATUS are kept in the core
-domain and read 0 while the core is in reset.
+reads 1. PPDU_COUNT, SYMBOL_COUNT and STATUS.BUSY are kept in the core
+domain and read 0 while the core is in reset, and STATUS.CORE_RESET
+then reads 1.
 
 9. Requests that meet
 =====================
@@ -383,7 +384,8 @@ to its clock, and the logic enters and leaves reset on clock edges. A
 domain is in reset from the third rising edge of its clock after its pin
 falls until the third rising edge after the pin rises. No port of a
 domain completes a transfer while that domain is in reset. The pin must
-stay low for at least four cycles of its clock.
+stay low for at least four cycles of its clock, and high for at least
+four cycles before it falls again.
 
 .. table:: Resets of one domain alone
 
@@ -393,8 +395,9 @@ stay low for at least four cycles of its clock.
    rst_core_n   din_req_valid, din_ready, desc_ready and streamN_valid are low.
                 The PPDU in flight and every outstanding request are discarded,
                 and upstream must discard its own copies. PPDU_COUNT,
-                SYMBOL_COUNT and STATUS read 0. CTRL and ERROR keep their
-                values. The pass-through keeps running.
+                SYMBOL_COUNT and STATUS.BUSY read 0 and STATUS.CORE_RESET
+                reads 1. CTRL and ERROR keep their values. The pass-through
+                keeps running.
    rst_reg_n    The AXI ready and valid outputs are low, and CTRL, ERROR and the
                 AXI channels return to their reset values. A core event that
                 falls while the register domain is in reset is not recorded in

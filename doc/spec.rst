@@ -46,6 +46,7 @@ of the table.
    lenc_parity           ROWS shifter lanes, row sums, base matrices, parity recursion  clk_core
    lenc_cwbuf            codeword buffer on two 64x64 macros, coded-bit emitter         clk_core
    lenc_parser           stream and segment parser, 48 bits per cycle                   clk_core
+   lenc_halves           bank-half ownership, symbol and PPDU completion                clk_core
    lenc_lane (x4)        one stream: four bank slices, tone-order reader, read-ahead    clk_core
    lenc_stream_out (x4)  output register and skid buffer of one stream                  clk_core
    lenc_passthrough      two register stages of the LLR bus                             clk_core
@@ -136,10 +137,36 @@ two codewords, or of a codeword and padding.
 ----------
 
 The core reports to lenc_regs, each as a one-cycle pulse, a symbol
-completed on every stream in use, a PPDU completed, a word with a wrong
-din_user, and an invalid PPDU discarded, with the level busy. lenc_regs
+completed on every stream in use (evt_symbol_done), a PPDU completed
+(evt_ppdu_done), a word with a wrong din_user (evt_din_user) and an
+invalid PPDU discarded (evt_desc_error), with the level busy. lenc_regs
 returns the level enable (CTRL.ENABLE, 1 while the register domain is
-in reset) and a one-cycle pulse clear_counts in the core domain.
+in reset). The counters and the clear command stay inside lenc_regs.
+lenc_desc also takes evt_ppdu_done, which releases desc_ready.
+
+3.7 Unit-local interfaces
+-------------------------
+
+The interfaces below join units that were designed together. They are
+listed so that the top can be read.
+
+.. table:: Unit-local interfaces
+
+   =============== =========================== ===============================================
+   prefix          from, to                    content
+   =============== =========================== ===============================================
+   cw_write_*      lenc_parity, lenc_cwbuf     sub-block writes into a slot, last of codeword
+   cw_read_*       lenc_parity, lenc_cwbuf     second-pass reads, data two cycles later
+   cw_slot_full    lenc_cwbuf, lenc_parity     slots holding a codeword not yet emitted
+   bus_*           lenc_parser, lenc_lane      eight groups with stream, subblock and slot
+                                               position, registered along the middle band
+   lane_hold       lenc_lane, lenc_parser      a slice still holds a word that the next
+                                               chunk needs
+   symbol_*        lenc_parser, lenc_halves    start and end of a symbol on the bus
+   write_*         lenc_halves, lenc_parser    the half being written and whether it is free
+   read_*          lenc_halves, lenc_lane      the half each reader may read
+   word_*          lenc_lane, lenc_stream_out  output words with the last word of a symbol
+   =============== =========================== ===============================================
 
 4. Encoding
 ===========
