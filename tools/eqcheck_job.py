@@ -35,6 +35,15 @@ def quoted(names):
     return "[" + ", ".join(f"'{name}'" for name in names) + "]"
 
 
+def golden_x(findings):
+    """dont_care where the reference holds values that the RTL leaves open."""
+    with open(findings) as lines:
+        kinds = {line.split(None, 1)[0] for line in lines if line.strip()}
+    if kinds & {"x", "undriven", "full_case", "parallel_case"}:
+        return "dont_care"
+    return "free"
+
+
 def needed_keys(hints):
     """Keys that the synthesis hints ask the job for."""
     keys = {}
@@ -52,6 +61,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--hints", required=True)
+    parser.add_argument("--findings", required=True, help="findings of gatesyn ref")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
@@ -83,7 +93,7 @@ def main():
         "verilog_design2_top": args.top,
         "liberty_files": quoted(os.path.realpath(lib) for lib in args.lib),
         "mode": "replace",
-        "golden_x": "free",
+        "golden_x": golden_x(args.findings),
         "coarse_cells": "true",
         "clock": quoted(args.clock),
         "constants": "{" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
