@@ -24,6 +24,7 @@ RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 MACROS        := fakeram_256x128 fakeregfile_64x64
 SDC_FUNC      := constraints/lenc_func.sdc
 SDC_SHIFT     := constraints/lenc_shift.sdc
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
@@ -44,7 +45,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tc
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all synth floorplan place eqcheck early check clean FORCE
+.PHONY: all synth floorplan place eqcheck early check picture clean FORCE
 
 all: place eqcheck early check
 
@@ -54,6 +55,7 @@ place:     $(PLACED).odb
 eqcheck:   $(EQUIV_DIR)/passed
 early:     $(BUILD)/early.passed
 check:     $(BUILD)/check.passed
+picture:   $(BUILD)/placed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -123,7 +125,8 @@ $(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
 	$(call run,reference,$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G ROWS=$(ROWS) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES))
 	$(call run,eqcheck_job,$(EQUIV_JOB) --job $(EQUIV_DIR) --top $(TOP) --netlist $(PLACED).v \
-	    --hints $(SYNTH_DIR)/hints $(addprefix --lib ,$(SS_LIBS)) --clock clk_core --clock clk_reg \
+	    --hints $(SYNTH_DIR)/hints --findings $(EQUIV_DIR)/in/findings.txt $(addprefix --lib ,$(SS_LIBS)) \
+	    --clock clk_core --clock clk_reg \
 	    --constant scan_en=0 --remove-port scan_out --threads $(THREADS))
 	$(call run,eqcheck,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN))
 	@touch $@
@@ -144,3 +147,10 @@ $(STAMPS)/check: $(PLACED).odb FORCE
 $(BUILD)/check.passed: $(STAMPS)/check
 	$(call run,check,DEF=$(PLACED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@touch $@
+
+# ============================================================================
+# Picture
+# ============================================================================
+$(BUILD)/placed.png: $(PLACED).odb flow/picture.tcl
+	$(call run,picture,QT_QPA_PLATFORM=offscreen DEF=$(PLACED).def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl)
