@@ -128,13 +128,14 @@ in Verilator.
                            or write waiting through the reset accepted in the first
                            cycle after it
    registers     small     reset values, read-only and unlisted addresses, byte strobes,  R6, S3
-                           a write and a read of CTRL in the same cycle, 17 invalid
-                           PPDUs, one per rule of validity (discarded, ERROR.DESC, no
-                           request), write-one-to-clear, CTRL.ENABLE 0 holding
-                           desc_ready low, STATUS.BUSY, wrong
-                           din_user words taken on both core phases, each recorded and
-                           cleared, COMMAND.CLEAR_COUNTS written from 2 cycles before to
-                           41 cycles after a symbol end placed on either phase, the case
+                           a write and a read of CTRL in the same cycle, 50 invalid
+                           PPDUs (one per rule of validity, and the shortening and
+                           puncturing limits in all twelve codes) discarded with
+                           ERROR.DESC and no request, write-one-to-clear, CTRL.ENABLE 0
+                           holding desc_ready low, STATUS.BUSY, wrong din_user words
+                           taken on both core phases, each recorded and cleared,
+                           COMMAND.CLEAR_COUNTS written from 2 cycles before to 41
+                           cycles after a symbol end placed on either phase, the case
                            repeated as often as these trials need
    backpressure  ofdma     one stream held for 6,000 cycles at the start of a symbol      S5
                            while the others finish it and stay within one symbol, then

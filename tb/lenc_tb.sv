@@ -1674,17 +1674,22 @@ module lenc_tb;
   endfunction
 
   // One broken rule of PPDU validity per variant, on a PPDU of two users
-  // that is valid as given.
+  // that is valid as given. The limits of shortening and puncturing are
+  // broken in each of the twelve codes (code -1 keeps the given one).
   localparam int INVALID_VARIANTS = 17;
 
   function automatic logic [127:0] invalid_descriptor(logic [127:0] first, logic [127:0] descriptor, int index,
-                                                       int variant);
+                                                       int variant, int code);
     logic [127:0] bad;
     int           k;
     int           n;
     bad = descriptor;
-    k   = information_length(descriptor);
-    n   = code_length(descriptor);
+    if (index == 0 && code >= 0) begin
+      bad[6:5] = 2'(code / 4);
+      bad[8:7] = 2'(code % 4);
+    end
+    k = information_length(bad);
+    n = code_length(bad);
     if (index == 0)
       case (variant)
         0:  bad[6:5]     = 2'd3;
@@ -1819,6 +1824,7 @@ module lenc_tb;
     int          symbol;
     int          trial;
     int          accepted;
+    int          invalid;
 
     load_case("small");
     set_traffic(20, 80, 0, 100, 0);
@@ -1872,26 +1878,31 @@ module lenc_tb;
     // invalid PPDUs are discarded with ERROR.DESC
     if (ppdu_users[0] != 2)
       fail("bench: the invalid PPDUs are built on a first PPDU of two users");
-    for (int variant = 0; variant < INVALID_VARIANTS; variant++) begin
-      @(negedge clk_core);
-      for (int i = 0; i < 2; i++) begin
-        desc_queue.push_back(invalid_descriptor(desc_memory[0], desc_memory[i], i, variant));
-        desc_queue_bad.push_back(1'b1);
+    invalid = 0;
+    for (int variant = 0; variant < INVALID_VARIANTS; variant++)
+      for (int code = -1; code < 12; code++) begin
+        if ((variant >= 5 && variant <= 7) == (code < 0))
+          continue;
+        @(negedge clk_core);
+        for (int i = 0; i < 2; i++) begin
+          desc_queue.push_back(invalid_descriptor(desc_memory[0], desc_memory[i], i, variant, code));
+          desc_queue_bad.push_back(1'b1);
+        end
+        invalid++;
+        wait (bad_ppdus_closed == invalid);
+        wait_core(EVENT_WINDOW + 60);
+        if (request_index != 0)
+          fail($sformatf("request made for invalid PPDU %0d (code %0d)", variant, code));
+        reg_expect(ADDR_ERROR, 32'h2, $sformatf("ERROR after invalid PPDU %0d (code %0d)", variant, code));
+        if (invalid == 1) begin
+          reg_write(ADDR_ERROR, 32'h2, 4'b1110);
+          reg_expect(ADDR_ERROR, 32'h2, "ERROR after a clear without byte 0");
+          reg_write(ADDR_ERROR, 32'h1);
+          reg_expect(ADDR_ERROR, 32'h2, "ERROR after clearing the other bit");
+        end
+        reg_write(ADDR_ERROR, 32'h2);
+        reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
       end
-      wait (bad_ppdus_closed == variant + 1);
-      wait_core(EVENT_WINDOW + 60);
-      if (request_index != 0)
-        fail($sformatf("request made for invalid PPDU %0d", variant));
-      reg_expect(ADDR_ERROR, 32'h2, $sformatf("ERROR after invalid PPDU %0d", variant));
-      if (variant == 0) begin
-        reg_write(ADDR_ERROR, 32'h2, 4'b1110);
-        reg_expect(ADDR_ERROR, 32'h2, "ERROR after a clear without byte 0");
-        reg_write(ADDR_ERROR, 32'h1);
-        reg_expect(ADDR_ERROR, 32'h2, "ERROR after clearing the other bit");
-      end
-      reg_write(ADDR_ERROR, 32'h2);
-      reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
-    end
     accepted = descriptors_accepted;
 
     // CTRL.ENABLE 0 holds the descriptors
