@@ -59,13 +59,16 @@ module lenc_desc (
   wire [95:0]  entry_parameters;
   wire         entry_open;
   wire [3:0]   entry_streams;
-  wire         pending_close;
   wire         close_valid;
   wire         close_error;
   wire         schedule_done;
   reg          start;
 
-  assign desc_ready = ~rst & enable & ~busy & ~pending_close;
+  // desc_ready falls in the cycle after a valid PPDU closes, and rises in the
+  // cycle of evt_ppdu_done, which follows the last word of the PPDU. Both
+  // are taken combinationally, so no descriptor is refused while none is in
+  // flight.
+  assign desc_ready = ~rst & enable & ~close_valid & (~busy | (evt_ppdu_done & schedule_done));
   assign accept     = desc_valid & desc_ready;
 
   lenc_desc_check u_check (
@@ -79,7 +82,6 @@ module lenc_desc (
     .entry_parameters (entry_parameters),
     .entry_open       (entry_open),
     .entry_streams    (entry_streams),
-    .pending_close    (pending_close),
     .close_valid      (close_valid),
     .close_error      (close_error)
   );

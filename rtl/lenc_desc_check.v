@@ -16,47 +16,16 @@ module lenc_desc_check (
   output wire [95:0]  entry_parameters,
   output wire         entry_open,
   output wire [3:0]   entry_streams,
-  output wire         pending_close,
   output wire         close_valid,
   output wire         close_error
 );
 
   // ==========================================================================
-  // Descriptor register
-  // ==========================================================================
-  always @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= load;
-    end
-  end
-
-  // The code is decoded and the extra counts are tested on capture, so that
-  // the checks behind the register fit one cycle together with the close.
-  reg [127:0] entry_data;
-  reg [11:0]  code_select;
-  reg         has_shrt_extra;
-  reg         has_punc_extra;
-
-  integer c;
-
-  always @(posedge clk) begin
-    if (load) begin
-      entry_data     <= desc_data;
-      has_shrt_extra <= |desc_data[49:35];
-      has_punc_extra <= |desc_data[74:60];
-      for (c = 0; c < 12; c = c + 1) begin
-        code_select[c] <= ({desc_data[6:5], desc_data[8:7]} == c[3:0]);
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Fields
+  // Fields on the port
   // ==========================================================================
   wire [3:0]  user;
-  wire        last;
+  wire [1:0]  length;
+  wire [1:0]  rate;
   wire [14:0] codewords;
   wire [10:0] shrt;
   wire [14:0] shrt_extra;
@@ -72,33 +41,27 @@ module lenc_desc_check (
   wire [2:0]  ru_size;
   wire [1:0]  reserved;
 
-  assign user         = entry_data[3:0];
-  assign last         = entry_data[4];
-  assign codewords    = entry_data[23:9];
-  assign shrt         = entry_data[34:24];
-  assign shrt_extra   = entry_data[49:35];
-  assign punc         = entry_data[59:50];
-  assign punc_extra   = entry_data[74:60];
-  assign rep_extra    = entry_data[100:86];
-  assign stream_first = entry_data[102:101];
-  assign stream_count = entry_data[104:103];
-  assign bpt          = entry_data[108:105];
-  assign sub_first    = entry_data[110:109];
-  assign sub_count    = entry_data[112:111];
-  assign tone_start   = entry_data[122:113];
-  assign ru_size      = entry_data[125:123];
-  assign reserved     = entry_data[127:126];
+  assign user         = desc_data[3:0];
+  assign length       = desc_data[6:5];
+  assign rate         = desc_data[8:7];
+  assign codewords    = desc_data[23:9];
+  assign shrt         = desc_data[34:24];
+  assign shrt_extra   = desc_data[49:35];
+  assign punc         = desc_data[59:50];
+  assign punc_extra   = desc_data[74:60];
+  assign rep_extra    = desc_data[100:86];
+  assign stream_first = desc_data[102:101];
+  assign stream_count = desc_data[104:103];
+  assign bpt          = desc_data[108:105];
+  assign sub_first    = desc_data[110:109];
+  assign sub_count    = desc_data[112:111];
+  assign tone_start   = desc_data[122:113];
+  assign ru_size      = desc_data[125:123];
+  assign reserved     = desc_data[127:126];
 
   // ==========================================================================
   // Code limits
   // ==========================================================================
-  // Each limit is compared with all twelve codes at once, and the code
-  // selects the outcome.
-  reg shrt_legal;
-  reg punc_legal;
-
-  integer i;
-
   function [10:0] information_limit;
     input [3:0] code;
     begin
@@ -139,101 +102,109 @@ module lenc_desc_check (
     end
   endfunction
 
-  // Largest shortening below K, largest puncturing at most n - K. A length
-  // code of 3 selects no code and fails both.
-  always @(*) begin
-    shrt_legal = 1'b0;
-    punc_legal = 1'b0;
-    for (i = 0; i < 12; i = i + 1) begin
-      if (code_select[i]) begin
-        shrt_legal = has_shrt_extra ? (shrt < information_limit(i[3:0]) - 11'd1) : (shrt < information_limit(i[3:0]));
-        punc_legal = has_punc_extra ? (punc < parity_limit(i[3:0])) : (punc <= parity_limit(i[3:0]));
-      end
+  function [9:0] tones_of;
+    input [2:0] size;
+    begin
+      case (size)
+        3'd0:    tones_of = 10'd24;
+        3'd1:    tones_of = 10'd48;
+        3'd2:    tones_of = 10'd102;
+        3'd3:    tones_of = 10'd234;
+        3'd4:    tones_of = 10'd468;
+        default: tones_of = 10'd980;
+      endcase
     end
-  end
+  endfunction
 
   // ==========================================================================
-  // Field checks
+  // Checks on capture
   // ==========================================================================
-  reg        bpt_legal;
-  reg [9:0]  ru_tones;
-  wire [2:0] stream_last;
-  wire [2:0] sub_last;
-  wire [10:0] tone_end;
-  wire       field_error;
+  // Every comparison is made on the descriptor as it arrives, and only the
+  // faults are registered. The verdict of a closing descriptor is then a
+  // wide OR in the next cycle, where it drives desc_ready.
+  reg  [125:0] entry_data;
+  reg  [15:0]  entry_held;
+  reg  [10:0]  entry_end;
+  reg  [40:0]  field_fault;
+  reg  [16:0]  order_fault;
+  reg          shares_pair;
+  reg          starts_inside;
+  reg          bpt_illegal;
+  reg  [3:0]   stream_mask;
+  reg  [3:0]   sub_mask;
+  reg  [11:0]  shrt_fault;
+  reg  [11:0]  punc_fault;
+  reg  [5:0]   tone_fault;
+  reg  [159:0] pair_end;
+  reg          open;
+  wire [15:0]  held;
+  wire [15:0]  overlap;
+  wire [2:0]   stream_last;
+  wire [2:0]   sub_last;
+  wire         has_shrt_extra;
+  wire         has_punc_extra;
+  wire         opening;
+
+  integer c;
+  integer s;
 
   always @(*) begin
     case (bpt)
-      4'd1, 4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd12: bpt_legal = 1'b1;
-      default:                                    bpt_legal = 1'b0;
+      4'd1, 4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd12: bpt_illegal = 1'b0;
+      default:                                    bpt_illegal = 1'b1;
     endcase
   end
 
+  // Largest shortening below K, largest puncturing at most n - K
+  assign has_shrt_extra = |shrt_extra;
+  assign has_punc_extra = |punc_extra;
+
   always @(*) begin
-    case (ru_size)
-      3'd0:    ru_tones = 10'd24;
-      3'd1:    ru_tones = 10'd48;
-      3'd2:    ru_tones = 10'd102;
-      3'd3:    ru_tones = 10'd234;
-      3'd4:    ru_tones = 10'd468;
-      default: ru_tones = 10'd980;
-    endcase
+    for (c = 0; c < 12; c = c + 1) begin
+      shrt_fault[c] = ({length, rate} == c[3:0])
+                    & (has_shrt_extra ? (shrt >= information_limit(c[3:0]) - 11'd1)
+                                      : (shrt >= information_limit(c[3:0])));
+      punc_fault[c] = ({length, rate} == c[3:0])
+                    & (has_punc_extra ? (punc >= parity_limit(c[3:0]))
+                                      : (punc > parity_limit(c[3:0])));
+    end
+  end
+
+  // Resource unit beyond tone 979
+  always @(*) begin
+    for (c = 0; c < 6; c = c + 1) begin
+      tone_fault[c] = (ru_size == c[2:0]) & ({1'b0, tone_start} + {1'b0, tones_of(c[2:0])} > 11'd980);
+    end
   end
 
   assign stream_last = {1'b0, stream_first} + {1'b0, stream_count};
   assign sub_last    = {1'b0, sub_first} + {1'b0, sub_count};
-  assign tone_end    = {1'b0, tone_start} + {1'b0, ru_tones};
-
-  assign field_error = ~bpt_legal
-                     | (ru_size > 3'd5)
-                     | (|reserved)
-                     | (codewords == 15'd0)
-                     | (shrt_extra > codewords)
-                     | (punc_extra > codewords)
-                     | (rep_extra > codewords)
-                     | ~shrt_legal
-                     | ~punc_legal
-                     | stream_last[2]
-                     | sub_last[2]
-                     | ((sub_count != 2'd0) & ((ru_size != 3'd5) | (tone_start != 10'd0)))
-                     | (tone_end > 11'd980);
-
-  // ==========================================================================
-  // Resource units of each stream and subblock
-  // ==========================================================================
-  // Pair 4 x stream + subblock keeps the end of the last tone range placed on
-  // it, so each later user must start at or above that end.
-  reg  [3:0]   stream_mask;
-  reg  [3:0]   sub_mask;
-  wire [15:0]  pair_held;
-  reg  [159:0] pair_end;
-  wire [15:0]  pair_overlap;
-  reg          open;
-  reg  [3:0]   previous_user;
-  reg          error_seen;
-  wire         order_error;
-  wire         error_total;
-
-  integer s;
 
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      stream_mask[s] = (s >= stream_first) & (s <= stream_last);
-      sub_mask[s]    = (s >= sub_first) & (s <= sub_last);
+      stream_mask[s] = (s[2:0] >= {1'b0, stream_first}) & (s[2:0] <= stream_last);
+      sub_mask[s]    = (s[2:0] >= {1'b0, sub_first}) & (s[2:0] <= sub_last);
     end
   end
+
+  // Tone ranges of each stream and subblock
+  // Pair 4 x stream + subblock keeps the end of the last range placed on it.
+  // The descriptor still in the check stage has not yet written its ends, so
+  // its own end is compared directly, and the ends it is about to clear are
+  // ignored.
+  assign opening = entry_valid & ~open;
 
   genvar p;
 
   generate
     for (p = 0; p < 16; p = p + 1) begin : pair
-      assign pair_held[p]    = stream_mask[p / 4] & sub_mask[p % 4];
-      assign pair_overlap[p] = pair_held[p] & (tone_start < pair_end[10*p +: 10]);
+      assign held[p]    = stream_mask[p / 4] & sub_mask[p % 4];
+      assign overlap[p] = held[p] & ~entry_held[p] & ~opening & (tone_start < pair_end[10*p +: 10]);
 
       always @(posedge clk) begin
         if (entry_valid) begin
-          if (pair_held[p]) begin
-            pair_end[10*p +: 10] <= tone_end[9:0];
+          if (entry_held[p]) begin
+            pair_end[10*p +: 10] <= entry_end[9:0];
           end else if (~open) begin
             pair_end[10*p +: 10] <= 10'd0;
           end
@@ -242,8 +213,49 @@ module lenc_desc_check (
     end
   endgenerate
 
-  assign order_error = open & ((user <= previous_user) | (|pair_overlap));
-  assign error_total = field_error | order_error | (open & error_seen);
+  // Capture
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= load;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load) begin
+      entry_data    <= desc_data[125:0];
+      entry_held    <= held;
+      entry_end     <= {1'b0, tone_start} + {1'b0, tones_of(ru_size)};
+      field_fault   <= {bpt_illegal,
+                        ru_size > 3'd5,
+                        |reserved,
+                        codewords == 15'd0,
+                        shrt_extra > codewords,
+                        punc_extra > codewords,
+                        rep_extra > codewords,
+                        length == 2'd3,
+                        stream_last[2],
+                        sub_last[2],
+                        (sub_count != 2'd0) & ((ru_size != 3'd5) | (tone_start != 10'd0)),
+                        tone_fault,
+                        shrt_fault,
+                        punc_fault};
+      order_fault   <= {user <= entry_data[3:0], overlap};
+      shares_pair   <= |(held & entry_held);
+      starts_inside <= {1'b0, tone_start} < entry_end;
+    end
+  end
+
+  // ==========================================================================
+  // Check stage
+  // ==========================================================================
+  reg  error_seen;
+  wire last;
+  wire error_total;
+
+  assign last        = entry_data[4];
+  assign error_total = (|field_fault) | (open & ((|order_fault) | (shares_pair & starts_inside) | error_seen));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -255,21 +267,14 @@ module lenc_desc_check (
     end
   end
 
-  always @(posedge clk) begin
-    if (entry_valid) begin
-      previous_user <= user;
-    end
-  end
-
   // ==========================================================================
   // Outcome
   // ==========================================================================
-  assign entry_user       = user;
-  assign entry_record     = {ru_size, tone_start, sub_count, sub_first, stream_count, stream_first, bpt};
+  assign entry_user       = entry_data[3:0];
+  assign entry_record     = {entry_data[125:109], entry_data[104:101], entry_data[108:105]};
   assign entry_parameters = entry_data[100:5];
   assign entry_open       = ~open;
-  assign entry_streams    = stream_mask;
-  assign pending_close    = entry_valid & last;
+  assign entry_streams    = {|entry_held[15:12], |entry_held[11:8], |entry_held[7:4], |entry_held[3:0]};
   assign close_valid      = entry_valid & last & ~error_total;
   assign close_error      = entry_valid & last & error_total;
 

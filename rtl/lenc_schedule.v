@@ -145,22 +145,22 @@ module lenc_schedule (
   reg  [17:0] need;
   reg  [11:0] codeword_base;
   reg  [2:0]  group;
-  reg  [11:0] subblock_tones;
+  reg  [11:0] user_tones;
   reg  [11:0] code_bits;
   reg  [17:0] stream_scaled;
   reg  [17:0] tone_scaled;
 
   always @(*) begin
     case ({ru_size, sub_count})
-      5'b000_00: subblock_tones = 12'd24;
-      5'b001_00: subblock_tones = 12'd48;
-      5'b010_00: subblock_tones = 12'd102;
-      5'b011_00: subblock_tones = 12'd234;
-      5'b100_00: subblock_tones = 12'd468;
-      5'b101_01: subblock_tones = 12'd1960;
-      5'b101_10: subblock_tones = 12'd2940;
-      5'b101_11: subblock_tones = 12'd3920;
-      default:   subblock_tones = 12'd980;
+      5'b000_00: user_tones = 12'd24;
+      5'b001_00: user_tones = 12'd48;
+      5'b010_00: user_tones = 12'd102;
+      5'b011_00: user_tones = 12'd234;
+      5'b100_00: user_tones = 12'd468;
+      5'b101_01: user_tones = 12'd1960;
+      5'b101_10: user_tones = 12'd2940;
+      5'b101_11: user_tones = 12'd3920;
+      default:   user_tones = 12'd980;
     endcase
   end
 
@@ -391,7 +391,7 @@ module lenc_schedule (
   // Bits of the symbol, then bits still to place
   always @(posedge clk) begin
     case (state)
-      SETUP_1: need <= {6'd0, subblock_tones};
+      SETUP_1: need <= {6'd0, user_tones};
       SETUP_2: need <= stream_scaled;
       SETUP_3: need <= tone_scaled;
       REQUEST: begin
