@@ -96,7 +96,7 @@ The checks below are made on every edge of every run.
 =======
 
 The runs are listed below with the findings of the design review that
-they cover. The eleven runs together take about 25 seconds of simulation
+they cover. The eleven runs together take about 17 seconds of simulation
 in Verilator.
 
 .. table:: Runs
