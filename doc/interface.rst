@@ -295,7 +295,8 @@ The output order is fixed. The words of one stream are not delayed by
 another stream that is not ready, except that the block writes the next
 symbol only into a bank half that every stream in use has read (section
 7.3 of the specification). A stream held not ready therefore stops the
-others after at most one further symbol.
+others after at most one further symbol and the words that they have
+already read ahead.
 
 7. Pass-through
 ===============
@@ -311,9 +312,11 @@ The registers are reached over AXI4-Lite on clk_reg at byte addresses
 that are multiples of 4. Addresses not listed read as 0 and ignore
 writes. Every response is OKAY. The block accepts a write when both
 axi_awvalid and axi_wvalid are high and no write response is waiting,
-raising axi_awready and axi_wready together in that cycle. axi_bvalid
-rises in the next cycle. A read is accepted when no read response is
-waiting, and axi_rvalid rises in the next cycle. axi_wstrb selects the
+raising axi_awready and axi_wready together in that cycle. A response
+is waiting while axi_bvalid is high, even in the cycle of its
+handshake. axi_bvalid rises in the next cycle. A read is accepted when
+axi_rvalid is low, and axi_rvalid rises in the next cycle. Bits that
+the map does not list, and COMMAND, read as 0. axi_wstrb selects the
 bytes written. A strobe bit of 0 leaves that byte unchanged, and for
 ERROR and COMMAND it writes 0 to the bits of that byte.
 
@@ -334,7 +337,11 @@ ERROR and COMMAND it writes 0 to the bits of that byte.
    ======== ============== ===== ========== =============================================
 
 A symbol is completed when its last word has been transferred on every
-stream in use, and a PPDU when its last symbol is completed. Each
+stream in use, and a PPDU when its last symbol is completed. Each event
+reaches its register at most four core cycles after it happens in the
+core. A word with a wrong din_user raises its event when the ingress
+uses the word, which can be up to one codeword after the word's
+transfer. Each
 counter increments by exactly one for each event, and a COMMAND write
 with CLEAR_COUNTS set clears both counters exactly once. An event in
 the same core cycle as the clear is counted after it, so the counter
@@ -380,9 +387,11 @@ timing, and the data delivered is the same in every order.
 ==========
 
 Both reset pins are asynchronous. Inside the block each is synchronized
-to its clock, and the logic enters and leaves reset on clock edges. A
-domain is in reset from the third rising edge of its clock after its pin
-falls until the third rising edge after the pin rises. No port of a
+to its clock, and the logic enters and leaves reset on clock edges. The
+third rising edge of its clock after its pin falls is the first edge at
+which a domain is in reset, and the third rising edge after the pin
+rises is the first edge at which it is out of reset and can complete a
+transfer. No port of a
 domain completes a transfer while that domain is in reset. The pin must
 stay low for at least four cycles of its clock, and high for at least
 four cycles before it falls again.
