@@ -1,0 +1,283 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock leaves and timing repair
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ============================================================================
+# Settings
+# ============================================================================
+set clock_ports       {clk_core clk_reg}
+set tree_buffer       BUFx12f_ASAP7_75t_L
+set tree_max_skew     25
+set tree_max_slew     60
+
+# The SRAM inputs need 50 ps of hold, so each SRAM clock pin gets a buffer
+# of its own, fed from the tree net that brings its clock this much before
+# the registers. Nets within the reach are ranked with an estimated wire
+# delay per um, and the best few are tried.
+set sram_hold         50
+set sram_leaf_reach   160
+set sram_wire_delay   0.5
+set sram_trials       5
+
+set hold_margin       15
+
+# Delay of one buffer ahead of the clk_reg tree, and the most of them
+set chain_step        15
+set chain_limit       24
+
+# Clock wires are estimated on M5, whose resistance is close to that of
+# the layers the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+# The tree builder puts macros on a tree of their own, which clocks them
+# far from their registers. Their clock pins are taken off before the
+# tree is built and hung on the register tree after it.
+set port_nets {}
+foreach port $clock_ports {
+    dict set port_nets [[$block findBTerm $port] getNet] $port
+}
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $port_nets $net]} continue
+        lappend sram_pins [list $iterm [dict get $port_nets $net]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the ports"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+clock_tree_synthesis \
+    -buf_list      $tree_buffer \
+    -root_buf      $tree_buffer \
+    -max_skew      $tree_max_skew \
+    -max_slew      $tree_max_slew
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+proc arrival_of {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set time [arrival_of $pin $corner]
+        if {$time eq ""} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+# Clock pins of the edge-triggered registers of a clock, macros and clock
+# gates left out
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set cell [$pin instance]
+        if {![get_property $cell is_macro] && ![get_property $cell is_memory] &&
+            ![get_property $cell is_clock_gate]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# ============================================================================
+# clk_reg matched to clk_core
+# ============================================================================
+# clk_reg has a small tree of its own. Buffers of the tree's kind are put
+# between its port and its root until it reaches its registers when
+# clk_core reaches the core registers that exchange data with them, so
+# that both sides of the crossing see the same latency at every corner.
+set reg_pins     [register_clock_pins clk_reg]
+set reg_outputs  [all_registers -clock clk_reg -output_pins]
+set reg_inputs   [all_registers -clock clk_reg -data_pins]
+set core_clock_pin {}
+foreach pin [register_clock_pins clk_core] {
+    dict set core_clock_pin [get_full_name [$pin instance]] $pin
+}
+set core_crossing {}
+foreach pin [concat [get_fanout -from $reg_outputs -endpoints_only] \
+                    [get_fanin -to $reg_inputs -startpoints_only]] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $core_clock_pin $name]} {
+        lappend core_crossing [dict get $core_clock_pin $name]
+    }
+}
+set core_crossing [lsort -unique $core_crossing]
+
+set reg_bterm  [$block findBTerm clk_reg]
+set reg_box    [[lindex [$reg_bterm getBPins] 0] getBBox]
+set chain_x    [expr {double([$reg_box xMax]) / $dbu + 3.0}]
+set chain_y    [expr {double([$reg_box yMin] + [$reg_box yMax]) / 2 / $dbu}]
+set chain      0
+while 1 {
+    set core_time [mean_arrival $core_crossing SS]
+    set reg_time  [mean_arrival $reg_pins SS]
+    set gap       [expr {$core_time - $reg_time}]
+    puts [format "cts: crossing registers at %.1f ps on clk_core, %.1f ps on clk_reg" $core_time $reg_time]
+    if {$gap < $chain_step / 2 || $chain >= $chain_limit} break
+    insert_buffer -buffer_cell $tree_buffer -net [$reg_bterm getNet] \
+        -location [list [expr {$chain_x + $chain * 1.0}] $chain_y] \
+        -buffer_name clk_reg_delay -net_name clk_reg_delayed
+    incr chain
+    estimate_parasitics -placement
+}
+puts "cts: $chain buffers added ahead of the clk_reg tree"
+
+# ============================================================================
+# SRAM clock leaves
+# ============================================================================
+# Nets of the tree of one port, from the port through buffers and
+# inverters, with the driving pin of each.
+proc tree_nets {port} {
+    set found {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] $output]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach port $clock_ports {
+    set candidates($port) {}
+    foreach entry [tree_nets $port] {
+        lassign $entry net driver
+        set time [arrival_of [get_pins [iterm_name $driver]] SS]
+        if {$time ne ""} {
+            lappend candidates($port) [list $net [iterm_location $driver] $time]
+        }
+    }
+    set register_mean($port) [mean_arrival [register_clock_pins $port] SS]
+    puts [format "cts: mean register clock arrival of %s %.1f ps at SS" $port $register_mean($port)]
+}
+
+# Each pin gets a buffer of its own beside it, whose input takes the tree
+# net that brings the clock nearest the target. The nets are ranked by
+# their driver's arrival and distance, and the best few are tried.
+foreach entry $sram_pins {
+    lassign $entry iterm port
+    lassign [iterm_location $iterm] pin_x pin_y
+    set macro  [[$iterm getInst] getBBox]
+    set side   [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+    set buffer_x [expr {double($pin_x) / $dbu + $side * ($macro_halo + 1.0)}]
+    set buffer_y [expr {double($pin_y) / $dbu}]
+    set pin    [get_pins [iterm_name $iterm]]
+    set target [expr {$register_mean($port) - $sram_hold}]
+
+    set ranked {}
+    foreach candidate $candidates($port) {
+        lassign $candidate net location time
+        lassign $location x y
+        set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$reach > $sram_leaf_reach} continue
+        lappend ranked [list [expr {abs($time + $sram_wire_delay * $reach - $target)}] $net $reach]
+    }
+    if {![llength $ranked]} {
+        error "cts: no tree net of $port within $sram_leaf_reach um of [iterm_name $iterm]"
+    }
+
+    $iterm connect [lindex [lsort -real -index 0 $ranked] 0 1]
+    set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins $pin \
+                    -location [list $buffer_x $buffer_y] \
+                    -buffer_name sram_clock -net_name sram_clock]
+    set input  [[ord::get_db_block] findITerm "[get_full_name $buffer]/A"]
+    set best   ""
+    foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
+        lassign $trial guess net reach
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set time [arrival_of $pin SS]
+        if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $time $reach]
+        }
+    }
+    lassign $best net time reach
+    $input disconnect
+    $input connect $net
+    puts [format "cts: %-56s from %-26s %6.1f ps for %6.1f, %5.1f um" \
+              [iterm_name $iterm] [$net getName] $time $target $reach]
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Port budgets follow the tree, so the constraints are read again before
+# setup and hold are repaired at both corners.
+estimate_parasitics -placement
+read_constraints_after_tree
+report_corners tree
+
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+report_corners repaired
+report_tns
+report_tns -min
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $build/4_1_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $build/4_1_hold.rpt
+report_design_area
+
+save_stage 4_1_cts

@@ -1,0 +1,27 @@
+# ============================================================================
+# views.tcl : abstract, timing model and parasitics of one corner
+# ============================================================================
+# Each corner is written in a session of its own, since with several
+# corners loaded every model gets the slow clock-to-output. The
+# constraints come without the port drivers, whose delay the model would
+# otherwise count into every arc.
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+
+set corner [lindex $corners 0]
+set views  $build/views
+file mkdir $views
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
+report_corners $corner
+
+write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+
+# The abstract and the parasitics do not depend on the corner, so the
+# slow corner's session writes them.
+if {$corner eq "SS"} {
+    write_abstract_lef $views/$top.lef
+    write_spef $views/$top.spef
+}
