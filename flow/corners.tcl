@@ -4,11 +4,13 @@
 
 source [file dirname [info script]]/settings.tcl
 
-set platform $::env(PLATFORM_DIR)
-set build    $::env(BUILD)
-set top      $::env(TOP)
-set macros   $::env(MACROS)
-set sdc_file $::env(SDC)
+set platform    $::env(PLATFORM_DIR)
+set build       $::env(BUILD)
+set top         $::env(TOP)
+set sdc_file    $::env(SDC)
+
+# The constraints set a variable of their own named macros.
+set macro_names $::env(MACROS)
 
 set_thread_count $::env(THREADS)
 
@@ -48,7 +50,7 @@ foreach corner $corners {
             lappend corner_libs($corner) [lindex $found 0]
         }
     }
-    foreach macro $macros {
+    foreach macro $macro_names {
         lappend corner_libs($corner) [macro_view $macro $corner]
     }
     foreach file $corner_libs($corner) {

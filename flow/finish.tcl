@@ -13,7 +13,12 @@ file mkdir $final
 # Fill
 # ============================================================================
 # Every gap in the rows gets a filler, so that wells and rails run through.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer matches each filler's threshold implant to its neighbours, so
+# all three are offered.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
@@ -43,7 +48,7 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro $macros {
+foreach macro $macro_names {
     lappend lefs $platform/lef/$macro.lef
 }
 set cell_layouts [lmap vt {L R SL} {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform $vt}]
