@@ -1,0 +1,27 @@
+# ============================================================================
+# routed_picture.tcl : small picture of the routed layout
+# ============================================================================
+# Run in openroad with DEF and IMAGE set, since openroad cannot read the
+# router's databases.
+
+source [file dirname [info script]]/settings.tcl
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro [list $bank_master $buffer_master] {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# Supply wires, fill and the lowest layers are hidden, so that macros,
+# cells and the upper routing show at a small size.
+save_image -width 900 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    $::env(IMAGE)
