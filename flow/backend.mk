@@ -14,9 +14,12 @@ BACKEND_FILES := $(FLOW_COMMON) flow/corners.tcl
 # session. The kit's FF RVT library groups the arcs of its XOR and XNOR
 # cells unlike the SS library (STA-1122), and once clocks are propagated
 # clk_reg has no path from the clk_core port it is generated from
-# (STA-1062). Both messages are let through. Sign-off times each corner
-# in a session of its own.
-BACKEND_RUN    = $(PNR) --no-guess --allow STA-1122 --allow STA-1062 -no_init -no_splash -exit tools/pnr_stage.tcl
+# (STA-1062). The detailed router does not check the density rules that
+# the technology LEF gives for M5 and the pads (DRT-9890), which the
+# sign-off's DRC deck does. These messages are let through. Sign-off times
+# each corner in a session of its own.
+BACKEND_ALLOW := STA-1122 STA-1062 DRT-9890
+BACKEND_RUN    = $(PNR) --no-guess $(addprefix --allow ,$(BACKEND_ALLOW)) -no_init -no_splash -exit tools/pnr_stage.tcl
 
 # ============================================================================
 # Targets
