@@ -65,7 +65,7 @@ exec klayout -zz -r [file dirname [info script]]/merge_gds.py \
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints_after_tree
 report_corners final
 report_tns

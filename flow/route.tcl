@@ -115,8 +115,7 @@ if {$step eq "detailed"} {
         -droute_end_iter 64 \
         -verbose        1
 
-    set violations [detailed_route -check_only -output_drc $build/5_2_route_drc.rpt]
-    puts "route: $violations violations after detailed routing"
+    puts "route: [drt::detailed_route_num_drvs] violations after detailed routing"
 
     save_stage 5_2_route
 }

@@ -13,15 +13,16 @@ set corner [lindex $corners 0]
 set views  $build/views
 file mkdir $views
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints_after_tree
 report_corners $corner
 
 write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
 
-# The abstract and the parasitics do not depend on the corner, so the
-# slow corner's session writes them.
+# The kit has one set of extraction rules for every corner, so the
+# abstract and the parasitics come from the slow corner's session alone.
 if {$corner eq "SS"} {
     write_abstract_lef $views/$top.lef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/$top.spef
 }
