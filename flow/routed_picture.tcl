@@ -16,12 +16,11 @@ foreach macro [list $bank_master $buffer_master] {
 }
 read_def $::env(DEF)
 
-# Supply wires, fill and the lowest layers are hidden, so that macros,
-# cells and the upper routing show at a small size.
+# Signal and supply wires and fill are hidden, so that the cells, the
+# macros and the routed clock tree show at a small size.
 save_image -width 900 \
+    -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option [list "Instances/Physical/Fill cell" false] \
-    -display_option {Layers/M1 false} \
-    -display_option {Layers/M2 false} \
     $::env(IMAGE)
