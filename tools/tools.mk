@@ -35,6 +35,13 @@ PNR_CHECKS_scan_stitch  := clocked timed
 PNR_CHECKS_place        := clocked timed placement power_grid
 
 # ============================================================================
+# Simulation
+# ============================================================================
+# Four states and zero delay: the cell models run without their timing,
+# and files without a time unit take the benches' one.
+SIM_FOUR_STATE = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 EQUIV_JOB    = python3 tools/eqcheck_job.py
