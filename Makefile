@@ -155,3 +155,4 @@ $(BUILD)/placed.png: $(PLACED).odb flow/picture.tcl
 	$(call run,picture,QT_QPA_PLATFORM=offscreen DEF=$(PLACED).def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl)
 include flow/backend.mk
+include scripts/checks.mk
