@@ -201,3 +201,118 @@ readings below.
 The ECO revision's bench run (R5), the four-state simulation after reset
 and the gate-level runs (R7) come with the ECO and the first full pass.
 Scan is not exercised by the testbench.
+
+8. Scan shift and unknown outputs
+=================================
+
+Two short simulations outside the testbench cover the scan chains and the
+state after reset. Both run in the four-state simulator, print one line
+per item and a closing count, and exit with a non-zero status on any
+failure. A missing input, a simulation that stops early or one that
+exceeds its time limit is a failure. Both benches rely on unknown values
+and are not run in Verilator.
+
+8.1 Scan shift
+--------------
+
+``make scan-check`` runs scripts/scan_shift.py on the placed netlist, or
+on the netlist named by ``SCAN_NETLIST`` (the routed one, for example).
+The script traces each chain from scan_in[n] through the scan data pins,
+past buffers and inverters, to its scan output, and takes the expected
+length of each chain from the stitch step's report. The bench
+tb/scan_tb.sv holds the block in shift mode (test_mode and scan_en at 1,
+both clock ports on one scan clock, every other input at 0), with the
+kit's cell models and the macro models, and shifts a distinct
+pseudo-random pattern into each of the 16 chains for twice the longest
+chain plus 64 cycles.
+
+A chain passes when its trace ends at its own scan output with the
+stitched length, and its scan output then delivers every bit of its own
+pattern exactly that many cycles after it entered. The bits are inverted
+when the path holds an odd number of inverting stages. Every scan flop
+(SDFH) has only an inverting output, so a chain of odd length inverts.
+An unknown bit counts as wrong. A failing chain is reported with the
+pattern and delay that explain its output, where one does.
+
+8.2 Unknown control outputs
+---------------------------
+
+``make xcheck`` runs tb/xcheck_tb.sv on the RTL (``xcheck-rtl``) and on
+the placed netlist with the kit's cell models and the macro models
+(``xcheck-netlist``), through scripts/xcheck.py. Every register starts
+unknown. Both reset pins are low from the start for 16 core cycles with
+every input driven. The bench then runs the small case with every stream
+ready, answers each request with its words, and reads ID, STATUS,
+PPDU_COUNT, SYMBOL_COUNT, ERROR and CTRL over AXI4-Lite throughout the
+case, after one write of CTRL.
+
+From the third rising edge of each clock, when its domain's reset has
+acted, the outputs below are judged in the middle of every core cycle.
+None of them may be unknown.
+
+.. table:: Outputs judged for unknown values
+
+   ============================ ================================================
+   judged                       outputs
+   ============================ ================================================
+   every cycle                  din_req_valid, din_ready, desc_ready,
+                                stream0_valid to stream3_valid, axi_awready,
+                                axi_wready, axi_bvalid, axi_arready, axi_rvalid
+   while din_req_valid is high  din_req_user, din_req_codeword
+   while axi_bvalid is high     axi_bresp
+   while axi_rvalid is high     axi_rresp, axi_rdata (the registers read)
+   ============================ ================================================
+
+The run also fails when the case does not complete within 20,000 core
+cycles, or when SYMBOL_COUNT and PPDU_COUNT differ from the case at its
+end. din_req_codeword is unknown during the power-up reset while
+din_req_valid is low, which the interface allows.
+
+8.3 Results
+-----------
+
+The results on the RTL, the placed netlist and the routed netlist of
+ROWS = 8 (15,205 scan flops) are listed below, with the wall time of each
+check at 4 threads.
+
+.. table:: Results
+
+   ============== ================ ============================================ ====== ======
+   check          design           run                                          result time
+   ============== ================ ============================================ ====== ======
+   scan-check     placed netlist   16 chains, 15 of 1,010 or 1,011 flops on     pass   4 s
+                                   clk_core and one of 41 on clk_reg, 2,086
+                                   shift cycles
+   scan-check     routed netlist   the same chains                              pass   4 s
+   xcheck-rtl     RTL              small case, 2 PPDUs and 3 symbols in 12,507  pass   1 s
+                                   core cycles
+   xcheck-netlist placed netlist   the same run                                 pass   4 s
+   xcheck-netlist routed netlist   the same run                                 pass   3 s
+   ============== ================ ============================================ ====== ======
+
+Each check was seen to fail on the bad inputs below, each a copy in the
+build folder.
+
+.. table:: Bad inputs
+
+   ============ ================================================ =========================================
+   check        bad input                                        outcome
+   ============ ================================================ =========================================
+   scan-check   links of chains 3 and 7 swapped                  chains 3 and 7 fail, each output carries
+                                                                 the other chain's pattern
+   scan-check   one link of chain 9 cut                          chain 9 fails, its output is unknown
+   scan-check   two links of chain 5 swapped, leaving a loop     chain 5 fails, its pattern arrives after
+                of two flops                                     1,009 cycles instead of 1,011
+   scan-check   test enable of one clock gate tied low           chain 3 fails on 519 bits, with a trace
+                                                                 that passes
+   xcheck-rtl   reset term of the descriptor unit's busy flag    fails, desc_ready unknown from the first
+                removed                                          cycle out of reset
+   ============ ================================================ =========================================
+
+A clock gate whose enable lacks its reset term (design review finding
+R7) is not found by this run. The descriptor table's gate without it
+passed, because its records are masked by the member bits until the
+first descriptor clears them. In four states, a gated clock also rises
+while its enable is still unknown at power-up, so the registers behind
+such a gate see the reset. The gate-level runs from random and all-ones
+starts of sign-off cover R7.
