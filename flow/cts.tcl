@@ -245,6 +245,29 @@ foreach entry $sram_pins {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Setup repair takes out buffers where that gains time, the one that
+# placement put at a port too, and sign-off wants a buffer at every port
+# that switches. The buffers at the signal ports are kept from here on.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {![get_property [get_cells [$inst getName]] is_buffer]} {
+            error "cts: port [$bterm getName] meets [$inst getName], which is no buffer"
+        }
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "cts: $kept port buffers kept"
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 # Port budgets follow the tree, so the constraints are read again before
