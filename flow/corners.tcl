@@ -83,6 +83,60 @@ proc read_constraints_after_tree {} {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Setup repair takes out buffers where that gains time, at times the one
+# that placement put at a port, and sign-off wants a buffer at every port
+# that switches. Keeping those buffers untouched bars their sizing, which
+# a combinational path from axi_wvalid to axi_wready needs, so a port left
+# bare after a repair gets a new buffer instead.
+proc buffer_bare_ports {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::port_buffer]
+    set added  0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+
+        # The loads of an input, or the driver of an output, that move
+        # behind the new buffer
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                lappend moved $iterm
+            }
+        }
+        if {![llength $moved]} continue
+        set first [[lindex $moved 0] getInst]
+        if {[llength $moved] == 1 && [regexp {^(BUF|HB)} [[$first getMaster] getName]]} continue
+
+        set index 0
+        while {[$block findInst port_buffer_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master port_buffer_$index]
+        set inner  [odb::dbNet_create $block port_net_$index]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        lassign [$first getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "ports: [$bterm getName] was bare and gets [$buffer getName]"
+        incr added
+    }
+    puts "ports: $added bare ports given a buffer"
+}
+
+# ============================================================================
 # Saving a stage
 # ============================================================================
 proc save_stage {name} {

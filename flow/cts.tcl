@@ -245,29 +245,6 @@ foreach entry $sram_pins {
 }
 
 # ============================================================================
-# Port buffers
-# ============================================================================
-# Setup repair takes out buffers where that gains time, the one that
-# placement put at a port too, and sign-off wants a buffer at every port
-# that switches. The buffers at the signal ports are kept from here on.
-set kept 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {![get_property [get_cells [$inst getName]] is_buffer]} {
-            error "cts: port [$bterm getName] meets [$inst getName], which is no buffer"
-        }
-        $inst setDoNotTouch 1
-        incr kept
-    }
-}
-puts "cts: $kept port buffers kept"
-
-# ============================================================================
 # Timing repair
 # ============================================================================
 # Port budgets follow the tree, so the constraints are read again before
@@ -277,6 +254,7 @@ read_constraints_after_tree
 report_corners tree
 
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

@@ -48,6 +48,7 @@ if {$step eq "global"} {
     # Repair on the global routes, at both corners
     global_route -start_incremental
     repair_timing -setup -hold -hold_margin $hold_margin
+    buffer_bare_ports
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $build/5_1_congestion.rpt
