@@ -187,12 +187,118 @@ def case_workload(generator):
     return [full_band, ppdu(generator, sixteen)]
 
 
+def filled(index, streams, subblocks, ru_size, tone_start, bpt):
+    # codewords of one word of information that fill one symbol of the user
+    shape = dict(streams=streams, subblocks=subblocks, ru_size=ru_size, tone_start=tone_start, bpt=bpt)
+    per_symbol = user(index, L648, R56, 1, **shape).bits_per_symbol()
+    if per_symbol >= 1036:
+        return user(index, L1944, R12, per_symbol // 1036, shrt=(908, 0), **shape)
+    if per_symbol >= 64:
+        return user(index, L1944, R12, 1, shrt=(908, 0), punc=(1036 - per_symbol, 0), **shape)
+    return user(index, L648, R56, 1, shrt=(539, 0), punc=(109 - per_symbol, 0), **shape)
+
+
+# user, streams, subblocks, ru_size, tone_start and bpt of the PPDUs that put
+# every bank at many positions of its users' bank cycles
+SPREAD = (
+    (
+        (0,  (1, 3), (0, 0), RU48,  0,   10),
+        (1,  (2, 3), (2, 2), RU48,  0,   4),
+        (2,  (0, 1), (2, 2), RU24,  0,   2),
+        (3,  (1, 2), (3, 3), RU48,  0,   12),
+        (4,  (0, 2), (0, 0), RU102, 48,  6),
+        (6,  (1, 3), (2, 2), RU48,  48,  10),
+        (7,  (0, 2), (0, 0), RU48,  150, 2),
+        (8,  (0, 2), (3, 3), RU24,  48,  10),
+        (9,  (1, 3), (3, 3), RU102, 72,  4),
+        (10, (3, 3), (1, 1), RU102, 0,   2),
+        (11, (1, 2), (0, 0), RU48,  198, 2),
+        (12, (0, 3), (0, 0), RU24,  246, 2),
+        (13, (2, 3), (3, 3), RU24,  174, 6),
+        (14, (1, 2), (2, 2), RU24,  96,  2),
+    ),
+    (
+        (0,  (0, 3), (0, 0), RU48,  0,   10),
+        (1,  (0, 1), (1, 1), RU24,  0,   2),
+        (2,  (1, 2), (1, 1), RU102, 24,  6),
+        (3,  (2, 3), (1, 1), RU48,  126, 8),
+        (4,  (0, 2), (1, 1), RU24,  174, 2),
+        (5,  (1, 1), (0, 0), RU24,  48,  12),
+        (6,  (3, 3), (3, 3), RU48,  0,   2),
+        (7,  (1, 3), (1, 1), RU102, 198, 4),
+        (8,  (0, 2), (1, 1), RU24,  300, 4),
+        (9,  (0, 3), (2, 2), RU102, 0,   4),
+        (10, (3, 3), (3, 3), RU48,  48,  4),
+        (11, (0, 3), (0, 0), RU24,  72,  4),
+        (12, (3, 3), (0, 0), RU48,  96,  6),
+        (13, (1, 3), (0, 0), RU48,  144, 10),
+        (14, (0, 3), (2, 2), RU24,  102, 10),
+        (15, (0, 2), (2, 2), RU48,  126, 2),
+    ),
+    (
+        (0,  (0, 0), (0, 2), RU980, 0,   6),
+        (1,  (1, 3), (0, 3), RU980, 0,   2),
+    ),
+    (
+        (0,  (3, 3), (0, 0), RU24,  0,   4),
+        (1,  (3, 3), (1, 3), RU980, 0,   2),
+        (2,  (0, 2), (0, 1), RU980, 0,   2),
+        (3,  (0, 2), (2, 3), RU980, 0,   2),
+    ),
+    (
+        (0,  (1, 2), (0, 3), RU980, 0,   2),
+        (1,  (3, 3), (0, 2), RU980, 0,   8),
+        (2,  (0, 0), (2, 2), RU102, 0,   6),
+    ),
+    (
+        (0,  (2, 3), (3, 3), RU48,  0,   6),
+        (1,  (3, 3), (0, 0), RU24,  0,   6),
+        (2,  (1, 1), (0, 0), RU48,  0,   12),
+        (3,  (2, 3), (3, 3), RU48,  48,  6),
+        (4,  (1, 3), (3, 3), RU24,  96,  10),
+        (5,  (1, 2), (3, 3), RU48,  120, 2),
+        (6,  (1, 3), (1, 2), RU980, 0,   4),
+        (7,  (1, 2), (0, 0), RU24,  48,  2),
+        (8,  (1, 3), (0, 0), RU48,  72,  4),
+        (9,  (1, 1), (0, 0), RU48,  120, 4),
+        (10, (3, 3), (3, 3), RU24,  120, 2),
+        (11, (0, 0), (2, 3), RU980, 0,   8),
+        (12, (1, 3), (3, 3), RU24,  168, 10),
+        (13, (2, 3), (0, 0), RU24,  120, 4),
+        (14, (2, 3), (3, 3), RU48,  192, 2),
+        (15, (0, 3), (0, 0), RU24,  168, 2),
+    ),
+)
+
+
+def case_banks(generator):
+    # The first PPDU fills one symbol with 140 codewords of 756 bits, whose
+    # 28 sub-block reads set the emitter's pace. User 5 of the second reaches
+    # codeword indices above 255 over three symbols while other users go round
+    # it. The rest put every bank at many positions of bank cycles of 1 to 16
+    # banks, and the last gives every bank single-group tones after paired ones.
+    rate = ppdu(generator, [
+        user(0, L648, R56, 140, streams=(0, 2), subblocks=(0, 2), bpt=12, rep=(108, 0)),
+    ])
+    long_count = [filled(*row) for row in SPREAD[0]]
+    long_count.insert(5, user(5, L648, R56, 400, streams=(2, 2), subblocks=(1, 1), ru_size=RU234, tone_start=0,
+                              bpt=6, shrt=(538, 0), punc=(100, 0)))
+    long_count.append(user(15, L648, R56, 6, streams=(2, 2), subblocks=(1, 1), ru_size=RU102, tone_start=500,
+                           bpt=1, shrt=(500, 0), punc=(100, 0)))
+    spread = [ppdu(generator, [filled(*row) for row in table]) for table in SPREAD[1:]]
+    single_groups = ppdu(generator, [
+        user(14, L648, R12, 24, streams=(0, 3), subblocks=(0, 3), bpt=1),
+    ])
+    return [rate, ppdu(generator, long_count)] + spread + [single_groups]
+
+
 CASES = (
     ("codes",    case_codes),
     ("ofdma",    case_ofdma),
     ("single",   case_single),
     ("small",    case_small),
     ("workload", case_workload),
+    ("banks",    case_banks),
 )
 
 
@@ -221,7 +327,10 @@ def write_case(name, ppdus):
     request_words = [(r.user << 28) | (r.codeword << 8) | len(r.words) for r in requests]
     din = [w for r in requests for w in r.words]
     streams = [outcome.stream(s) for s in range(4)]
-    symbols = [(s.ppdu << 48) | (s.stream_mask << 44) | s.coded_bits for s in outcome.symbols]
+    if max(len(s.requests) for s in outcome.symbols) >= 1 << 12:
+        raise ValueError("case %s: a symbol's requests do not fit 12 bits" % name)
+    symbols = [(s.ppdu << 48) | (s.stream_mask << 44) | (len(s.requests) << 32) | s.coded_bits
+               for s in outcome.symbols]
     counts = [len(descriptors), len(requests), len(din)] + [len(s) for s in streams] \
         + [len(symbols), len(ppdus)]
 
