@@ -27,6 +27,10 @@ module lenc_tb;
   localparam int ERROR_LIMIT        = 3000;
   localparam int HOLD_CYCLES        = 6000;
   localparam int SUSTAINED_PERMILLE = 990;
+  localparam int READ_CYCLES        = 3920;
+  localparam int READ_OUT_SLACK     = 20;
+  localparam int PACE_SKIP          = 8;
+  localparam int PACE_SLACK         = 12;
 
   // A reader may have fetched the last tones of a symbol from its bank while
   // they still wait at a stream output that is not ready: 16 tones of read-ahead
@@ -269,6 +273,8 @@ module lenc_tb;
   int         symbol_ppdu         [MAX_SYMBOLS];
   logic [3:0] symbol_mask         [MAX_SYMBOLS];
   int         symbol_bits         [MAX_SYMBOLS];
+  int         symbol_requests     [MAX_SYMBOLS];
+  int         symbol_first_request[MAX_SYMBOLS];
   int         symbol_position     [MAX_SYMBOLS][4];
   int         stream_symbols      [4][MAX_SYMBOLS];
   int         stream_symbol_total [4];
@@ -341,6 +347,8 @@ module lenc_tb;
       symbol_ppdu[j] = int'(symbol_memory[j][63:48]);
       symbol_mask[j] = symbol_memory[j][47:44];
       symbol_bits[j] = int'(symbol_memory[j][31:0]);
+      symbol_requests[j]      = int'(symbol_memory[j][43:32]);
+      symbol_first_request[j] = j == 0 ? 0 : symbol_first_request[j - 1] + symbol_requests[j - 1];
       if (symbol_ppdu[j] >= ppdus_total || (j > 0 && symbol_ppdu[j] != symbol_ppdu[j - 1]
           && symbol_ppdu[j] != symbol_ppdu[j - 1] + 1) || (j == 0 && symbol_ppdu[j] != 0))
         fail($sformatf("case %s: symbol %0d has PPDU %0d out of order", name, j, symbol_ppdu[j]));
@@ -393,6 +401,9 @@ module lenc_tb;
     end
     if (words != din_total)
       fail($sformatf("case %s: requests take %0d words, din.hex holds %0d", name, words, din_total));
+    if (symbols_total > 0 && symbol_first_request[symbols_total - 1] + symbol_requests[symbols_total - 1]
+                             != requests_total)
+      fail($sformatf("case %s: symbols.hex counts other requests than req.hex's %0d", name, requests_total));
 
     $display("BENCH INFO case %s: %0d PPDUs, %0d symbols, %0d descriptors, %0d requests, %0d din words",
              name, ppdus_total, symbols_total, descriptors_total, requests_total, din_total);
@@ -435,6 +446,9 @@ module lenc_tb;
   logic [3:0]   symbol_done           [MAX_SYMBOLS];
   longint       symbol_start          [MAX_SYMBOLS];
   longint       symbol_end            [MAX_SYMBOLS];
+  longint       request_cycle         [MAX_REQUESTS];
+  longint       word_first_cycle      [MAX_SYMBOLS][4];
+  longint       word_last_cycle       [MAX_SYMBOLS][4];
 
   // streams
   int           stream_index          [4];
@@ -479,6 +493,10 @@ module lenc_tb;
       symbol_done[j]  = 4'b0000;
       symbol_start[j] = -1;
       symbol_end[j]   = -1;
+      for (int s = 0; s < 4; s++) begin
+        word_first_cycle[j][s] = -1;
+        word_last_cycle[j][s]  = -1;
+      end
     end
     for (int s = 0; s < 4; s++) begin
       stream_index[s] = 0;
@@ -643,6 +661,7 @@ module lenc_tb;
           fail($sformatf("request %0d: expected user %0d codeword %0d, seen user %0d codeword %0d",
                          request_index, request_expected[31:28], request_expected[22:8],
                          din_req_user, din_req_codeword));
+        request_cycle[request_index] = core_cycle;
         pending_user.push_back(int'(request_expected[31:28]));
         pending_words.push_back(int'(request_expected[7:0]));
         request_index++;
@@ -725,8 +744,11 @@ module lenc_tb;
           offset = index % WORDS_PER_SYMBOL;
           if (offset == 0 && symbol_start[symbol] < 0)
             symbol_start[symbol] = core_cycle;
+          if (offset == 0)
+            word_first_cycle[symbol][s] = core_cycle;
           if (offset == WORDS_PER_SYMBOL - 1) begin
-            symbol_done[symbol][s] = 1'b1;
+            word_last_cycle[symbol][s] = core_cycle;
+            symbol_done[symbol][s]     = 1'b1;
             if (symbol_done[symbol] == symbol_mask[symbol]) begin
               if (symbol != symbols_done)
                 fail($sformatf("symbol %0d completed before symbol %0d", symbol, symbols_done));
@@ -1304,6 +1326,127 @@ module lenc_tb;
     $display("BENCH INFO longest symbol interval %0d cycles against %0d", worst, SYMBOL_BUDGET);
   endfunction
 
+  // The last symbol of a PPDU is read while no write takes its banks, so
+  // every stream in use sends it at the reader's one tone per cycle.
+  function automatic void check_read_out();
+    longint span;
+    longint worst;
+    int     symbol;
+    worst = 0;
+    for (int p = 0; p < ppdus_total; p++) begin
+      symbol = ppdu_last_symbol[p];
+      for (int s = 0; s < 4; s++) begin
+        if (!symbol_mask[symbol][s])
+          continue;
+        span = word_last_cycle[symbol][s] - word_first_cycle[symbol][s];
+        if (word_first_cycle[symbol][s] < 0 || word_last_cycle[symbol][s] < 0) begin
+          fail($sformatf("PPDU %0d symbol %0d has no first or last word on stream %0d", p, symbol, s));
+        end else begin
+          if (span > worst)
+            worst = span;
+          if (span > READ_CYCLES + READ_OUT_SLACK)
+            fail($sformatf("PPDU %0d last symbol %0d takes %0d cycles from its first to its last word on stream %0d, at most %0d",
+                           p, symbol, span, s, READ_CYCLES + READ_OUT_SLACK));
+        end
+      end
+    end
+    $display("BENCH INFO longest read-out of a last symbol %0d cycles against %0d", worst,
+             READ_CYCLES + READ_OUT_SLACK);
+  endfunction
+
+  // Sub-block reads of one codeword's coded bits: the blocks holding sent
+  // information and parity bits, then the repeated bits, which start again
+  // at the first coded bit.
+  function automatic int codeword_reads(int size, int information, int parity, int repeated);
+    int reads;
+    int left;
+    int piece;
+    reads = (information + size - 1) / size + (parity + size - 1) / size;
+    left  = repeated;
+    while (left > 0) begin
+      for (int region = 0; region < 2 && left > 0; region++)
+        for (int sent = region == 0 ? information : parity; sent > 0 && left > 0; sent -= size) begin
+          piece = sent < size ? sent : size;
+          piece = piece < left ? piece : left;
+          left  = left - piece;
+          reads++;
+        end
+    end
+    return reads;
+  endfunction
+
+  // Cycles of one codeword, the longest of the engine's cycles of one pass,
+  // one sub-block read per cycle from the codeword buffer, and the coded
+  // bits at eight groups of s bits per cycle.
+  function automatic real codeword_time(logic [127:0] descriptor, int codeword);
+    int  parity_blocks;
+    int  size;
+    int  engine;
+    int  shortened;
+    int  punctured;
+    int  repeated;
+    int  bits;
+    int  group;
+    int  reads;
+    real pace;
+    case (descriptor[8:7])
+      2'd0:    parity_blocks = 12;
+      2'd1:    parity_blocks = 8;
+      2'd2:    parity_blocks = 6;
+      default: parity_blocks = 4;
+    endcase
+    size      = code_length(descriptor) / 24;
+    engine    = (information_length(descriptor) + 63) / 64;
+    if (engine < 24 - parity_blocks)
+      engine = 24 - parity_blocks;
+    engine    = engine + parity_blocks + 2;
+    shortened = int'(descriptor[34:24]) + (codeword < int'(descriptor[49:35]) ? 1 : 0);
+    punctured = int'(descriptor[59:50]) + (codeword < int'(descriptor[74:60]) ? 1 : 0);
+    repeated  = int'(descriptor[85:75]) + (codeword < int'(descriptor[100:86]) ? 1 : 0);
+    bits      = code_length(descriptor) - shortened - punctured + repeated;
+    group     = descriptor[108:105] == 4'd1 ? 1 : int'(descriptor[108:105]) / 2;
+    reads     = codeword_reads(size, information_length(descriptor) - shortened,
+                               code_length(descriptor) - information_length(descriptor) - punctured, repeated);
+    pace      = real'(engine > reads ? engine : reads);
+    if (real'(bits) / real'(8 * group) > pace)
+      pace = real'(bits) / real'(8 * group);
+    return pace;
+  endfunction
+
+  // Both bank halves are free for the first two symbols of a PPDU, so the
+  // requests of a lone user follow the pace of its codewords once the queues
+  // have filled. Rate 1/2 is left out, because its engine time depends on
+  // ROWS.
+  function automatic void check_codeword_pace();
+    logic [127:0] descriptor;
+    int           symbol;
+    int           first;
+    int           last;
+    real          allowed;
+    longint       taken;
+    for (int p = 0; p < ppdus_total; p++) begin
+      descriptor = desc_memory[ppdu_first_desc[p]];
+      if (ppdu_users[p] != 1 || descriptor[8:7] == 2'd0)
+        continue;
+      symbol = ppdu_first_symbol[p];
+      first  = symbol_first_request[symbol] + PACE_SKIP;
+      last   = symbol_first_request[symbol] + symbol_requests[symbol] - 1;
+      if (symbol < ppdu_last_symbol[p])
+        last = last + symbol_requests[symbol + 1];
+      if (last - first < 8)
+        continue;
+      allowed = 0.0;
+      for (int r = first; r < last; r++)
+        allowed += codeword_time(descriptor, int'(request_memory[r][22:8]));
+      taken = request_cycle[last] - request_cycle[first];
+      $display("BENCH INFO PPDU %0d: requests %0d to %0d take %0d cycles, the codeword pace %0.1f",
+               p, first, last, taken, allowed);
+      if (real'(taken) > allowed + real'(PACE_SLACK))
+        fail($sformatf("PPDU %0d: requests %0d to %0d take %0d cycles, the codeword pace allows %0.1f",
+                       p, first, last, taken, allowed + real'(PACE_SLACK)));
+    end
+  endfunction
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1335,6 +1478,16 @@ module lenc_tb;
   task automatic test_single();
     test_case("single", 0, 100, 0, 100, 200_000);
     check_symbol_budget();
+    check_read_out();
+    check_codeword_pace();
+  endtask
+
+  // Users spread over 1 to 16 banks, single-group tones in every bank,
+  // codeword indices above 255, and a PPDU paced by its sub-block reads.
+  task automatic test_banks();
+    test_case("banks", 0, 100, 0, 100, 300_000);
+    check_read_out();
+    check_codeword_pace();
   endtask
 
   task automatic test_workload();
@@ -1345,6 +1498,8 @@ module lenc_tb;
     bit  single_seen;
     bit  ofdma_seen;
     test_case("workload", 0, 100, 0, 100, 400_000);
+    check_read_out();
+    check_codeword_pace();
     single_rate = 0.0;
     ofdma_rate  = 0.0;
     single_seen = 1'b0;
@@ -1990,6 +2145,7 @@ module lenc_tb;
       "stalls":       test_stalls();
       "passthrough":  test_passthrough();
       "workload":     test_workload();
+      "banks":        test_banks();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
