@@ -50,11 +50,12 @@ The bench contains the parts below.
 ================
 
 The reference model (model/make_cases.py) writes the expected data of
-the cases codes, ofdma, single, small and workload into tests/cases/.
-Each case holds its descriptors, the expected requests with their word
-counts, the information words in request order, the words of every
-stream, one record per symbol (PPDU, streams in use, coded bits that
-are not padding) and the counts of all of these. The bench reads the
+the cases codes, ofdma, single, small, workload and banks into
+tests/cases/. Each case holds its descriptors, the expected requests
+with their word counts, the information words in request order, the
+words of every stream, one record per symbol (PPDU, streams in use,
+requests, coded bits that are not padding) and the counts of all of
+these. The bench reads the
 files with $readmemh from the project root and checks that they agree
 with each other before it starts.
 
@@ -96,8 +97,8 @@ The checks below are made on every edge of every run.
 =======
 
 The runs are listed below with the findings of the design review that
-they cover. The eleven runs together take about 17 seconds of simulation
-in Verilator.
+they cover. The twelve runs together take about 20 seconds of
+simulation in Verilator, of which the run banks takes 3.
 
 .. table:: Runs
 
@@ -113,14 +114,14 @@ in Verilator.
    ofdma seed 2  ofdma     the same with other random gaps and ready                      R1, R3
    single        single    one single-stream user at full rate, then four single-stream   R2
                            users, every symbol starting at most 13,440 cycles after the
-                           previous one, all ready and no gaps
+                           previous one, all ready and no gaps, the bounds of section 5
    reset_core    small     rst_core_n alone four times (while requests are answered, in   R4, S1
                            mid-symbol, after a counted symbol with CTRL.ENABLE 0, in the
                            second PPDU), the pin falling and rising at four phases of
                            clk_reg, no transfer in reset, STATUS and counters 0 in reset,
-                           CTRL and ERROR kept, the case offered through the reset and its
-                           first descriptor accepted in the first cycle after it, then
-                           the whole case
+                           CTRL and ERROR kept, the case offered through the reset and
+                           its first descriptor accepted in the first cycle after it,
+                           then the whole case
    reset_reg     small     rst_reg_n alone three times in mid-traffic, traffic completes  R4, R6, S1
                            correctly, AXI channels closed in reset, CTRL and ERROR back
                            to reset values, an error inside the reset not recorded,
@@ -147,15 +148,23 @@ in Verilator.
                            and of both
    workload      workload  the worst code on four streams across 320 MHz at 12 bits per   R9, R11
                            tone, one user then 16 users, all ready and no gaps, printing
-                           the two throughput figures of section 5
+                           the two throughput figures of section 5 and checking its
+                           bounds
+   banks         banks     users over 1 to 16 banks at many positions of their bank       \-
+                           cycles, among them 3 by 3 and 3 by 4 streams and subblocks,
+                           up to 16 users of small RUs in one subblock, tones of one bit
+                           in every bank after paired ones, codeword indices above 255
+                           carried over three symbols while other users go round, a
+                           PPDU of 140 codewords paced by their sub-block reads, all
+                           ready and no gaps, the bounds of section 5
    ============= ========= ============================================================== ===========
 
 The power-up reset of every run ends with a read of ID that waits on
 the channel through the reset and must be accepted in the first cycle
 after it.
 
-5. Throughput figures
-=====================
+5. Throughput figures and bounds
+================================
 
 The workload run prints ``FIGURE worst_code_bits_per_cycle`` for the
 one-user PPDU and ``FIGURE ofdma_bits_per_cycle`` for the 16-user PPDU.
@@ -167,6 +176,34 @@ has no previous start and is left out. The last symbol is counted only
 when it holds at least 99% of the PPDU's fullest symbol. The figure is
 the lowest of the counted symbols, and the run fails below 16 and 14
 bits per cycle.
+
+The runs single, workload and banks, in which every input is ready and
+upstream has no gaps, also check the two bounds below.
+
+* Read-out. The last symbol of a PPDU is read while no write takes its
+  banks, because the next PPDU waits for desc_ready. Each stream in use
+  must then deliver it at the reader's one tone per cycle (specification,
+  section 6.3), at most 3,940 core cycles from its first to its last
+  word. That is 3,920 read cycles and 20 cycles for the read pipeline
+  and the changes of bank. The runs measure 3,922 to 3,925.
+* Codeword pace. Both bank halves are free for the first two symbols of
+  a PPDU, so in a PPDU of one user the requests follow the pace of its
+  codewords once the queues have filled. A codeword takes the largest
+  of three times: the engine's cycles of one pass (specification,
+  section 4.3), one cycle for each sub-block read from the codeword
+  buffer (section 4.4, where repeated bits are read again from the first
+  coded bit), and its coded bits at eight groups of s bits per cycle
+  (48 bits at 12 bits per tone). From the ninth request to the last
+  request of the second symbol, the requests may take the sum of these
+  times and 12 cycles for a change of symbol. Rate 1/2 is left out,
+  because its engine time depends on ROWS. In the first PPDU of case
+  banks, 140 codewords of 648 bits with 108 repeated bits need 28 reads
+  each, and the requests come exactly 28 cycles apart.
+
+Both bounds were seen to fail on copies of the RTL, the read-out with a
+read-ahead level that ignores both a tone allocated and a word taken in
+one cycle (5,192 cycles on stream 3), and the pace with one idle cycle
+between emit jobs (3,799 cycles against 3,680).
 
 6. Readings of the interface specification
 ===========================================
@@ -316,3 +353,38 @@ first descriptor clears them. In four states, a gated clock also rises
 while its enable is still unknown at power-up, so the registers behind
 such a gate see the reset. The gate-level runs from random and all-ones
 starts of sign-off cover R7.
+
+9. Changes that no test reveals
+===============================
+
+The mutant check of sign-off draws single-bit changes of the RTL. The
+drawn changes below alter no output of the base revision under any
+input, so no test can catch them. Each one was also simulated on a copy
+of the RTL through all twelve runs, and every run passed.
+
+.. table:: Changes that no output shows
+
+   ============================================ ========================================================
+   change                                       reason
+   ============================================ ========================================================
+   parser, stage_user_last set in every cycle   The stage holds only while a lane holds the bus. In the
+   without a new chunk (lenc_parser.v)          base revision a bank write is granted in the cycle of
+                                                its request, so a word buffer is free before the next
+                                                chunk needs it and lane_hold never rises. It rises in
+                                                the ECO revision, whose writes can wait.
+   parity lane, a mask bit above Z kept at 1    Bits Z to 80 of the row sums and parity words reach
+   (lenc_parity_lane.v)                         only buffer bits that the emitter masks off, and every
+                                                row sum, p0 and parity word is reloaded for each
+                                                codeword. Even all mask bits at 1 in every lane pass.
+   codeword buffer, write enable stuck at 1     The write address and data registers change only with
+   (lenc_cwbuf.v)                               a real write, so the extra writes repeat the last word
+                                                with its own data.
+   bank slice, a word buffer marked as paired   For tones of one bit the reader takes only the even
+   groups (lenc_bank_slice.v)                   group of a slot, so the odd group written with it is
+                                                never read.
+   bank slice, the upper half of a column       Chunks start at multiples of eight groups, and a
+   taken from a lane that does not write it     user's groups change half of a 16-group word only at
+   (lenc_bank_slice.v)                          multiples of 8 P groups, P being its banks. Every lane
+                                                of a beat therefore carries the same half, also with
+                                                this change in all lanes and columns.
+   ============================================ ========================================================
