@@ -1,0 +1,61 @@
+..
+   ===========================================================================
+   runs.rst : table of the layout runs from the clock tree on
+   ===========================================================================
+
+==============
+Layout runs
+==============
+
+The table below lists the runs from the placed database to the routed
+layout. Each ran at 8 threads. Slack is in ps and comes from the last
+stage reached: setup (WNS, TNS) at SS, hold at SS and FF. Figures before
+the final stage rest on estimated parasitics, those of the final stage on
+extracted ones, with both corners loaded in one session. Overflow is
+that of the global route, and the DRC count is the detailed router's.
+Cell area is the design area with the 22,940 um2 of macros, and
+utilization is the router's. Every figure that involves an SRAM rests on
+the kit's typical-only macro views and is an estimate.
+
+.. table:: Runs
+
+   === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
+   run date       commit  stage reached  WNS    TNS   hold SS/FF   overflow DRC   cell area util
+   === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
+   1   2026-12-20 f916a45 clock tree     +1.3   0     28.2 / 15.0  n/a      n/a   35,537    51%
+   2   2026-12-20 f916a45 global route   +4.6   0     23.3 / 12.1  0        n/a   n/a       52%
+   3   2026-12-20 1febf16 detailed route +11.8  0     30.0 / 14.4  0        0     35,050    52%
+   4   2026-12-20 c5af18f finish         +11.8  0     30.0 / 14.4  0        0     35,050    52%
+   5   2026-12-20 42d1659 views          +16.4  0     14.8 / 5.0   0        0     35,050    52%
+   6   2026-12-20 512f1f4 global route   -23.7  -46.4 34.9 / 15.0  0        n/a   n/a       52%
+   7   2026-12-20 b94bff6 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
+   === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
+
+Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
+placed database of the RTL at commit f916a45 with changes then under
+way. Runs 3 to 5 ran `make THREADS=8 backend` in a clean clone at the
+commit given, from synthesis on.
+
+- Run 1 hung the SRAM clock pins straight on tree nets, and run 2 gave
+  each its own buffer. See 2026-12-20_cts_sram_leaves.rst.
+- Run 3 routed with no violation in 2 minutes, and then stopped on the
+  router's note that it does not check the LEF's M5 and pad density
+  rules (DRT-9890), which is now let through.
+- Run 4 stopped in the final timing report, because extraction hands its
+  result to the timer only with -for_timing. Testing the finish had
+  shown two more faults before: the constraints' own variable named
+  macros had taken the macro LEFs off the GDS merge, and the filler
+  placer wants fillers of all three thresholds.
+- Run 5 reached the views, the clock report and the SLVT check, all
+  passing. See 2026-12-20_first_routed.rst.
+- Run 6 kept every port buffer dont-touch, so that repair could not
+  take two of them out again as in run 5. Their sizes were then frozen
+  too, and the combinational path from axi_wvalid to axi_wready missed
+  setup by 23.7 ps at the global route (input and output budgets of
+  900 ps each leave 200 ps of the 2 ns period). The judgement stopped
+  the detailed route. Repair now runs free and a port left bare gets a
+  new buffer.
+- Run 7 gave four bare ports (desc_data[101], [112], [114], [117]) a
+  buffer after the tree's repair and none after the global route's, and
+  reached the views with every check of the flow passing. It is the
+  layout of the full sign-off run, 2026-12-20_signoff_full.rst.
