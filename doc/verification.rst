@@ -55,9 +55,8 @@ tests/cases/. Each case holds its descriptors, the expected requests
 with their word counts, the information words in request order, the
 words of every stream, one record per symbol (PPDU, streams in use,
 requests, coded bits that are not padding) and the counts of all of
-these. The bench reads the
-files with $readmemh from the project root and checks that they agree
-with each other before it starts.
+these. The bench reads the files with $readmemh from the project root
+and checks that they agree with each other before it starts.
 
 3. Checks in every run
 ======================
@@ -198,7 +197,13 @@ upstream has no gaps, also check the two bounds below.
   times and 12 cycles for a change of symbol. Rate 1/2 is left out,
   because its engine time depends on ROWS. In the first PPDU of case
   banks, 140 codewords of 648 bits with 108 repeated bits need 28 reads
-  each, and the requests come exactly 28 cycles apart.
+  each, and the requests come exactly 28 cycles apart. The bound is not
+  met by every code. The packer takes one piece per cycle into a buffer
+  of 128 bits, so a piece much shorter than a chunk between two long
+  ones can leave it a chunk short for a cycle. 1,944-bit codewords with
+  16 repeated bits at 12 bits per tone took 41.7 cycles instead of 40.8,
+  which the specification allows, so the judged PPDUs hold no such
+  codewords.
 
 Both bounds were seen to fail on copies of the RTL, the read-out with a
 read-ahead level that ignores both a tone allocated and a word taken in
