@@ -39,3 +39,21 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "lenc_lane"
+text   = ["end else if (!hold) begin"]
+reason = "lane_hold_all never rises in the base revision. Each bank write is granted in the cycle of its request, so the word buffer that the next chunk fills has always been written. The hold serves the ECO revision, whose writes can wait one cycle."
+
+[[coverage.exclude]]
+module = "lenc_parser"
+text   = ["end else if (advance) begin"]
+reason = "advance is the inverse of lane_hold_all, which never rises in the base revision because every bank write is granted in the cycle of its request. The three pipeline stages hold only in the ECO revision, whose writes can wait one cycle."
+
+[[coverage.exclude]]
+module = "lenc_schedule"
+text   = ["default: state <= IDLE;"]
+reason = "The sequencer uses state codes 0 to 12, and no transition leads to codes 13 to 15. The default arm only returns an unused code to IDLE."
