@@ -393,3 +393,69 @@ of the RTL through all twelve runs, and every run passed.
                                                 of a beat therefore carries the same half, also with
                                                 this change in all lanes and columns.
    ============================================ ========================================================
+
+10. Coverage
+============
+
+Line and branch coverage is measured by the coverage check of sign-off,
+which builds the testbench in Verilator with line coverage and merges
+all twelve runs. Every arm of each if, ?: and case item counts as a
+branch, and the instances of a module count as one. The check was run
+from the project root with the command below.
+
+::
+
+   signoff run signoff/lenc.toml --only coverage --out build/coverage/run1
+
+The runs reach every line and branch of the RTL except five branches,
+one of them also a line, and no input can reach any of the five in the
+base revision. The figures with and without the exclusions of section
+10.1 are listed below.
+
+.. table:: Coverage
+
+   ====================== ================ ================
+   measure                lines            branches
+   ====================== ================ ================
+   without exclusions     1,584 of 1,585   875 of 880
+                          (99.9%)          (99.4%)
+   with exclusions        1,576 of 1,576   871 of 871
+                          (100%)           (100%)
+   required               90%              90%
+   ====================== ================ ================
+
+An exclusion takes every point of its source line, so the lines that
+hold both arms of an if also drop their covered arm from the count.
+Every other module reaches 100% of its lines and branches without
+exclusions.
+
+10.1 Exclusions
+---------------
+
+Each exclusion stands in signoff/lenc.toml with its reason. The items
+below were left uncovered by all twelve runs.
+
+.. table:: Excluded items
+
+   ==================== ============================== ================================================
+   module (line)        item                           reason
+   ==================== ============================== ================================================
+   lenc_lane (67)       beat stage held                lane_hold_all never rises in the base revision.
+   lenc_parser (221,    lookup, split and bus stages   The same hold. The parser advances in every
+   296, 352)            held                           cycle.
+   lenc_schedule (365)  default arm of the sequencer   Codes 13 to 15 of the state register are never
+                                                       entered.
+   ==================== ============================== ================================================
+
+lane_hold_all is the OR of the hold requests of the 16 bank slices. A
+slice requests a hold when the word buffer that the next chunk fills is
+still waiting for its bank write. In the base revision the arbiter
+grants a write in the cycle of its request, so at most one word buffer
+waits at a time, it is the one that the write pointer names, it is never
+the buffer being filled, and it is written in the cycle after it was
+completed. This invariant and the hold request held at 0 were proved by
+k-induction on lenc_bank_slice with every input free, and a copy whose
+arbiter may withhold a write grant fails the check at its third cycle.
+The hold arms become reachable in the ECO revision, whose writes can
+wait one cycle, so the ECO revision's configuration must not take these
+two exclusions.
