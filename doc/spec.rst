@@ -392,7 +392,12 @@ recorded in runs/.
 =============
 
 The outline is a rectangle 1.4 times as wide as high at 52%
-utilization. The 16 banks stand in two rows of eight, the north row
+utilization. The first floorplan took its core from the synthesized
+cell area plus a quarter for scan, hold buffers, taps and the clock
+tree. The first routed pass held 35,050 um2 of cells, taps and macros,
+which at 52% needs 67,404 um2, or a core of 307.2 x 219.4 um at 1.4:1.
+With the height rounded to the 2.16 um grid of the bank pins, the core
+is frozen at 308.45 x 220.32 um inside a die of 312.77 x 224.64 um. The 16 banks stand in two rows of eight, the north row
 flush with the north core edge and the south row with the south edge.
 In each row the banks form four facing pairs (MY on the left, R0 on the
 right) with a lane channel of about 15 um between their pin edges, and

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : core outline sized from the synthesized cell area
+# floorplan.tcl : frozen core outline, tracks and routing layers
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -25,15 +25,17 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Outline
 # ============================================================================
-# The height is rounded to whole steps of the bank pin grid and the width
-# follows at the aspect ratio, so utilization moves by up to half a step.
-set core_area   [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {round($core_height / $core_height_step) * $core_height_step}]
-set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+# The core is frozen in settings.tcl. The size that the synthesized cell
+# area would give is printed beside it, so that growth of the netlist
+# shows before the layout fills up.
+set sized_area   [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+set sized_height [expr {sqrt($sized_area / $aspect_ratio)}]
+set sized_width  [expr {$aspect_ratio * $sized_height}]
 
-puts [format "floorplan: cells %.0f um2 (x %.2f), macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $cell_growth $macro_area $core_width $core_height]
+puts [format "floorplan: frozen core %.2f x %.2f um, from %d um2 routed at %.0f%%" \
+          $core_width $core_height $routed_area [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.0f um2 (x %.2f), macros %.0f um2, sized core %.2f x %.2f um" \
+          $cell_area $cell_growth $macro_area $sized_width $sized_height]
 puts [format "floorplan: planned cells %d um2, macros %d um2, core %d x %d um" \
           $planned_cell_area $planned_macro_area $planned_core_width $planned_core_height]
 

@@ -24,6 +24,13 @@ set planned_macro_area    22940
 set planned_core_width    295
 set planned_core_height   211
 
+# Frozen outline. The first routed pass held 35,050 um2 of cells, taps and
+# macros, which at 52% and 1.4:1 gives this core after rounding the height
+# to the bank pin grid (runs/2026-12-20_outline.rst).
+set routed_area           35050
+set core_width            308.448
+set core_height           220.32
+
 # Die margin and core height are multiples of 2.16 um, eight rows of
 # 0.27 um that are also 45 tracks of M4, so the pins of both bank rows
 # land on M4 tracks.
