@@ -57,7 +57,12 @@ parasitics. The lines below are the SS corner.
 
 The report was seen to fail on the placed database, which has no tree:
 it printed 12 figures over their limits (clk_core skew 25,761 ps at SS)
-and exited 1.
+and exited 1. The SLVT check passed on the final netlist at 6.2% and was
+seen to fail on tests/cases/vt/slvt_heavy.v, two SLVT cells of four:
+
+.. code-block:: text
+
+   FAIL   vt  SLVT 50.0% of 4 cells, limit 35%
 
 3. Sign-off timing
 ==================

@@ -57,7 +57,10 @@ commit given, from synthesis on.
   new buffer.
 - Run 7 gave four bare ports (desc_data[101], [112], [114], [117]) a
   buffer after the tree's repair and none after the global route's, and
-  reached the views with every check of the flow passing. It is the
+  reached the views with every check of the flow passing. Its stages
+  took 115 s for the tree, 27 s for the global route, 22 s for the
+  detailed route, 71 s for the finish with the GDS merge, 82 s for the
+  views of three corners and 18 s for the clock report. It is the
   layout of the whole sign-off run, 2026-12-20_signoff_full.rst, in
   which every layout, timing and deck check passed (setup 58.3 ps at SS,
   hold 6.3 ps at FF, no router or DRC violation, IR drop 2.82%).
