@@ -81,7 +81,18 @@ pessimistic on setup (16.6 ps at SS). The worst hold at FF is the
 pass-through input from llr_in to its first register, and the DRC deck
 ran on 148 of 736 windows, as it does on every die of this size.
 
-4. Not run or not judged
+4. After the run
+================
+
+The sign-off configuration has since listed the four constant AXI
+response bits, the 33 unread write-data bits and the two reset
+synchronizers. On run 8, whose layout equals run 7's, `signoff run
+signoff/lenc.toml --only structure,crossings` passed both checks (7 of 7
+and 4 of 4 items). The misses left are mutants, which is the bench's,
+and record, which wants a whole run with --record once the bench passes,
+with runs/signoff.csv committed after it.
+
+5. Not run or not judged
 ========================
 
 Antennas are not judged, since the kit has no antenna rules. The

@@ -29,6 +29,7 @@ the kit's typical-only macro views and is an estimate.
    5   2026-12-20 42d1659 views          +16.4  0     14.8 / 5.0   0        0     35,050    52%
    6   2026-12-20 512f1f4 global route   -23.7  -46.4 34.9 / 15.0  0        n/a   n/a       52%
    7   2026-12-20 b94bff6 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
+   8   2026-12-20 ccebb01 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -64,3 +65,7 @@ commit given, from synthesis on.
   layout of the whole sign-off run, 2026-12-20_signoff_full.rst, in
   which every layout, timing and deck check passed (setup 58.3 ps at SS,
   hold 6.3 ps at FF, no router or DRC violation, IR drop 2.82%).
+- Run 8 rebuilt the layout from the floorplan on with the outline frozen
+  at 308.45 x 220.32 um, the core that run 7 had, and came out the same
+  in every figure. `signoff run --only structure,crossings` on it passed
+  both checks with the sign-off configuration of that commit.
