@@ -24,6 +24,17 @@ SYNTH_REF    = $(SYNTH) ref
 # flops are open, so those stages are not held to every end being timed.
 PNR_RUN      = $(PNR) --no-guess -no_init -no_splash -exit tools/pnr_stage.tcl
 
+# From the clock tree on, the stages load the slow and fast corners in one
+# session. The kit's FF RVT library groups the arcs of its XOR and XNOR
+# cells unlike the SS library (STA-1122), and once clocks are propagated
+# clk_reg has no path from the clk_core port it is generated from
+# (STA-1062). The detailed router does not check the density rules that
+# the technology LEF gives for M5 and the pads (DRT-9890), which the
+# sign-off's DRC deck does. These messages are let through. Sign-off times
+# each corner in a session of its own.
+PNR_BACKEND_ALLOW := STA-1122 STA-1062 DRT-9890
+PNR_BACKEND_RUN    = $(PNR) --no-guess $(addprefix --allow ,$(PNR_BACKEND_ALLOW)) -no_init -no_splash -exit tools/pnr_stage.tcl
+
 PNR_CHECKS_floorplan    := clocked timed
 PNR_CHECKS_macros       := clocked timed
 PNR_CHECKS_pins         := clocked timed
