@@ -11,15 +11,9 @@ VIEW_CORNERS  := SS TT FF
 BACKEND_FILES := $(FLOW_COMMON) flow/corners.tcl
 
 # From the clock tree on, the stages load the slow and fast corners in one
-# session. The kit's FF RVT library groups the arcs of its XOR and XNOR
-# cells unlike the SS library (STA-1122), and once clocks are propagated
-# clk_reg has no path from the clk_core port it is generated from
-# (STA-1062). The detailed router does not check the density rules that
-# the technology LEF gives for M5 and the pads (DRT-9890), which the
-# sign-off's DRC deck does. These messages are let through. Sign-off times
-# each corner in a session of its own.
-BACKEND_ALLOW := STA-1122 STA-1062 DRT-9890
-BACKEND_RUN    = $(PNR) --no-guess $(addprefix --allow ,$(BACKEND_ALLOW)) -no_init -no_splash -exit tools/pnr_stage.tcl
+# session. The command line and the messages it lets through are in
+# tools/tools.mk (PNR_BACKEND_RUN).
+BACKEND_RUN    = $(PNR_BACKEND_RUN)
 
 # ============================================================================
 # Targets
