@@ -45,7 +45,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tc
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all synth floorplan place eqcheck early check picture clean FORCE
+.PHONY: all synth floorplan place eqcheck early check check-routed picture signoff clean FORCE
 
 all: place eqcheck early check
 
@@ -55,6 +55,7 @@ place:     $(PLACED).odb
 eqcheck:   $(EQUIV_DIR)/passed
 early:     $(BUILD)/early.passed
 check:     $(BUILD)/check.passed
+check-routed: $(BUILD)/check_routed.passed
 picture:   $(BUILD)/placed.png
 
 clean:
@@ -147,6 +148,26 @@ $(STAMPS)/check: $(PLACED).odb FORCE
 $(BUILD)/check.passed: $(STAMPS)/check
 	$(call run,check,DEF=$(PLACED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@touch $@
+
+# The same targets on the routed layout, whose fillers count as space
+$(STAMPS)/check_routed: $(BUILD)/6_1_final.odb FORCE
+	$(call stamp,$(BUILD)/final/$(TOP).def flow/settings.tcl scripts/check_floorplan.tcl)
+
+$(BUILD)/check_routed.passed: $(STAMPS)/check_routed
+	$(call run,check_routed,DEF=$(BUILD)/final/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	@touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Everything from a clean checkout to the GDS and the views, the project's
+# own checks of the layout and the netlists, then the whole sign-off.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: backend eqcheck check-routed
+	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
+	signoff run signoff/lenc.toml $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Picture

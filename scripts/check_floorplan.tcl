@@ -35,10 +35,12 @@ proc um {value} {
 
 set macros {}
 set cells  {}
+# Filler cells of a routed layout count as empty space.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
         lappend macros $inst
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER" && ![string match FILLER* [$master getName]]} {
         lappend cells $inst
     }
 }
