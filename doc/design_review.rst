@@ -41,10 +41,12 @@ The first review gave the findings below.
                   one-cycle wait.                                  enabled by its write or read request.            come with the ECO revision
    R6   serious   One-cycle events across the 2:1 crossing are     Phase marker from a clk_reg toggle, events       bench run registers
                   lost or doubled.                                 held to an aligned edge, commands act once.
-   R7   serious   A clock gate without a reset term blocks the     Every gate's enable includes its domain's        four-state simulation and gate-level runs,
-                  synchronous reset.                               reset.                                           which come with the first full pass
-   R8   serious   The outline sized on synthesized area ends       First floorplan from 9,400 um2 of cells, then    utilization check on the routed design, which
-                  above 52% utilization.                           recomputed from the first routed pass.           comes with the first full pass
+   R7   serious   A clock gate without a reset term blocks the     Every gate's enable includes its domain's        sign-off gatesim from random and all-ones
+                  synchronous reset.                               reset.                                           starts, and make xcheck (four states), which
+                                                                                                                    alone does not see a missing term
+   R8   serious   The outline sized on synthesized area ends       First floorplan from the synthesized cells,      make check-routed (51.6%), and the outline
+                  above 52% utilization.                           then recomputed from the first routed pass and   record runs/2026-12-20_outline.rst
+                                                                   frozen.
    R9   serious   The throughput figure is capped by the           Workload at 12 bits per tone on four streams,    bench run workload
                   tone-order read-out at low modulation.           read-out limit stated (spec section 6.3).
    R10  serious   ROWS of 9 to 11 adds lanes that speed up no      ROWS is 8 or 12, chosen by the first             synthesis record in runs/

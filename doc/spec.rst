@@ -410,6 +410,35 @@ data-flow order from the west pins towards the middle band. The LLR bus
 pins stand over the banks, its wires run on M5 and M7 over the bank
 rows, and both register stages sit in the middle band.
 
+10.1 Budgets
+------------
+
+The main margins are derived below. Each is checked by the sign-off
+run or by the project's own scripts.
+
+.. table:: Budgets
+
+   ============================ ============ ==================================================
+   budget                       value        derivation
+   ============================ ============ ==================================================
+   lane channel                 15 um        the slices of two facing banks (about 2 x 1,700
+                                             cells at 52%) and the 2 x 138 bank pins on M4
+                                             along 84 um of each pin edge
+   middle band                  about 48 um  core height less two bank rows of 84 um, for
+                                             the parser bus, the pass-through and the
+                                             stream outputs
+   SRAM clock lead              35 to 65 ps  the banks' 50 ps of hold less the 8 ps hold
+                                             uncertainty, so that few SRAM inputs need
+                                             hold buffers
+   port registers               30 ps        off the mean clock arrival, the kit's bound for
+                                             a block with macros
+   clock ports                  20 ps        largest difference in arrival between clk_core
+                                             and clk_reg, added to the uncertainty of the
+                                             paths between the two clocks
+   clk_reg to crossing          20 ps        insertion of clk_reg against the clk_core
+   registers                                 registers that it exchanges data with
+   ============================ ============ ==================================================
+
 11. Clock tree, power grid and scan
 ===================================
 
