@@ -421,8 +421,9 @@ run or by the project's own scripts.
    ============================ ============ ==================================================
    budget                       value        derivation
    ============================ ============ ==================================================
-   lane channel                 15 um        the slices of two facing banks (about 2 x 1,700
-                                             cells at 52%) and the 2 x 138 bank pins on M4
+   lane channel                 15 um        two facing bank slices (a trial synthesis of
+                                             lenc_lane gave 6,666 cells for four slices and
+                                             the reader) and the 2 x 138 bank pins on M4
                                              along 84 um of each pin edge
    middle band                  about 48 um  core height less two bank rows of 84 um, for
                                              the parser bus, the pass-through and the
