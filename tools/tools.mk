@@ -55,5 +55,14 @@ SIM_FOUR_STATE = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) 
 # ============================================================================
 # Equivalence
 # ============================================================================
-EQUIV_JOB    = python3 tools/eqcheck_job.py
-EQUIV_RUN    = $(EQUIV) --config job.yaml
+# The reference of the RTL, then the job and the proof. The scan outputs
+# are tied low in the RTL and driven by the chains in the layout, so both
+# sides leave them out, and shift is held off. Callers set EQUIV_DIR,
+# EQUIV_NETLIST, EQUIV_LIBS and EQUIV_PARAMETERS.
+EQUIV_REFERENCE = $(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(EQUIV_PARAMETERS)) \
+                  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+EQUIV_JOB       = python3 tools/eqcheck_job.py --job $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
+                  --hints $(SYNTH_DIR)/hints --findings $(EQUIV_DIR)/in/findings.txt $(addprefix --lib ,$(EQUIV_LIBS)) \
+                  --clock clk_core --clock clk_reg --constant scan_en=0 --remove-port scan_out --threads $(THREADS)
+EQUIV_RUN       = $(EQUIV) --config job.yaml
+EQUIV_STAMP     = tools/eqcheck_job.py
