@@ -37,7 +37,10 @@ export TOP THREADS BUILD MACROS PLATFORM_DIR
 LOGS          := $(abspath $(BUILD)/logs)
 STAMPS        := $(BUILD)/stamps
 SYNTH_DIR     := $(BUILD)/synth
-EQUIV_DIR     := $(BUILD)/eqcheck
+EQUIV_DIR     := $(BUILD)/equiv
+EQUIV_NETLIST  = $(PLACED).v
+EQUIV_LIBS     = $(SS_LIBS)
+EQUIV_PARAMETERS = ROWS=$(ROWS)
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 PLACED        := $(BUILD)/3_3_place
 FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tcl
@@ -45,14 +48,14 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tc
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all synth floorplan place eqcheck early check check-routed picture signoff clean FORCE
+.PHONY: all synth floorplan place equiv early check check-routed picture signoff clean FORCE
 
-all: place eqcheck early check
+all: place equiv early check
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/2_6_scan.odb
 place:     $(PLACED).odb
-eqcheck:   $(EQUIV_DIR)/passed
+equiv:     $(EQUIV_DIR)/passed
 early:     $(BUILD)/early.passed
 check:     $(BUILD)/check.passed
 check-routed: $(BUILD)/check_routed.passed
@@ -116,20 +119,14 @@ $(eval $(call pnr,3_3_place,place,3_2_stitch))
 # ============================================================================
 # Equivalence of the placed netlist with the RTL
 # ============================================================================
-# The scan outputs are tied low in the RTL and driven by the chains in the
-# layout, so both sides leave them out, and shift is held off.
-$(STAMPS)/eqcheck: $(PLACED).odb FORCE
-	$(call stamp,$(PLACED).v $(NETLIST) $(RTL_FILES) tools/eqcheck_job.py,ROWS=$(ROWS))
+$(STAMPS)/equiv: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).v $(NETLIST) $(RTL_FILES) $(EQUIV_STAMP),ROWS=$(ROWS))
 
-$(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call run,reference,$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -G ROWS=$(ROWS) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES))
-	$(call run,eqcheck_job,$(EQUIV_JOB) --job $(EQUIV_DIR) --top $(TOP) --netlist $(PLACED).v \
-	    --hints $(SYNTH_DIR)/hints --findings $(EQUIV_DIR)/in/findings.txt $(addprefix --lib ,$(SS_LIBS)) \
-	    --clock clk_core --clock clk_reg \
-	    --constant scan_en=0 --remove-port scan_out --threads $(THREADS))
-	$(call run,eqcheck,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN))
+	$(call run,reference,$(EQUIV_REFERENCE))
+	$(call run,equiv_job,$(EQUIV_JOB))
+	$(call run,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN))
 	@touch $@
 
 # ============================================================================
@@ -165,7 +162,7 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: backend eqcheck check-routed
+signoff: backend equiv check-routed
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 	signoff run signoff/lenc.toml $(SIGNOFF_ARGS)
 
