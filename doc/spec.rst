@@ -36,21 +36,21 @@ of the table.
 
 .. table:: Units
 
-   ===================== ============================================================= =========
-   module                function                                                      clock
-   ===================== ============================================================= =========
-   lenc_reset            reset synchronizer of one domain                               both
-   lenc_regs             AXI4-Lite slave, registers, crossing of events and commands    both
-   lenc_desc             descriptor table, per-user progress, symbol schedule, requests clk_core
-   lenc_ingress          64-bit words to Z-bit sub-blocks with shortening zeros          clk_core
-   lenc_parity           ROWS shifter lanes, row sums, base matrices, parity recursion  clk_core
-   lenc_cwbuf            codeword buffer on two 64x64 macros, coded-bit emitter         clk_core
-   lenc_parser           stream and segment parser, 48 bits per cycle                   clk_core
-   lenc_halves           bank-half ownership, symbol and PPDU completion                clk_core
-   lenc_lane (x4)        one stream: four bank slices, tone-order reader, read-ahead    clk_core
-   lenc_stream_out (x4)  output register and skid buffer of one stream                  clk_core
-   lenc_passthrough      two register stages of the LLR bus                             clk_core
-   ===================== ============================================================= =========
+   ===================== ================================================================= =========
+   module                function                                                          clock
+   ===================== ================================================================= =========
+   lenc_reset            reset synchronizer of one domain                                  both
+   lenc_regs             AXI4-Lite slave, registers, crossing of events and commands       both
+   lenc_desc             descriptor table, per-user progress, symbol schedule, requests    clk_core
+   lenc_ingress          64-bit words to Z-bit sub-blocks with shortening zeros            clk_core
+   lenc_parity           ROWS shifter lanes, row sums, base matrices, parity recursion     clk_core
+   lenc_cwbuf            codeword buffer on two 64x64 macros, coded-bit emitter            clk_core
+   lenc_parser           stream and segment parser, 48 bits per cycle                      clk_core
+   lenc_halves           bank-half ownership, symbol and PPDU completion                   clk_core
+   lenc_lane (x4)        one stream: four bank slices, tone-order reader, read-ahead       clk_core
+   lenc_stream_out (x4)  output register and skid buffer of one stream                     clk_core
+   lenc_passthrough      two register stages of the LLR bus                                clk_core
+   ===================== ================================================================= =========
 
 SRAMs, clock gates and synchronizers stand behind the wrappers
 lenc_sram_tone, lenc_sram_cw, lenc_clock_gate and lenc_sync. A unit may
@@ -204,22 +204,22 @@ high-rate codes.
 
 .. table:: Cycles per codeword
 
-   ======= ====== ====== ============= ============= ============= =============
+   ======= ====== ====== ============= ============= ============== =============
    length  rate   K      ROWS 8 cycles bits/cycle    ROWS 12 cycles bits/cycle
-   ======= ====== ====== ============= ============= ============= =============
-   648     1/2    324    38            17.1          26            24.9
-   648     2/3    432    26            24.9          26            24.9
-   648     3/4    486    26            24.9          26            24.9
-   648     5/6    540    26            24.9          26            24.9
-   1296    1/2    648    38            34.1          26            49.8
-   1296    2/3    864    26            49.8          26            49.8
-   1296    3/4    972    26            49.8          26            49.8
-   1296    5/6    1080   26            49.8          26            49.8
-   1944    1/2    972    42            46.3          30            64.8
-   1944    2/3    1296   31            62.7          31            62.7
-   1944    3/4    1458   31            62.7          31            62.7
-   1944    5/6    1620   32            60.8          32            60.8
-   ======= ====== ====== ============= ============= ============= =============
+   ======= ====== ====== ============= ============= ============== =============
+   648     1/2    324    38            17.1          26             24.9
+   648     2/3    432    26            24.9          26             24.9
+   648     3/4    486    26            24.9          26             24.9
+   648     5/6    540    26            24.9          26             24.9
+   1296    1/2    648    38            34.1          26             49.8
+   1296    2/3    864    26            49.8          26             49.8
+   1296    3/4    972    26            49.8          26             49.8
+   1296    5/6    1080   26            49.8          26             49.8
+   1944    1/2    972    42            46.3          30             64.8
+   1944    2/3    1296   31            62.7          31             62.7
+   1944    3/4    1458   31            62.7          31             62.7
+   1944    5/6    1620   32            60.8          32             60.8
+   ======= ====== ====== ============= ============= ============== =============
 
 ROWS of 9 to 11 still needs two passes at rate 1/2, and ROWS below 8
 gives rate 2/3 a second pass, so ROWS is 8 or 12. The value is fixed by
@@ -330,12 +330,12 @@ every stream in use has read that half.
 
 .. table:: Clocks
 
-   ======== ======= ======= ==========================================
-   clock    port    period  use
-   ======== ======= ======= ==========================================
-   clk_core clk_core 1.0 ns everything but the register file
-   clk_reg  clk_reg  2.0 ns AXI4-Lite and the register file
-   ======== ======= ======= ==========================================
+   ========= ========= ======= ==========================================
+   clock     port      period  use
+   ========= ========= ======= ==========================================
+   clk_core  clk_core  1.0 ns  everything but the register file
+   clk_reg   clk_reg   2.0 ns  AXI4-Lite and the register file
+   ========= ========= ======= ==========================================
 
 clk_reg is divided from clk_core outside the block and arrives on its
 own port, its rising edges aligned with every other rising edge of

@@ -19,16 +19,16 @@ specification requires.
 
 .. table:: Outline recomputed
 
-   ======================== ============ =====================================
-   quantity                 value        source
-   ======================== ============ =====================================
-   routed area              35,050 um2   run 5, design area with macros
-   core area at 52%         67,404 um2   35,050 / 0.52
+   ======================== ================ =====================================
+   quantity                 value            source
+   ======================== ================ =====================================
+   routed area              35,050 um2       run 5, design area with macros
+   core area at 52%         67,404 um2       35,050 / 0.52
    core at 1.4:1            307.2 x 219.4 um
-   height on the pin grid   220.32 um    102 steps of 2.16 um
-   width at 1.4:1           308.45 um    5,712 sites of 0.054 um
-   utilization              51.6%        35,050 / (308.45 x 220.32)
-   ======================== ============ =====================================
+   height on the pin grid   220.32 um        102 steps of 2.16 um
+   width at 1.4:1           308.45 um        5,712 sites of 0.054 um
+   utilization              51.6%            35,050 / (308.45 x 220.32)
+   ======================== ================ =====================================
 
 The recomputed core equals the first one to the site, so the outline is
 frozen at 308.45 x 220.32 um in flow/settings.tcl and the specification

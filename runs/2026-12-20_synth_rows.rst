@@ -3,9 +3,9 @@
    2026-12-20_synth_rows.rst : first synthesis at ROWS 8 and 12
    ===========================================================================
 
-=====================================
+======================================
 Run record: synthesis at ROWS 8 and 12
-=====================================
+======================================
 
 The parity engine was synthesized at both allowed values of ROWS with the
 project's synthesis script at the SS corner and 1.0 ns, from commit
