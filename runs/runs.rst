@@ -30,6 +30,7 @@ the kit's typical-only macro views and is an estimate.
    6   2026-12-20 512f1f4 global route   -23.7  -46.4 34.9 / 15.0  0        n/a   n/a       52%
    7   2026-12-20 b94bff6 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
    8   2026-12-20 ccebb01 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
+   9   2026-12-20 d34829a sign-off       +58.3  0     14.8 / 6.3   0        0     35,050    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -69,3 +70,7 @@ commit given, from synthesis on.
   at 308.45 x 220.32 um, the core that run 7 had, and came out the same
   in every figure. `signoff run --only structure,crossings` on it passed
   both checks with the sign-off configuration of that commit.
+- Run 9 ran `make signoff` with --record at commit d34829a on the
+  layout of run 8, which its stages found unchanged. Its slack is the
+  sign-off's on extracted wires, one corner a session. The sign-off
+  gave SIGNOFF PASS. See 2026-12-20_signoff_make.rst.
