@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 51,000 cells; the ceiling is twice that
+# planned size about 51,000 cells, corrected to about 65,000 by the first
+# synthesis at ROWS = 8; the setting stays at twice the first figure
 cells = 102000
 
 # corners: setup and hold at SS (0.63 V, 100 C), hold also at FF
@@ -110,3 +111,10 @@ min = 14
 [[goal]]
 figure = "macro_area_um2"
 min = 22939
+
+# outline, frozen at the RTL freeze: core 308.448 x 220.32 um (1.4:1, the
+# routed cells, taps and macros at 52%) inside a die of 312.768 x 224.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 70259
+max = 70261
