@@ -310,12 +310,25 @@ is asserted.
 
 The registers are reached over AXI4-Lite on clk_reg at byte addresses
 that are multiples of 4. Addresses not listed read as 0 and ignore
-writes. Every response is OKAY. The block accepts a write when both
-axi_awvalid and axi_wvalid are high and no write response is waiting,
-raising axi_awready and axi_wready together in that cycle. A response
-is waiting while axi_bvalid is high, even in the cycle of its
-handshake. axi_bvalid rises in the next cycle. A read is accepted when
-axi_rvalid is low, and axi_rvalid rises in the next cycle. Bits that
+writes. Every response is OKAY. Every AXI output is driven from a
+register, so no path runs from an AXI input to an AXI output.
+
+The write address and write data channels are taken independently, in
+either order and in the same or different cycles. axi_awready is high
+while no write address is held and no write response is waiting, and
+axi_wready likewise for write data. A beat whose partner has not yet
+arrived is held, and its ready stays low until the write completes. The
+write takes effect on the clk_reg edge that completes the second of the
+two handshakes (both, when they fall in one cycle), and axi_bvalid
+rises in the next cycle. A response is waiting while axi_bvalid is
+high, even in the cycle of its handshake, so both ready outputs rise
+again in the cycle after the axi_bvalid handshake at the earliest. A
+new write therefore takes at least three clk_reg cycles. Both ready
+outputs are low while the register domain is in reset and high in its
+first cycle out of reset (section 10).
+
+A read is accepted when axi_rvalid is low, and axi_rvalid rises in the
+next cycle. Bits that
 the map does not list, and COMMAND, read as 0. axi_wstrb selects the
 bytes written. A strobe bit of 0 leaves that byte unchanged, and for
 ERROR and COMMAND it writes 0 to the bits of that byte.

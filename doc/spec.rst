@@ -349,6 +349,14 @@ that are also clk_reg edges. A core event crosses as a level held until
 such an edge, and a register command acts in the core exactly once, at
 the first such edge after it is written.
 
+lenc_regs drives every AXI output from a register, so that the
+interconnect can join the block without a register slice. The write
+address and the write data are each held in a register until the other
+has arrived, the write acts on the clk_reg edge of the second
+handshake, and axi_bvalid rises one cycle later (interface section 8).
+The held address is kept decoded as three register selects, and the
+held data as the strobe and the two writable bits.
+
 Each reset pin goes through lenc_reset: a two-stage synchronizer of
 non-scan flops with asynchronous reset, followed by two plain flops, so
 that the domain enters and leaves reset on clock edges and a reset of

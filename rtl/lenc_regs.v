@@ -88,18 +88,68 @@ module lenc_regs (
   // ==========================================================================
   // AXI write channel
   // ==========================================================================
+  // Both ready outputs come from registers. Each channel's beat is held
+  // until the other has arrived, and the write takes effect on the edge
+  // that completes the pair.
+  reg         address_held;
+  reg         data_held;
   reg         write_response;
-  wire        write_accept;
+  reg  [2:0]  held_target;
+  reg  [2:0]  held_data;
+  wire        address_accept;
+  wire        data_accept;
+  wire        address_ready;
+  wire        data_ready;
+  wire [2:0]  address_target;
+  wire [2:0]  data_fields;
+  wire [2:0]  write_target;
   wire [1:0]  write_bits;
+  wire        write_strobe;
+  wire        write_accept;
   wire        write_ctrl;
   wire        write_error;
   wire        write_command;
 
-  assign write_accept = axi_awvalid & axi_wvalid & ~write_response & ~rst_reg;
-  assign axi_awready  = write_accept;
-  assign axi_wready   = write_accept;
-  assign axi_bvalid   = write_response & ~rst_reg;
-  assign axi_bresp    = 2'b00;
+  assign address_ready  = ~address_held & ~write_response & ~rst_reg;
+  assign data_ready     = ~data_held & ~write_response & ~rst_reg;
+  assign address_accept = axi_awvalid & address_ready;
+  assign data_accept    = axi_wvalid & data_ready;
+  assign axi_awready    = address_ready;
+  assign axi_wready     = data_ready;
+  assign axi_bvalid     = write_response & ~rst_reg;
+  assign axi_bresp      = 2'b00;
+
+  // decoded address, strobe and strobed data
+  assign address_target = {axi_awaddr == ADDR_COMMAND, axi_awaddr == ADDR_ERROR, axi_awaddr == ADDR_CTRL};
+  assign data_fields    = {axi_wstrb[0], axi_wdata[1:0] & {2{axi_wstrb[0]}}};
+
+  assign write_accept   = (address_held | address_accept) & (data_held | data_accept);
+  assign write_target   = address_held ? held_target : address_target;
+  assign {write_strobe, write_bits} = data_held ? held_data : data_fields;
+
+  always @(posedge clk_reg) begin
+    if (rst_reg) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= (address_held | address_accept) & ~write_accept;
+      data_held    <= (data_held | data_accept) & ~write_accept;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (rst_reg) begin
+      held_target <= 3'd0;
+      held_data   <= 3'd0;
+    end else begin
+      if (address_accept) begin
+        held_target <= address_target;
+      end
+      if (data_accept) begin
+        held_data <= data_fields;
+      end
+    end
+  end
 
   always @(posedge clk_reg) begin
     if (rst_reg) begin
@@ -111,10 +161,9 @@ module lenc_regs (
     end
   end
 
-  assign write_bits    = axi_wdata[1:0] & {2{axi_wstrb[0]}};
-  assign write_ctrl    = write_accept & (axi_awaddr == ADDR_CTRL);
-  assign write_error   = write_accept & (axi_awaddr == ADDR_ERROR);
-  assign write_command = write_accept & (axi_awaddr == ADDR_COMMAND);
+  assign write_ctrl    = write_accept & write_target[0];
+  assign write_error   = write_accept & write_target[1];
+  assign write_command = write_accept & write_target[2];
 
   // ==========================================================================
   // CTRL and COMMAND
@@ -125,7 +174,7 @@ module lenc_regs (
   always @(posedge clk_reg) begin
     if (rst_reg) begin
       ctrl_enable <= 1'b1;
-    end else if (write_ctrl & axi_wstrb[0]) begin
+    end else if (write_ctrl & write_strobe) begin
       ctrl_enable <= write_bits[0];
     end
   end
