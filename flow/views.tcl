@@ -9,8 +9,11 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 
+if {[llength $corners] != 1} {
+    error "views: one corner a session, not $corners"
+}
 set corner [lindex $corners 0]
-set views  $build/views
+set views  [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $views
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
