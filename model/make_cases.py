@@ -303,6 +303,48 @@ CASES = (
 
 
 # ----------------------------------------------------------------------------
+# Cases of the ECO revision
+# ----------------------------------------------------------------------------
+
+def case_eco(generator):
+    # In the first PPDU the writes into subblock 0 of every stream meet the
+    # reads of that bank while every output is ready: tones of one bit into
+    # one bank (stream 0), and RUs whose last full word is followed by the
+    # flush of their partial word in the next beat (streams 1 to 3). The
+    # second writes the four banks of each lane in the same beats, and the
+    # third writes every bank throughout the read of a symbol.
+    crowded = ppdu(generator, [
+        user(0, L648,  R12, 4,  streams=(0, 0), subblocks=(0, 0), ru_size=RU980, bpt=1),
+        user(1, L1944, R23, 8,  streams=(1, 1), subblocks=(0, 0), ru_size=RU468, tone_start=0,   bpt=12),
+        user(2, L1296, R34, 12, streams=(2, 3), subblocks=(0, 0), ru_size=RU234, tone_start=0,   bpt=12),
+        user(3, L648,  R56, 20, streams=(3, 3), subblocks=(0, 0), ru_size=RU468, tone_start=468, bpt=12),
+    ])
+    lane_banks = ppdu(generator, [
+        user(index, L1944, R56, 48, streams=(index, index), subblocks=(0, 3), ru_size=RU980, bpt=12)
+        for index in range(4)
+    ])
+    every_bank = ppdu(generator, [
+        user(0, L1944, R56, 192, streams=(0, 3), subblocks=(0, 3), ru_size=RU980, bpt=12),
+    ])
+    return [crowded, lane_banks, every_bank]
+
+
+def case_eco_reset(generator):
+    # tones of one bit into one bank, whose writes meet every read of it
+    return [
+        ppdu(generator, [
+            user(0, L648, R12, 3, streams=(0, 0), subblocks=(0, 0), ru_size=RU980, bpt=1),
+        ]),
+    ]
+
+
+ECO_CASES = (
+    ("eco",       case_eco),
+    ("eco_reset", case_eco_reset),
+)
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -363,7 +405,7 @@ def last_symbol_fill(descriptors, last):
 
 
 def main():
-    for name, build in CASES:
+    for name, build in CASES + ECO_CASES:
         generator = random.Random(zlib.crc32(name.encode()))
         write_case(name, build(generator))
     return 0
