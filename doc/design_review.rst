@@ -13,7 +13,8 @@ Moers-LENC design review
 The plan was reviewed twice before design work, each time by reviewers
 who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through the plan and reported the faults they
-could show. The tables below keep each failing case, its severity, the
+could show. The late change was reviewed in the same way before its ECO
+script was written (section 4). The tables below keep each failing case, its severity, the
 fix that the specification now carries, and the bench run or flow run
 that covers it. A run named here is defined in doc/verification.rst.
 
@@ -81,4 +82,45 @@ each is now settled in the specification.
    S5   serious   Streams that no user holds block the bank        Completion per stream in use, a stream that no   bench run ofdma, with a PPDU that leaves
                   halves for ever.                                 user holds sends nothing, and a user that        stream 3 unused and a user that lacks a stream
                                                                    lacks a stream gets zero tones.                  its neighbours use
+   ==== ========= ================================================ ================================================ ================================================
+
+4. Review of the late change
+============================
+
+The late change was reviewed by one reviewer who had no part in it and
+was given the requirements, the plan, the specification's late-change
+section and the RTL of the base revision's arbiter, bank slice, lane,
+read-ahead FIFO, tone reader, parser and stream output. The hold logic,
+the one-cycle wait, the arbiter leaf's enable and the read-ahead level
+were found sound. The cases below were not, and the specification's section 12 and
+the interface specification now carry each fix.
+
+.. table:: Review of the late change
+
+   ==== ========= ================================================ ================================================ ================================================
+   id   severity  failing case                                     fix                                              cover
+   ==== ========= ================================================ ================================================ ================================================
+   E1   serious   The new flops join the nearest scan chain. The   Each new flop joins its nearest chain, and the   the chain check and the scan shift simulation
+                  15 clk_core chains are bands of 1,010 or 1,011   band boundaries are then moved by rewiring the   on the ECO database
+                  flops cut from south to north, so the north      scan connection of boundary flops, adding no
+                  banks' flops land in the top one or two chains   instance, until the 15 clk_core chains are
+                  (chain 14 at 1,015 or more) and the check of     within one flop of each other.
+                  equal chains fails.
+   E2   serious   The base's write grant equals the write          Every cone that reads a grant is edited, and     the equivalence proof of the ECO netlist against
+                  request, so synthesis folds it into the          the new write-grant net gets a driver of its     the patched RTL, the ECO bench, and the
+                  slice's pending, pointer, counter, hold and      own. The level compare is made once per lane     disturbance goal of the ECO's sign-off
+                  read-queue cones. With only the arbiter          and carried to the four arbiters with counted
+                  edited, a read granted while pending[0] = 1      repeaters. The budget is restated from the
+                  and write_pointer = 0 still clears pending[0]    base netlists at 152 to 208 instances before
+                  and moves the pointer, the word is never         hold repair, against 300 (specification section
+                  written, the stream sends stale tones, and       12.4).
+                  equivalence fails in all 16 slices. The
+                  budget also left out the level, one register
+                  per lane, which must reach four banks that
+                  stand in two groups 136 um apart.
+   E3   minor     The interface row on the ECO arbitration         A write that lost is granted in the next cycle   an ECO bench case in which a write loses and is
+                  granted both requests for consecutive reads.     whatever the level, and the level counts the     granted one cycle later while its stream stays
+                  Read R1 beats write A at a level of 5 tones,     reads in flight (interface section 9).           starved
+                  and in the next cycle R2 meets A at 6 tones,
+                  below 8, while A is also due.
    ==== ========= ================================================ ================================================ ================================================

@@ -298,6 +298,73 @@ symbol only into a bank half that every stream in use has read (section
 others after at most one further symbol and the words that they have
 already read ahead.
 
+6.4 Timing of the two revisions
+-------------------------------
+
+The block is delivered in a base revision and an ECO revision. Both
+deliver the same words in the same order on every stream and take the
+same requests and words on din_req and din, and they differ only in
+timing. The difference comes from the single port of each tone bank,
+which the reader of a stream shares with the writer of the next symbol
+(section 9).
+
+In the base revision every write wins. A writer that fills one bank at
+one word per cycle, as for a user with bpt = 1 on one stream and one
+subblock, can take the port for up to 126 cycles while the stream reads
+that bank, because one symbol places at most 126 words in a bank half.
+The stream then gets no tone from that bank for those cycles and the
+three cycles of read latency after them, and sends on only the tones,
+at most 16, that it holds read ahead.
+
+In the ECO revision a stream that holds fewer than 8 tones read ahead,
+counting the reads it has requested and not yet received, wins its
+bank's port, and a write that lost is granted in the next cycle. A
+starved stream is therefore granted at least every second cycle of its
+bank, one tone per two cycles, and a stream that is taken more slowly
+than that does not run out of complete words (section 6.5). A bank
+write can wait
+one cycle. When a bank's second word buffer fills while the first
+still waits, its lane holds the parser bus, which stops the writes of
+every lane, the parser, the codeword buffer and the ingress in turn, so
+din_ready and din_req_valid can be low in cycles in which the base
+revision has them high.
+
+6.5 Input FIFO of the transmit front end
+----------------------------------------
+
+The transmit front end takes each stream through an input FIFO. Its
+depth is derived below for a front end that takes a stream at the
+real-time rate of the targets, 3,920 tones in a symbol of 13,440
+cycles, or one word per 13.7 cycles, and keeps ready high while the
+FIFO has room. The block reads a symbol in 3,920 cycles, so in steady
+state the FIFO is full when a stall begins.
+
+In the base revision a stall lasts up to 126 cycles of writes, 3
+cycles of read latency and 3 more until the first new word holds its
+four tones, or 132 cycles, in which the front end takes 9.6 words. At
+least two of them are still read ahead in the block when the stall
+begins, because the reader refills at one tone per cycle and no more
+than two of the tones it holds can be stuck in a bank queue. The FIFO
+therefore needs 8 words.
+
+In the ECO revision a stream is granted at least one tone per two
+cycles whenever it holds fewer than two words, which is faster than
+the front end takes them. Its next word is complete within 7 cycles of
+a word being taken, before the front end asks for the next one, so
+arbitration adds nothing to the FIFO. This holds for a front end that
+takes at most one word per 10 cycles. The FIFO then needs only the two
+words that a registered ready leaves in flight.
+
+.. table:: Input FIFO of the front end per stream
+
+   ============ ============ ===================================================
+   revision     depth        limit
+   ============ ============ ===================================================
+   base         8 words      126 write cycles on the bank being read
+   ECO          2 words      the front end's own ready register, for a front
+                             end that takes at most one word per 10 cycles
+   ============ ============ ===================================================
+
 7. Pass-through
 ===============
 
@@ -383,10 +450,13 @@ given below.
    flight
    din word with a wrong din_user     the word is used, ERROR.DIN_USER is set
    read and write on one tone bank    base revision: the write is granted and the read
-   port in the same cycle             waits. ECO revision: the read is granted when its
-                                      stream holds fewer than 8 tones (two output words)
-                                      read ahead, and the losing write is granted in the
-                                      next cycle
+   port in the same cycle             waits. ECO revision: a write that lost in the
+                                      previous cycle is granted whatever the level.
+                                      Otherwise the read is granted when its stream holds
+                                      fewer than 8 tones read ahead, counting the reads
+                                      requested and not yet received, and the write is
+                                      granted in the next cycle. At 8 tones or more the
+                                      write is granted
    bank half at handover              the writer starts a half only after every stream
                                       in use has read the whole half, and the reader
                                       starts a half only after the writer has completed

@@ -469,9 +469,174 @@ placement: 15 on clk_core of equal length and one on clk_reg.
 12. Late change
 ===============
 
-In the ECO revision a read wins a bank's port whenever its stream holds
-fewer than eight tones (two output words) read ahead, counting reads in
-flight, and the losing write waits exactly one cycle and then wins. The
-change adds one flop and a few gates to each bank's arbiter, on the
-arbiter's clock leaf, which is enabled in every cycle that the new flop
-must change.
+The late change is built as a second revision of the block. The base
+revision keeps the RTL in rtl/ unchanged, so that make rebuilds its
+database. The ECO revision's RTL change is the patch eco/rtl.patch,
+which make applies to a copy of the tree, and its layout is an ECO
+script on the routed base database. Both revisions ship, and each has
+its own sign-off configuration.
+
+12.1 Arbitration
+----------------
+
+In the ECO revision a read wins its bank's port while its stream is
+starved, and a write that lost is granted in the next cycle. A stream
+is starved while its read-ahead level is below 8 tones (two output
+words). The level is the register of section 6.4. It counts every tone
+allocated in the read-ahead FIFO and not yet sent on, so it includes
+the reads waiting in a slice's queue and the reads in flight. The
+outcome for one bank in cycle t is given below, with the level's value
+in cycle t.
+
+.. table:: Port grant of one bank in the ECO revision
+
+   ==================================== ===============================================
+   requests in cycle t                  grant
+   ==================================== ===============================================
+   write only                           the write
+   read only                            the read
+   write and read, and the write lost   the write, whatever the level
+   in cycle t - 1
+   write and read, the write did not    the read, and the write is granted in t + 1
+   lose in t - 1, level below 8
+   write and read, the write did not    the write
+   lose in t - 1, level 8 or more
+   ==================================== ===============================================
+
+A write that lost is still requested in the next cycle, because its
+word buffer stays pending until it is granted. No write therefore waits
+more than one cycle, and a starved stream whose bank is written every
+cycle is granted at least every second cycle. A read that loses stays
+at the head of the slice's queue and is requested again. As in the base
+revision, the grant and the macro's enable, write enable, address and
+write data are driven in the cycle of the request, and a granted read
+delivers its tone to the read-ahead FIFO three cycles after its request,
+within the four cycles allowed. The macro enable is the OR of the two
+requests in both revisions.
+
+12.2 RTL change
+---------------
+
+The patch changes three modules. lenc_lane compares the level with 8
+once per lane and passes the result, read_starved, to the four bank
+slices in place of the 5-bit level. lenc_bank_slice hands it to its
+arbiter. lenc_bank_arbiter adds one register and the grant logic of the
+table below. Every existing register keeps its name.
+
+.. table:: Arbiter signals of the ECO revision
+
+   ============== ============================================================
+   signal         function
+   ============== ============================================================
+   read_wins      read_request and read_starved and not write_waited
+   write_grant    write_request and not read_wins
+   read_grant     read_request and not write_grant
+   write_waited   register, next value write_request and not write_grant,
+                  0 in reset
+   ============== ============================================================
+
+Every consumer of the port in the slice reads a grant: the pending
+bits, the write pointer, the write counter, the bus hold, the read
+queue, return_valid and the granted tag. None reads a request where it
+means a grant, so the slice's own logic is not changed.
+
+write_waited is clocked by the arbiter's clock leaf, whose enable is
+write_request or read_request or rst. The register changes only in
+three kinds of cycle. It is set in a cycle with a write request. It is
+cleared in the next cycle, in which the write that lost is requested
+again, because its pending bit is cleared, and the write pointer moves,
+only on a grant. It is cleared by the reset, which is part of the
+enable. In every other cycle it holds 0 and its next value is 0, so the
+gated leaf gives the function of a free-running clock.
+
+The ports keep their function, so the base testbench applies to the
+ECO revision unchanged. Its 12 runs passed on the patched RTL in the
+sign-off bench check on a copy of the tree at commit a25dd42 with the
+patch applied, with the workload figures of the base revision's run 9
+(16.98 and 16.39 bits per cycle).
+
+12.3 Level compare
+------------------
+
+The level is one register per lane, next to the read-ahead FIFO. The
+compare is made once beside it, and its one-bit result is carried to
+the four arbiters with counted repeaters, so no lane carries the 5-bit
+level to its banks. In the routed base layout the four arbiters of a
+lane stand within 27 um of each other in the middle band, and the level
+register stands 12 to 118 um from them (Manhattan distance), lane 0
+farthest and lane 3 nearest. The nets from each lane's tone reader to its four read queues
+(offer_address[0] and offer_slot[0]) carry 1 to 3 buffers each in that
+layout, 6 in the four lanes, which sets the repeater estimate below.
+
+12.4 Instance budget
+--------------------
+
+The budget is derived from the synthesized and the routed netlists of
+the base revision at commit a517eed, whose tone-bank RTL is that of run
+9. In each slice the write request (pending[write_pointer]) was traced
+from the pending and write_pointer registers. The counts per slice are
+given below for the synthesized netlist, as the range over the 16
+slices and the total. The routed netlist gives the same counts within
+one pin, with 8 to 13 gates in the first row because of the buffers
+that the layout added.
+
+.. table:: Readers of the write request in the base netlist
+
+   ========================================================= ========= =====
+   item                                                      per slice total
+   ========================================================= ========= =====
+   gates that are functions of pending and write_pointer     5 to 8    99
+   alone, the write request and its complement among them
+   pins on the write request and its complement              20 to 24  349
+   pins that keep the request function (leaf enable,         1 to 2    30
+   macro enable)
+   pins that must move to the write grant                    19 to 22  319
+   cells holding those pins                                  11 to 13  186
+   cells that fold the request from pending and              3 to 4    54
+   write_pointer directly
+   ========================================================= ========= =====
+
+The pins that move are the macro's write enable, the eight gates of the
+address multiplexer with both polarities, the write pointer, the write
+counter and the read grant. The folded cells are the next states of the
+two pending bits and of the bus hold, in which synthesis merged the
+write grant with the pending bits, as the base allows. The ECO
+therefore edits every cone that reads a grant, and gives the new write
+grant and its complement drivers of their own. The base request net
+keeps only the leaf enable, the macro enable and the two new gates
+that read it.
+
+The instances added are estimated below from those counts.
+
+.. table:: ECO instance budget
+
+   =========================================== ========= ==========
+   item                                        per bank  total
+   =========================================== ========= ==========
+   write_waited (scan flop)                    1         16
+   read_wins, write grant and its complement   3         48
+   next state of write_waited                  1         16
+   drivers of the write-grant nets             1 to 2    16 to 32
+   folded pending and hold cones               3 to 5    48 to 80
+   level compare, one per lane                           4
+   repeaters of read_starved                             4 to 12
+   total before hold repair                              152 to 208
+   =========================================== ========= ==========
+
+The ECO thus adds about 150 to 210 instances before hold repair,
+against the limit of 300, which leaves at least 92 for hold repair.
+The figures count the edits that a minimal patch needs. A patch that
+copies the synthesized gates of each changed cone can need more, and
+the disturbance goal of the ECO's sign-off decides.
+
+12.5 ECO layout
+---------------
+
+The new gates are placed beside the arbiter that they serve. Each new
+flop joins its bank slice's arbiter leaf (section 11) and its nearest
+scan chain. The chain boundaries are then moved by rewiring the scan
+connection of boundary flops, which adds no instance, until the 15
+clk_core chains are again within one flop of each other. The macros,
+pins, power grid and clock tree stay as in the base. The ECO database
+must be proved equivalent to the patched RTL and meet the targets of
+the base revision.
