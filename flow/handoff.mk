@@ -1,10 +1,10 @@
 # ============================================================================
 # handoff.mk : hand-off folder and pin order of each revision
 # ============================================================================
-# Included after flow/backend.mk, whose variables these rules share. Each
-# revision gets one folder under build/handoff/ with its routed database,
-# GDS, netlist, abstract, timing models, parasitics, constraints and pin
-# table.
+# Included after flow/backend.mk and flow/eco.mk, whose variables these
+# rules share. Each revision gets one folder under build/handoff/ with its
+# routed database, GDS, netlist, abstract, timing models, parasitics,
+# constraints and pin table.
 
 HANDOFF       := $(patsubst %/,%,$(dir $(BUILD)))/handoff
 PIN_ORDER     := doc/pin_order.csv
@@ -12,7 +12,7 @@ PIN_ORDER     := doc/pin_order.csv
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: handoff pin-order
+.PHONY: handoff pin-order eco-rules-unread
 
 # ============================================================================
 # Corner order of the timing models
@@ -96,8 +96,7 @@ export LIBERTY_CORNER_CHECK
 # ============================================================================
 # $(call handoff,revision,final folder,final database): the final folder
 # holds the routed database, DEF, GDS and netlist as $(TOP).odb, .def, .gds
-# and .v, and the final database is the target that writes them. Another
-# revision's rules add their own call after including this file.
+# and .v, and the final database is the target that writes them.
 define handoff
 handoff: $(HANDOFF)/$(1)/SHA256SUMS
 
@@ -147,7 +146,19 @@ $(HANDOFF)/$(1)/SHA256SUMS: $(3) $(BUILD)/handoff_$(1)_views.passed $(BUILD)/han
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
 endef
 
+# The ECO revision's rules must be read first, so that its folder is known.
+ifeq ($(ECO_FINAL),)
+ifneq ($(wildcard flow/eco.mk),)
+handoff: eco-rules-unread
+
+eco-rules-unread:
+	@echo "handoff: the ECO revision's folder is unknown; include flow/eco.mk before flow/handoff.mk"
+	@exit 1
+endif
+endif
+
 $(eval $(call handoff,base,$(FINAL),$(BUILD)/6_1_final.odb))
+$(if $(ECO_FINAL),$(eval $(call handoff,eco,$(ECO_FINAL),$(ECO_DIR)/6_1_final.odb)))
 
 # The committed table comes from the base revision. It is written only
 # on request, so that a revision whose pins moved fails the comparison.
