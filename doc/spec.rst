@@ -393,8 +393,50 @@ own simulation model of each macro with the pins of its LEF.
 
 ROWS is 8 or 12 (section 4.3). Cells are counted on the synthesized
 netlist without buffers and ties, and of the two values the one whose
-count comes nearer 51,000 is taken. The counts and the choice are
-recorded in runs/.
+count comes nearer 51,000 is taken. The first synthesis chose ROWS = 8
+(runs/2026-12-20_synth_rows.rst).
+
+The planned size of about 51,000 cells is corrected to the synthesized
+count. The synthesis of commit b64a32d at ROWS = 8 (make synth,
+build/flow/synth/lenc.v) holds 65,652 standard cells and the 18 macros.
+Without its 81 buffers and ties it holds 65,571 cells. The RTL before
+that commit, whose AXI write ready outputs were combinational, gave
+65,433 standard cells (sign-off run 9). No function is left out to come
+nearer the first estimate, and none is added.
+
+The table below gives the standard cells of the netlist of commit
+b64a32d by unit, as scripts/cell_breakdown.py counts them
+(make cell-breakdown). An instance whose name begins with a unit's
+instance path belongs to that unit. These are the registers and the
+instantiated clock gates, shown as named. Synthesis numbers its other
+cells, so each of them goes to the unit that most of its loads belong
+to, worked back from the registers, and a cell that drives only ports
+goes to the unit of its drivers. Logic between two units is therefore
+counted with the unit that it feeds.
+
+.. table:: Synthesized cells by unit, ROWS = 8, commit b64a32d
+
+   ========================== ======== ====== ======== =================
+   unit                       cells    share  named    buffers and ties
+   ========================== ======== ====== ======== =================
+   bank slices (16)           20,169   30.7%  4,608    29
+   lanes without slices (4)   7,033    10.7%  2,110    2
+   stream outputs (4)         1,827    2.8%   536      0
+   descriptor unit            8,455    12.9%  3,356    5
+   parity engine              13,570   20.7%  1,332    18
+   parser                     1,963    3.0%   477      3
+   codeword buffer            8,202    12.5%  1,671    21
+   ingress                    2,605    4.0%   482      3
+   pass-through               1,024    1.6%   512      0
+   AXI registers              611      0.9%   116      0
+   bank halves and resets     193      0.3%   38       0
+   total                      65,652   100%   15,238   81
+   ========================== ======== ====== ======== =================
+
+The bank slices and the descriptor unit hold most of the excess over
+the first estimate. Each slice keeps two 128-bit word buffers beside
+its macro, and the descriptor unit keeps the 16-user table with its
+read multiplexer and the descriptor checks.
 
 10. Floorplan
 =============
