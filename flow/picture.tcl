@@ -16,8 +16,9 @@ foreach macro [list $bank_master $buffer_master] {
 }
 read_def $::env(DEF)
 
-# Supply wires hidden, so that cells and macros show
+# Supply wires and instance names hidden, so that cells and macros show
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
     $::env(IMAGE)

@@ -1,5 +1,5 @@
 # ============================================================================
-# routed_picture.tcl : small picture of the routed layout
+# routed_picture.tcl : clock tree of the routed layout
 # ============================================================================
 # Run in openroad with DEF and IMAGE set, since openroad cannot read the
 # router's databases.
@@ -16,11 +16,12 @@ foreach macro [list $bank_master $buffer_master] {
 }
 read_def $::env(DEF)
 
-# Signal and supply wires and fill are hidden, so that the cells, the
-# macros and the routed clock tree show at a small size.
-save_image -width 900 \
+# Signal and supply wires, fill and instance names are hidden, so that
+# the macros and the routed clock tree show at the README's width.
+save_image -width 800 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option [list "Instances/Physical/Fill cell" false] \
+    -display_option {Misc/Instances/Names false} \
     $::env(IMAGE)
