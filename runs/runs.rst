@@ -31,6 +31,7 @@ the kit's typical-only macro views and is an estimate.
    7   2026-12-20 b94bff6 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
    8   2026-12-20 ccebb01 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
    9   2026-12-20 d34829a sign-off       +58.3  0     14.8 / 6.3   0        0     35,050    52%
+   10  2026-12-20 b64a32d worst paths    +38.2  0     27.5 / 8.7   n/a      n/a   35,113    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -74,3 +75,12 @@ commit given, from synthesis on.
   layout of run 8, which its stages found unchanged. Its slack is the
   sign-off's on extracted wires, one corner a session. The sign-off
   gave SIGNOFF PASS. See 2026-12-20_signoff_make.rst.
+- Run 10 timed the routed layout of `make backend` at commit b64a32d,
+  whose AXI write ready outputs come from registers, with
+  scripts/worst_paths.tcl and scripts/port_paths.tcl, one mode and
+  corner a session on the SPEF of the views, at 4 threads. Its slack is
+  that of functional mode. Area and utilization are the finish stage's,
+  and overflow and DRC were not taken from this run. The port path check
+  found no input-to-output path, where the layout of commit a517eed had
+  four (axi_awvalid and axi_wvalid to axi_awready and axi_wready). See
+  2026-12-20_worst_paths.rst.
