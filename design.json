@@ -45,7 +45,7 @@
     "seconds": 40,
     "plusargs": ["+test=codes", "+test=ofdma", "+test=ofdma +seed=2", "+test=single", "+test=reset_core",
                  "+test=reset_reg", "+test=registers", "+test=backpressure", "+test=stalls",
-                 "+test=passthrough", "+test=workload", "+test=banks"]
+                 "+test=axi", "+test=workload", "+test=banks"]
   },
   "spec": "doc/spec.rst",
   "model": "model/make_cases.py",

@@ -198,7 +198,8 @@ module lenc_tb;
   localparam int SOURCE_STREAM   = 3;
   localparam int SOURCE_AXI      = 7;
   localparam int SOURCE_LLR      = 8;
-  localparam int RANDOM_SOURCES  = 9;
+  localparam int SOURCE_WRITE    = 9;
+  localparam int RANDOM_SOURCES  = 10;
 
   longint unsigned random_state [RANDOM_SOURCES];
 
@@ -850,29 +851,71 @@ module lenc_tb;
   end
 
   // ==========================================================================
-  // Register domain: monitor and AXI4-Lite master
+  // Register domain: AXI4-Lite master, write channel model and monitor
   // ==========================================================================
 
-  bit          write_request          = 1'b0;
-  logic [7:0]  write_request_address;
-  logic [31:0] write_request_data;
-  logic [3:0]  write_request_strobe;
+  // A write as the master presents it. Each beat is raised its delay in
+  // clk_reg cycles after the master takes up the write.
+  typedef struct {
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          address_delay;
+    int          data_delay;
+  } write_job;
+
+  localparam int BEAT_WAITING  = 0;
+  localparam int BEAT_VALID    = 1;
+  localparam int BEAT_ACCEPTED = 2;
+
+  // write master
+  write_job    write_queue            [$];
+  write_job    write_current;
+  bit          write_active           = 1'b0;
+  int          address_state          = BEAT_WAITING;
+  int          data_state             = BEAT_WAITING;
+  int          address_wait           = 0;
+  int          data_wait              = 0;
+  int          responses_awaited      = 0;
+  int          writes_queued          = 0;
+  int          writes_done            = 0;
+  int          writes_aborted         = 0;
+  int          write_gap_max          = 4;
+  int          bready_percent         = 100;
+  longint      write_start_cycle;
+  longint      address_accept_cycle;
+  longint      data_accept_cycle;
+  longint      write_accept_cycle;
+  longint      write_accept_cycles    [$];
+  longint      response_cycles        [$];
+
+  // read master
   bit          read_request           = 1'b0;
   logic [7:0]  read_request_address;
-  int          writes_done            = 0;
+  int          read_request_delay     = 0;
+  bit          read_waiting           = 1'b0;
+  int          read_wait              = 0;
+  bit          read_outstanding       = 1'b0;
+  bit          read_aborted;
   int          reads_done             = 0;
-  longint      write_accept_cycle;
+  int          rready_percent         = 100;
   longint      read_accept_cycle;
   logic [31:0] read_result;
-  bit          write_aborted;
-  bit          read_aborted;
-  bit          write_outstanding      = 1'b0;
-  bit          read_outstanding       = 1'b0;
-  int          bready_percent         = 100;
-  int          rready_percent         = 100;
+
+  // write channels as specified: held beats and the waiting response
+  bit          model_address_held     = 1'b0;
+  bit          model_data_held        = 1'b0;
+  bit          model_response         = 1'b0;
+  logic [7:0]  model_address;
+  logic [31:0] model_data;
+  logic [3:0]  model_strobe;
+
+  // read data that the bench knows, fixed when the read is accepted
+  bit          read_known             = 1'b0;
+  logic [7:0]  read_known_address;
+  logic [31:0] read_expected;
 
   longint      axi_idle_cycle         = 0;
-  bit          previous_write_accept  = 1'b0;
   bit          previous_read_accept   = 1'b0;
   bit          previous_b_pending     = 1'b0;
   bit          previous_r_pending     = 1'b0;
@@ -887,8 +930,10 @@ module lenc_tb;
     bit ar_fire;
     bit b_fire;
     bit r_fire;
-    bit expect_write;
+    bit expect_awready;
+    bit expect_wready;
     bit expect_read;
+    bit write_complete;
 
     // reset state at this edge
     was_in_reset = reg_in_reset;
@@ -929,22 +974,23 @@ module lenc_tb;
       if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
         fail($sformatf("unknown AXI output: awready %b wready %b arready %b bvalid %b rvalid %b",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-      expect_write = axi_awvalid && axi_wvalid && axi_bvalid !== 1'b1;
-      if (aw_fire != expect_write || w_fire != expect_write)
-        fail($sformatf("write address %h: awvalid %b wvalid %b bvalid %b, awready %b wready %b",
-                       axi_awaddr, axi_awvalid, axi_wvalid, axi_bvalid, axi_awready, axi_wready));
+      expect_awready = !model_address_held && !model_response;
+      expect_wready  = !model_data_held && !model_response;
+      if (axi_awready !== expect_awready || axi_wready !== expect_wready)
+        fail($sformatf("awready %b wready %b, expected %b %b (address held %b, data held %b, response waiting %b, awvalid %b wvalid %b)",
+                       axi_awready, axi_wready, expect_awready, expect_wready, model_address_held,
+                       model_data_held, model_response, axi_awvalid, axi_wvalid));
+      if (axi_bvalid !== model_response)
+        fail($sformatf("axi_bvalid %b, expected %b (%s)", axi_bvalid, model_response,
+                       model_response ? "response not yet taken" : "no write completed since the last response"));
+      if (previous_b_pending && axi_bresp !== previous_bresp)
+        fail("write response changed before axi_bready");
+      if (axi_bvalid === 1'b1 && axi_bresp !== 2'b00)
+        fail($sformatf("axi_bresp %b, expected OKAY", axi_bresp));
       expect_read = axi_arvalid && axi_rvalid !== 1'b1;
       if (ar_fire != expect_read)
         fail($sformatf("read address %h: arvalid %b rvalid %b, arready %b",
                        axi_araddr, axi_arvalid, axi_rvalid, axi_arready));
-      if (previous_write_accept && axi_bvalid !== 1'b1)
-        fail("axi_bvalid not high in the cycle after the write was accepted");
-      if (axi_bvalid === 1'b1 && !previous_write_accept && !previous_b_pending)
-        fail("axi_bvalid without an accepted write");
-      if (previous_b_pending && (axi_bvalid !== 1'b1 || axi_bresp !== previous_bresp))
-        fail("write response dropped or changed before axi_bready");
-      if (axi_bvalid === 1'b1 && axi_bresp !== 2'b00)
-        fail($sformatf("axi_bresp %b, expected OKAY", axi_bresp));
       if (previous_read_accept && axi_rvalid !== 1'b1)
         fail("axi_rvalid not high in the cycle after the read was accepted");
       if (axi_rvalid === 1'b1 && !previous_read_accept && !previous_r_pending)
@@ -955,40 +1001,102 @@ module lenc_tb;
         fail($sformatf("axi_rresp %b, expected OKAY", axi_rresp));
     end
 
-    // master: responses lost in a reset end their transactions
-    if (reset_entry) begin
-      if (write_outstanding) begin
-        write_outstanding = 1'b0;
-        write_aborted     = 1'b1;
-        writes_done++;
+    // read data of ID, CTRL, COMMAND and unlisted addresses
+    if (r_fire && read_outstanding && read_known && axi_rdata !== read_expected)
+      fail($sformatf("read of %h returns %h, expected %h", read_known_address, axi_rdata, read_expected));
+    if (ar_fire) begin
+      read_known         = 1'b1;
+      read_known_address = axi_araddr;
+      case (axi_araddr)
+        ADDR_ID:           read_expected = ID_VALUE;
+        ADDR_CTRL:         read_expected = {31'h0, ctrl_enable};
+        ADDR_STATUS,
+        ADDR_ERROR,
+        ADDR_PPDU_COUNT,
+        ADDR_SYMBOL_COUNT: read_known    = 1'b0;
+        default:           read_expected = 32'h0;
+      endcase
+    end
+
+    // write channels: a beat is held until its partner arrives, and the
+    // write acts on the edge of the second handshake
+    write_complete = 1'b0;
+    if (!reg_checking || reg_in_reset) begin
+      model_address_held = 1'b0;
+      model_data_held    = 1'b0;
+      model_response     = 1'b0;
+    end else begin
+      if (aw_fire)
+        model_address = axi_awaddr;
+      if (w_fire) begin
+        model_data   = axi_wdata;
+        model_strobe = axi_wstrb;
       end
+      write_complete     = (model_address_held || aw_fire) && (model_data_held || w_fire);
+      model_address_held = (model_address_held || aw_fire) && !write_complete;
+      model_data_held    = (model_data_held || w_fire) && !write_complete;
+      model_response     = write_complete || (model_response && !axi_bready);
+    end
+    if (write_complete) begin
+      if (model_address == ADDR_CTRL && model_strobe[0] && model_data[0] != ctrl_enable) begin
+        ctrl_enable           = model_data[0];
+        desc_ready_free_after = core_cycle + ENABLE_WINDOW;
+      end
+      if (model_address == ADDR_COMMAND && model_strobe[0] && model_data[0])
+        clear_cycles.push_back(core_cycle);
+    end
+
+    // master: a reset ends the transactions that it has touched
+    if (reset_entry) begin
+      if (write_active && (address_state == BEAT_ACCEPTED || data_state == BEAT_ACCEPTED)) begin
+        write_active = 1'b0;
+        axi_awvalid <= 1'b0;
+        axi_wvalid  <= 1'b0;
+        writes_done++;
+        writes_aborted++;
+      end
+      writes_done       += responses_awaited;
+      writes_aborted    += responses_awaited;
+      responses_awaited  = 0;
       if (read_outstanding) begin
         read_outstanding = 1'b0;
         read_aborted     = 1'b1;
         reads_done++;
       end
+      read_known = 1'b0;
     end
 
+    // master: handshakes at this edge. The payload of a taken beat is
+    // replaced by random values, so that a slave which reads it again fails.
     if (aw_fire) begin
-      write_outstanding  = 1'b1;
-      write_accept_cycle = core_cycle;
-      axi_awvalid       <= 1'b0;
+      address_state         = BEAT_ACCEPTED;
+      address_accept_cycle  = core_cycle;
+      axi_awvalid          <= 1'b0;
+      axi_awaddr           <= 8'(random32(SOURCE_WRITE));
+    end
+    if (w_fire) begin
+      data_state         = BEAT_ACCEPTED;
+      data_accept_cycle  = core_cycle;
       axi_wvalid        <= 1'b0;
-      if (axi_awaddr == ADDR_CTRL && axi_wstrb[0] && axi_wdata[0] != ctrl_enable) begin
-        ctrl_enable           = axi_wdata[0];
-        desc_ready_free_after = core_cycle + ENABLE_WINDOW;
-      end
-      if (axi_awaddr == ADDR_COMMAND && axi_wstrb[0] && axi_wdata[0])
-        clear_cycles.push_back(core_cycle);
+      axi_wdata         <= random32(SOURCE_WRITE);
+      axi_wstrb         <= 4'(random32(SOURCE_WRITE));
+    end
+    if (write_complete) begin
+      write_active       = 1'b0;
+      write_accept_cycle = core_cycle;
+      write_accept_cycles.push_back(core_cycle);
+      responses_awaited++;
+    end
+    if (b_fire && responses_awaited > 0) begin
+      responses_awaited--;
+      writes_done++;
+      response_cycles.push_back(core_cycle);
     end
     if (ar_fire) begin
       read_outstanding  = 1'b1;
       read_accept_cycle = core_cycle;
       axi_arvalid      <= 1'b0;
-    end
-    if (b_fire && write_outstanding) begin
-      write_outstanding = 1'b0;
-      writes_done++;
+      axi_araddr       <= 8'(random32(SOURCE_WRITE));
     end
     if (r_fire && read_outstanding) begin
       read_outstanding = 1'b0;
@@ -996,38 +1104,72 @@ module lenc_tb;
       reads_done++;
     end
 
-    previous_write_accept  = !reg_in_reset && aw_fire;
     previous_read_accept   = !reg_in_reset && ar_fire;
     previous_b_pending     = !reg_in_reset && axi_bvalid === 1'b1 && !b_fire;
     previous_r_pending     = !reg_in_reset && axi_rvalid === 1'b1 && !r_fire;
     previous_bresp         = axi_bresp;
     previous_read_response = {axi_rresp, axi_rdata};
 
-    // master: new transactions
-    if (write_request) begin
-      write_request  = 1'b0;
-      write_aborted  = 1'b0;
-      axi_awvalid   <= 1'b1;
-      axi_wvalid    <= 1'b1;
-      axi_awaddr    <= write_request_address;
-      axi_wdata     <= write_request_data;
-      axi_wstrb     <= write_request_strobe;
+    // master: the next write, taken up once the previous one has completed
+    if (!write_active && write_queue.size() > 0) begin
+      write_current     = write_queue.pop_front();
+      write_active      = 1'b1;
+      write_start_cycle = core_cycle;
+      address_state     = BEAT_WAITING;
+      data_state        = BEAT_WAITING;
+      address_wait      = write_current.address_delay;
+      data_wait         = write_current.data_delay;
     end
+
+    // master: beats whose delay has passed
+    if (write_active && address_state == BEAT_WAITING) begin
+      if (address_wait > 0) begin
+        address_wait--;
+      end else begin
+        axi_awvalid   <= 1'b1;
+        axi_awaddr    <= write_current.address;
+        address_state  = BEAT_VALID;
+      end
+    end
+    if (write_active && data_state == BEAT_WAITING) begin
+      if (data_wait > 0) begin
+        data_wait--;
+      end else begin
+        axi_wvalid <= 1'b1;
+        axi_wdata  <= write_current.data;
+        axi_wstrb  <= write_current.strobe;
+        data_state  = BEAT_VALID;
+      end
+    end
+
+    // master: reads
     if (read_request) begin
-      read_request  = 1'b0;
-      read_aborted  = 1'b0;
-      axi_arvalid  <= 1'b1;
-      axi_araddr   <= read_request_address;
+      read_request       = 1'b0;
+      read_aborted       = 1'b0;
+      read_waiting       = 1'b1;
+      read_wait          = read_request_delay;
+      read_request_delay = 0;
+    end
+    if (read_waiting) begin
+      if (read_wait > 0) begin
+        read_wait--;
+      end else begin
+        axi_arvalid  <= 1'b1;
+        axi_araddr   <= read_request_address;
+        read_waiting  = 1'b0;
+      end
     end
     axi_bready <= chance(SOURCE_AXI, bready_percent);
     axi_rready <= chance(SOURCE_AXI, rready_percent);
 
     // AXI watchdog, outside reset
-    if (reg_in_reset || !(axi_awvalid || axi_arvalid || write_outstanding || read_outstanding))
+    if (reg_in_reset || aw_fire || w_fire || ar_fire || b_fire || r_fire
+        || !(axi_awvalid || axi_arvalid || write_active || write_queue.size() > 0 || responses_awaited > 0
+             || read_waiting || read_outstanding))
       axi_idle_cycle = core_cycle;
     if (core_cycle - axi_idle_cycle > AXI_LIMIT) begin
-      fail($sformatf("watchdog: AXI transaction open for %0d cycles (awvalid %b arvalid %b, response awaited %b %b)",
-                     AXI_LIMIT, axi_awvalid, axi_arvalid, write_outstanding, read_outstanding));
+      fail($sformatf("watchdog: no AXI handshake for %0d cycles with a transaction open (awvalid %b wvalid %b arvalid %b, responses awaited %0d %b)",
+                     AXI_LIMIT, axi_awvalid, axi_wvalid, axi_arvalid, responses_awaited, read_outstanding));
       finish_run();
     end
   end
@@ -1053,23 +1195,64 @@ module lenc_tb;
       @(negedge clk_core);
   endtask
 
+  // No gap half of the time, else 1 to write_gap_max clk_reg cycles
+  function automatic int write_gap();
+    if (write_gap_max <= 0 || chance(SOURCE_WRITE, 50))
+      return 0;
+    return random_range(SOURCE_WRITE, 1, write_gap_max);
+  endfunction
+
+  // Queues a write for the master and returns the count of writes that
+  // must be done when it is.
+  function automatic int queue_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     int address_delay, int data_delay);
+    write_job job;
+    job.address       = address;
+    job.data          = data;
+    job.strobe        = strobe;
+    job.address_delay = address_delay;
+    job.data_delay    = data_delay;
+    write_queue.push_back(job);
+    writes_queued++;
+    return writes_queued;
+  endfunction
+
+  // Address and data beats with independent random gaps
   task automatic reg_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
-    int done_before;
+    int ticket;
+    int aborted_before;
     @(negedge clk_core);
-    done_before                = writes_done;
-    write_request_address = address;
-    write_request_data    = data;
-    write_request_strobe  = strobe;
-    write_request         = 1'b1;
-    wait (writes_done != done_before);
-    if (write_aborted)
+    aborted_before = writes_aborted;
+    ticket         = queue_write(address, data, strobe, write_gap(), write_gap());
+    wait (writes_done >= ticket);
+    if (writes_aborted != aborted_before)
       fail($sformatf("write of %h lost in a reset", address));
+  endtask
+
+  // A write on idle channels with its beats raised after the given delays.
+  // Each beat must be taken at once, and the write completes with the
+  // later one.
+  task automatic reg_write_split(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                 int address_delay, int data_delay);
+    int     ticket;
+    longint address_due;
+    longint data_due;
+    @(negedge clk_core);
+    ticket = queue_write(address, data, strobe, address_delay, data_delay);
+    wait (writes_done >= ticket);
+    address_due = write_start_cycle + 2 * address_delay + 2;
+    data_due    = write_start_cycle + 2 * data_delay + 2;
+    if (address_accept_cycle != address_due || data_accept_cycle != data_due
+        || write_accept_cycle != (address_due > data_due ? address_due : data_due))
+      fail($sformatf("write of %h, address raised for cycle %0d and data for %0d: address taken at %0d, data at %0d, write completed at %0d",
+                     address, address_due, data_due, address_accept_cycle, data_accept_cycle,
+                     write_accept_cycle));
   endtask
 
   task automatic reg_read(logic [7:0] address, output logic [31:0] data);
     int done_before;
     @(negedge clk_core);
-    done_before               = reads_done;
+    done_before          = reads_done;
     read_request_address = address;
     read_request         = 1'b1;
     wait (reads_done != done_before);
@@ -1102,40 +1285,54 @@ module lenc_tb;
                read_accept_cycle - event_cycle);
   endtask
 
-  // A write accepted at the given core cycle, which must be a clk_reg edge
-  // (odd). The request is raised two core cycles before it.
+  // A write completed at the given core cycle, which must be a clk_reg edge
+  // (odd). One beat arrives in that cycle, the other up to three clk_reg
+  // cycles before it.
   task automatic reg_write_at(logic [7:0] address, logic [31:0] data, longint cycle);
-    int done_before;
-    if (cycle % 2 == 0 || cycle < core_cycle + 4)
+    int ticket;
+    int lead;
+    lead = write_gap();
+    if (lead > 3)
+      lead = 3;
+    if (cycle % 2 == 0 || cycle < core_cycle + 4 + 2 * lead)
       fail($sformatf("bench: write planned for cycle %0d at cycle %0d", cycle, core_cycle));
-    wait_until_cycle(cycle - 3);
-    done_before                = writes_done;
-    write_request_address = address;
-    write_request_data    = data;
-    write_request_strobe  = 4'hF;
-    write_request         = 1'b1;
-    wait (writes_done != done_before);
+    wait_until_cycle(cycle - 3 - 2 * lead);
+    if (chance(SOURCE_WRITE, 50))
+      ticket = queue_write(address, data, 4'hF, lead, 0);
+    else
+      ticket = queue_write(address, data, 4'hF, 0, lead);
+    wait (writes_done >= ticket);
     if (write_accept_cycle != cycle)
-      fail($sformatf("write of %h accepted at cycle %0d, expected %0d", address, write_accept_cycle, cycle));
+      fail($sformatf("write of %h completed at cycle %0d, expected %0d", address, write_accept_cycle, cycle));
   endtask
 
-  // A write and a read of one register accepted in the same cycle.
-  task automatic reg_write_and_read(logic [7:0] address, logic [31:0] data, output logic [31:0] value);
-    int writes_before;
+  // A write and a read of one register, the write's beats and the read
+  // raised after their own delays. Returns the value read.
+  task automatic reg_write_beside_read(logic [7:0] address, logic [31:0] data, int address_delay,
+                                       int data_delay, int read_delay, output logic [31:0] value);
+    int ticket;
     int reads_before;
     @(negedge clk_core);
-    writes_before         = writes_done;
-    reads_before          = reads_done;
-    write_request_address = address;
-    write_request_data    = data;
-    write_request_strobe  = 4'hF;
-    write_request         = 1'b1;
-    read_request_address  = address;
-    read_request          = 1'b1;
-    wait (writes_done != writes_before && reads_done != reads_before);
+    reads_before         = reads_done;
+    ticket               = queue_write(address, data, 4'hF, address_delay, data_delay);
+    read_request_address = address;
+    read_request_delay   = read_delay;
+    read_request         = 1'b1;
+    wait (writes_done >= ticket && reads_done != reads_before);
     value = read_result;
+  endtask
+
+  // A write and a read of one register completed in the same cycle, the
+  // read arriving with the later beat.
+  task automatic reg_write_and_read(logic [7:0] address, logic [31:0] data, output logic [31:0] value);
+    int lead;
+    lead = write_gap();
+    if (chance(SOURCE_WRITE, 50))
+      reg_write_beside_read(address, data, 0, lead, lead, value);
+    else
+      reg_write_beside_read(address, data, lead, 0, lead, value);
     if (write_accept_cycle != read_accept_cycle)
-      fail($sformatf("write at cycle %0d and read at cycle %0d of %h not accepted together",
+      fail($sformatf("write completed at cycle %0d and read accepted at cycle %0d of %h, expected together",
                      write_accept_cycle, read_accept_cycle, address));
   endtask
 
@@ -1592,9 +1789,10 @@ module lenc_tb;
     check_case_complete();
   endtask
 
-  // ---- pass-through -------------------------------------------------------------
+  // ---- resets of each domain and of both ------------------------------------------
 
-  task automatic test_passthrough();
+  // Resets alone and overlapping, with the pass-through checked throughout
+  task automatic domain_resets();
     wait_core(50);
     wait_reg_phase(0);
     rst_core_n = 1'b0;
@@ -1707,12 +1905,14 @@ module lenc_tb;
     reg_expect(ADDR_ERROR, 32'h1, "ERROR at the end");
     reg_write(ADDR_ERROR, 32'h1);
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after write-one-to-clear");
+    domain_resets();
   endtask
 
   // ---- register reset alone ---------------------------------------------------------
 
   task automatic test_reset_reg();
     int     done_before;
+    int     ticket;
     int     errors_before;
     longint deadline;
     load_case("small");
@@ -1767,19 +1967,15 @@ module lenc_tb;
     rst_reg_n = 1'b0;
     wait (reg_in_reset);
     @(negedge clk_core);
-    done_before                = writes_done;
-    write_request_address = ADDR_CTRL;
-    write_request_data    = 32'h0;
-    write_request_strobe  = 4'hF;
-    write_request         = 1'b1;
-    deadline              = core_cycle + 200;
+    ticket   = queue_write(ADDR_CTRL, 32'h0, 4'hF, 0, 0);
+    deadline = core_cycle + 200;
     wait (descriptors_accepted > ppdu_users[0] || core_cycle > deadline);
     if (descriptors_accepted == ppdu_users[0])
       fail("no descriptor accepted while the register domain was in reset");
     wait_core(6);
     wait_reg_phase(0);
     rst_reg_n = 1'b1;
-    wait (writes_done != done_before);
+    wait (writes_done >= ticket);
     if (write_accept_cycle != reg_reset_exit_cycle)
       fail($sformatf("write waiting through the register reset accepted at cycle %0d, first cycle out of reset %0d",
                      write_accept_cycle, reg_reset_exit_cycle));
@@ -2117,6 +2313,256 @@ module lenc_tb;
     check_case_complete();
   endtask
 
+  // ---- AXI4-Lite write channels -------------------------------------------------------
+
+  // A write of CTRL and a read of it, raised after the given delays
+  task automatic beside_trial(logic [31:0] data, int address_delay, int data_delay, int read_delay,
+                              logic [31:0] expected);
+    logic [31:0] value;
+    int          write_delay;
+    reg_write_beside_read(ADDR_CTRL, data, address_delay, data_delay, read_delay, value);
+    write_delay = address_delay > data_delay ? address_delay : data_delay;
+    if (read_accept_cycle - write_accept_cycle != 2 * (read_delay - write_delay))
+      fail($sformatf("bench: read at cycle %0d, write completed at cycle %0d", read_accept_cycle,
+                     write_accept_cycle));
+    if (value !== expected)
+      fail($sformatf("CTRL read %0d clk_reg cycles after a write of %h completed returns %h, expected %h",
+                     read_delay - write_delay, data, value, expected));
+  endtask
+
+  // Writes queued at once, so each one's beats wait while the previous
+  // response does. Each must be accepted in the cycle after the previous
+  // response was taken.
+  task automatic back_to_back(int count, int ready_percent, string what);
+    int ticket;
+    @(negedge clk_core);
+    bready_percent = ready_percent;
+    write_accept_cycles.delete();
+    response_cycles.delete();
+    for (int i = 0; i < count; i++)
+      ticket = queue_write(ADDR_CTRL, 32'(i % 2), 4'hF, 0, 0);
+    wait (writes_done >= ticket);
+    bready_percent = 100;
+    for (int i = 1; i < count; i++)
+      if (write_accept_cycles[i] != response_cycles[i - 1] + 2)
+        fail($sformatf("%s: write %0d completed at cycle %0d, the previous response was taken at cycle %0d",
+                       what, i, write_accept_cycles[i], response_cycles[i - 1]));
+    $display("BENCH INFO %s: %0d writes from cycle %0d to %0d", what, count, write_accept_cycles[0],
+             write_accept_cycles[count - 1]);
+    reg_expect(ADDR_CTRL, 32'((count - 1) % 2), what);
+  endtask
+
+  task automatic reg_reset_pulse(int fall_quarter, int low_cycles, int rise_quarter);
+    wait_reg_phase(fall_quarter);
+    rst_reg_n = 1'b0;
+    wait (reg_in_reset);
+    wait_core(low_cycles);
+    wait_reg_phase(rise_quarter);
+    rst_reg_n = 1'b1;
+    wait (!reg_in_reset);
+    @(negedge clk_core);
+  endtask
+
+  // A write whose beat was taken when the reset fell ends in the reset, and
+  // the beat must not meet a later partner.
+  task automatic held_beat_trial(bit address_first, int fall_quarter, int rise_quarter);
+    int ticket;
+    int aborted_before;
+    @(negedge clk_core);
+    aborted_before = writes_aborted;
+    if (address_first)
+      ticket = queue_write(ADDR_CTRL, 32'h0, 4'hF, 0, 200);
+    else
+      ticket = queue_write(ADDR_CTRL, 32'h1, 4'hF, 200, 0);
+    wait (write_active && (address_state == BEAT_ACCEPTED || data_state == BEAT_ACCEPTED));
+    wait_core(5);
+    reg_reset_pulse(fall_quarter, 6, rise_quarter);
+    if (writes_done < ticket || writes_aborted != aborted_before + 1)
+      fail("bench: the write held across the register reset did not end in it");
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after a write held across the register reset");
+    if (address_first) begin
+      reg_write_split(8'h1C, 32'h0, 4'hF, 6, 0);
+      reg_expect(ADDR_CTRL, 32'h1, "CTRL after data alone followed a held address into reset");
+    end else begin
+      reg_write_split(ADDR_CTRL, 32'h0, 4'hF, 0, 6);
+      reg_expect(ADDR_CTRL, 32'h0, "CTRL after an address alone followed held data into reset");
+      reg_write_split(ADDR_CTRL, 32'h1, 4'hF, 0, 0);
+    end
+  endtask
+
+  // Beats raised after the second edge from the release, so that they are
+  // first seen at the first edge out of reset. A read of CTRL raised with
+  // them returns the reset value.
+  task automatic first_cycle_trial(int fall_quarter, int rise_quarter, int address_delay, int data_delay);
+    int ticket;
+    int reads_before;
+    wait_reg_phase(fall_quarter);
+    rst_reg_n = 1'b0;
+    wait (reg_in_reset);
+    wait_core(8);
+    wait_reg_phase(rise_quarter);
+    rst_reg_n = 1'b1;
+    wait (reg_high_edges == RELEASE_EDGE - 2);
+    @(negedge clk_core);
+    reads_before         = reads_done;
+    ticket               = queue_write(ADDR_CTRL, 32'h0, 4'hF, address_delay, data_delay);
+    read_request_address = ADDR_CTRL;
+    read_request         = 1'b1;
+    wait (writes_done >= ticket && reads_done != reads_before);
+    if (write_start_cycle != reg_reset_exit_cycle - 2)
+      fail($sformatf("bench: write taken up at cycle %0d, reset left at %0d", write_start_cycle,
+                     reg_reset_exit_cycle));
+    if (read_accept_cycle != reg_reset_exit_cycle || read_result !== 32'h1)
+      fail($sformatf("CTRL read raised in the first cycle out of reset: accepted at cycle %0d (exit %0d), reads %h, expected 1",
+                     read_accept_cycle, reg_reset_exit_cycle, read_result));
+    if (address_delay == 0 && address_accept_cycle != reg_reset_exit_cycle)
+      fail($sformatf("address raised in the first cycle out of reset taken at cycle %0d, exit %0d",
+                     address_accept_cycle, reg_reset_exit_cycle));
+    if (data_delay == 0 && data_accept_cycle != reg_reset_exit_cycle)
+      fail($sformatf("data raised in the first cycle out of reset taken at cycle %0d, exit %0d",
+                     data_accept_cycle, reg_reset_exit_cycle));
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written in the first cycles out of reset");
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  // A write of CTRL left with its response waiting when the reset falls
+  task automatic response_reset_trial();
+    int ticket;
+    int aborted_before;
+    @(negedge clk_core);
+    aborted_before = writes_aborted;
+    bready_percent = 0;
+    ticket         = queue_write(ADDR_CTRL, 32'h0, 4'hF, 1, 0);
+    wait (responses_awaited > 0);
+    wait_core(6);
+    reg_reset_pulse(2, 4, 3);
+    bready_percent = 100;
+    if (writes_done < ticket || writes_aborted != aborted_before + 1)
+      fail("bench: the write whose response waited did not end in the register reset");
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after a register reset with a response waiting");
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] ppdu_value;
+    logic [31:0] symbol_value;
+    logic [7:0]  write_addresses [8] = '{ADDR_CTRL, ADDR_CTRL, ADDR_CTRL, ADDR_ERROR, ADDR_COMMAND, ADDR_ID,
+                                         ADDR_STATUS, 8'h1C};
+    logic [7:0]  read_addresses  [6] = '{ADDR_CTRL, ADDR_CTRL, ADDR_ID, ADDR_COMMAND, 8'h1C, 8'hF0};
+    int          ticket;
+
+    load_case("small");
+    set_traffic(20, 80, 0, 100, 0);
+    start_case();
+
+    // beat orders, with the case running
+    reg_write_split(ADDR_CTRL, 32'h0, 4'hF, 0, 5);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written address first");
+    reg_write_split(ADDR_CTRL, 32'h1, 4'hF, 4, 0);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL written data first");
+    reg_write_split(ADDR_CTRL, 32'h0, 4'hF, 0, 0);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written in one cycle");
+    reg_write_split(ADDR_CTRL, 32'h1, 4'hF, 1, 0);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL written data one cycle first");
+    reg_write_split(ADDR_ID, 32'h0, 4'hF, 0, 3);
+    reg_write_split(8'h1C, 32'h0, 4'hF, 3, 0);
+    reg_write_split(ADDR_STATUS, 32'h0, 4'hF, 2, 2);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after held beats to other addresses");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write with a held address");
+
+    // the edge of the second handshake: a read there returns the old value,
+    // a read one clk_reg cycle later the new one
+    beside_trial(32'h0, 0, 3, 3, 32'h1);
+    beside_trial(32'h1, 3, 0, 3, 32'h0);
+    beside_trial(32'h0, 0, 0, 0, 32'h1);
+    beside_trial(32'h1, 0, 3, 0, 32'h0);
+    beside_trial(32'h0, 2, 0, 3, 32'h0);
+    beside_trial(32'h1, 0, 2, 3, 32'h1);
+
+    // back-to-back writes
+    back_to_back(8, 100, "back-to-back writes, bready high");
+    back_to_back(8, 30, "back-to-back writes, bready random");
+
+    // register resets with held beats, a waiting response and writes in the
+    // first cycle out of reset, with the case running
+    held_beat_trial(1'b1, 1, 2);
+    held_beat_trial(1'b0, 3, 0);
+    response_reset_trial();
+    first_cycle_trial(0, 1, 0, 0);
+    first_cycle_trial(2, 3, 0, 2);
+    first_cycle_trial(1, 0, 3, 0);
+
+    // the case again with a wrong din_user word, then an invalid PPDU, so
+    // that both ERROR bits and both counters are set
+    wait_case_done(300_000);
+    check_case_complete();
+    @(negedge clk_core);
+    reset_case_progress();
+    start_case();
+    @(negedge clk_core);
+    inject_user_error = 1'b1;
+    wait (user_errors_sent > 0);
+    wait_user_error(last_user_error_cycle, "wrong din_user");
+    wait_case_done(300_000);
+    check_case_complete();
+    @(negedge clk_core);
+    for (int i = 0; i < 2; i++) begin
+      desc_queue.push_back(invalid_descriptor(desc_memory[0], desc_memory[i], i, 0, -1));
+      desc_queue_bad.push_back(1'b1);
+    end
+    wait (bad_ppdus_closed == 1);
+    wait_core(EVENT_WINDOW + 60);
+    reg_expect(ADDR_ERROR, 32'h3, "ERROR with both events");
+
+    // strobe 0 writes nothing, in either order
+    reg_write_split(ADDR_ERROR, 32'h3, 4'h0, 0, 4);
+    reg_write_split(ADDR_ERROR, 32'h3, 4'h0, 4, 0);
+    reg_expect(ADDR_ERROR, 32'h3, "ERROR after strobe-0 writes");
+    reg_write_split(ADDR_CTRL, 32'h0, 4'h0, 0, 3);
+    reg_write_split(ADDR_CTRL, 32'h0, 4'h0, 3, 0);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after strobe-0 writes");
+    reg_write_split(ADDR_COMMAND, 32'h1, 4'h0, 0, 3);
+    reg_write_split(ADDR_COMMAND, 32'h1, 4'h0, 3, 0);
+    wait_core(EVENT_WINDOW + 2);
+    read_counters(ppdu_value, symbol_value);
+    if (ppdu_value == 0 || symbol_value == 0)
+      fail("counters cleared by a strobe-0 COMMAND write");
+
+    // write-one-to-clear and CLEAR_COUNTS from held beats
+    reg_write_split(ADDR_ERROR, 32'h2, 4'hF, 5, 0);
+    reg_expect(ADDR_ERROR, 32'h1, "ERROR after clearing DESC, data first");
+    reg_write_split(ADDR_ERROR, 32'h1, 4'hF, 0, 5);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after clearing DIN_USER, address first");
+    reg_write_split(ADDR_COMMAND, 32'h1, 4'hF, 0, 4);
+    wait_core(EVENT_WINDOW + 2);
+    read_counters(ppdu_value, symbol_value);
+    if (ppdu_value != 0 || symbol_value != 0)
+      fail("counters not cleared by a COMMAND write with its address held");
+
+    // random traffic on all channels, up to three writes queued
+    bready_percent = 50;
+    rready_percent = 50;
+    write_gap_max  = 6;
+    fork
+      for (int i = 0; i < 300; i++) begin
+        wait (writes_queued - writes_done < 3);
+        @(negedge clk_core);
+        ticket = queue_write(write_addresses[random_range(SOURCE_WRITE, 0, 7)], random32(SOURCE_WRITE),
+                             4'(random32(SOURCE_WRITE)), write_gap(), write_gap());
+      end
+      for (int i = 0; i < 300; i++) begin
+        reg_read(read_addresses[random_range(SOURCE_AXI, 0, 5)], value);
+        wait_core(random_range(SOURCE_AXI, 0, 6));
+      end
+    join
+    wait (writes_done >= ticket);
+    bready_percent = 100;
+    rready_percent = 100;
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after random traffic");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after random traffic");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2143,7 +2589,7 @@ module lenc_tb;
       "registers":    test_registers();
       "backpressure": test_backpressure();
       "stalls":       test_stalls();
-      "passthrough":  test_passthrough();
+      "axi":          test_axi();
       "workload":     test_workload();
       "banks":        test_banks();
       default:        fail($sformatf("unknown test %s", test_name));
