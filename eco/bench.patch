@@ -10,13 +10,13 @@ diff -ruN a/design.json b/design.json
      "plusargs": ["+test=codes", "+test=ofdma", "+test=ofdma +seed=2", "+test=single", "+test=reset_core",
 -                 "+test=reset_reg", "+test=registers", "+test=backpressure", "+test=stalls",
 +                 "+test=reset_reg +eco", "+test=registers", "+test=backpressure", "+test=stalls",
-                  "+test=passthrough", "+test=workload", "+test=banks"]
+                  "+test=axi", "+test=workload", "+test=banks"]
    },
    "spec": "doc/spec.rst",
 diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 --- /dev/null
 +++ b/tb/lenc_eco_monitor.sv
-@@ -0,0 +1,250 @@
+@@ -0,0 +1,257 @@
 +// ============================================================================
 +// lenc_eco_monitor.sv : bank port assertions of the ECO revision
 +// ============================================================================
@@ -68,6 +68,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +  int core_reset_waiting;
 +  int reg_reset_waiting;
 +  int holds              [4][4];
++  int paired_holds;
 +  int parser_held;
 +  int worst_read_cycles;
 +
@@ -95,6 +96,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +      wire         tone_valid    = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.tone_valid;
 +      wire [7:0]   tone_tag      = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.tone_tag;
 +      wire         hold_request  = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.hold_request;
++      wire [1:0]   buffer_pair   = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.buffer_pair;
 +
 +      bit     waiting     = 1'b0;
 +      bit     in_reset    = 1'b1;
@@ -154,6 +156,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +            lost_writes++;
 +          if (hold_request)
 +            holds[s][b]++;
++          if (hold_request && buffer_pair == 2'b11)
++            paired_holds++;
 +
 +          // granted read to the read-ahead FIFO within four cycles
 +          if (tone_valid === 1'b1) begin
@@ -243,8 +247,10 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +      if (conflicts_at[l] > 0)
 +        $display("MONITOR %s: level %2d, %0d conflicts, %0d won by the read", run_name, l, conflicts_at[l],
 +                 reads_won_at[l]);
-+    $display("MONITOR %s: %0d hold cycles, %0d parser cycles held mid-user, resets with a write waiting: core %0d, registers %0d",
-+             run_name, total_holds, parser_held, core_reset_waiting, reg_reset_waiting);
++    $display("MONITOR %s: %0d hold cycles, %0d of them with paired groups, %0d parser cycles held mid-user",
++             run_name, total_holds, paired_holds, parser_held);
++    $display("MONITOR %s: resets with a write waiting: core %0d, registers %0d", run_name, core_reset_waiting,
++             reg_reset_waiting);
 +    $display("MONITOR %s: longest read %0d cycles from its grant to the read-ahead FIFO", run_name,
 +             worst_read_cycles);
 +
@@ -258,6 +264,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +      require(banks_won == 16, "a read winning in every bank");
 +      require(lanes_all == 4, "the starved bit with writes in all four banks of every lane");
 +      require(total_holds > 0, "a bank slice's hold");
++      require(paired_holds > 0, "a bank slice's hold with paired groups");
 +      require(parser_held > 0, "the parser held mid-user");
 +      require(core_reset_waiting > 0, "a core reset while a write waits");
 +      require(reg_reset_waiting > 0, "a register reset while a write waits");
@@ -270,7 +277,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
 --- a/tb/lenc_tb.sv
 +++ b/tb/lenc_tb.sv
-@@ -38,6 +38,14 @@
+@@ -38,6 +38,19 @@
    // another stream starts symbol t + 2.
    localparam int READ_AHEAD_WORDS   = 8;
  
@@ -279,22 +286,30 @@ diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
 +  // with every output ready a stream gets a tone at least every other cycle,
 +  // a word in 8 cycles. The change to the next symbol's half adds up to 16.
 +  localparam int WORD_GAP_LIMIT     = 24;
++  localparam int TONES_PER_SUBBLOCK = 980;
++
++  // A codeword of 648 bits with tones of one bit is 81 words of one bank.
++  // No write waits more than one cycle, so they take at most 162 cycles.
++  localparam int REQUEST_GAP_LIMIT  = 200;
 +  localparam int ECO_CORE_RESETS    = 6;
 +  localparam int ECO_REG_RESETS     = 6;
 +
    localparam logic [31:0] ID_VALUE  = 32'h4C45_4E43;
  
    localparam logic [7:0] ADDR_ID           = 8'h00;
-@@ -449,6 +457,8 @@
+@@ -450,6 +463,11 @@
    longint       request_cycle         [MAX_REQUESTS];
    longint       word_first_cycle      [MAX_SYMBOLS][4];
    longint       word_last_cycle       [MAX_SYMBOLS][4];
 +  longint       word_fire_cycle       [4];
 +  int           word_gap              [MAX_SYMBOLS][4];
++  bit           gate_requests         = 1'b0;
++  int           request_gate_stream   [MAX_REQUESTS];
++  int           request_gate_word     [MAX_REQUESTS];
  
    // streams
    int           stream_index          [4];
-@@ -496,6 +506,7 @@
+@@ -497,6 +515,7 @@
        for (int s = 0; s < 4; s++) begin
          word_first_cycle[j][s] = -1;
          word_last_cycle[j][s]  = -1;
@@ -302,7 +317,7 @@ diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
        end
      end
      for (int s = 0; s < 4; s++) begin
-@@ -746,6 +757,10 @@
+@@ -747,6 +766,10 @@
              symbol_start[symbol] = core_cycle;
            if (offset == 0)
              word_first_cycle[symbol][s] = core_cycle;
@@ -313,30 +328,78 @@ diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
            if (offset == WORDS_PER_SYMBOL - 1) begin
              word_last_cycle[symbol][s] = core_cycle;
              symbol_done[symbol][s]     = 1'b1;
-@@ -1526,6 +1541,81 @@
+@@ -784,7 +807,8 @@
+     end
+ 
+     // request ready
+-    din_req_ready <= core_in_reset || !core_checking ? 1'b1 : chance(SOURCE_REQUEST, request_ready_percent);
++    din_req_ready <= core_in_reset || !core_checking ? 1'b1
++                     : chance(SOURCE_REQUEST, request_ready_percent) && request_open(request_index);
+ 
+     // upstream words: a word is offered only after its request was taken
+     if (core_in_reset || !core_checking) begin
+@@ -1723,6 +1747,135 @@
        fail($sformatf("16 users give %0.2f coded bits per cycle, at least 14 required", ofdma_rate));
    endtask
  
 +  // ---- ECO revision -------------------------------------------------------------
 +
-+  // The first PPDU of case eco writes subblock 0 of every stream while the
-+  // stream reads it, with every output ready, so each read is starved. The
-+  // second and third write every bank while the outputs are ready a quarter
-+  // of the time, which moves the read-ahead level over its whole range.
++  // The first request of each user in a symbol waits until the user's
++  // stream has sent, of the symbol before, the word holding the user's first
++  // tone, so that the user's writes meet the reads of its own bank.
++  function automatic bit request_open(int index);
++    return !gate_requests || index >= requests_total || request_gate_stream[index] < 0
++           || stream_index[request_gate_stream[index]] >= request_gate_word[index];
++  endfunction
++
++  function automatic void gate_ppdu(int ppdu);
++    logic [127:0] descriptor;
++    int           user;
++    int           stream;
++    bit           seen [16];
++    for (int j = ppdu_first_symbol[ppdu] + 1; j <= ppdu_last_symbol[ppdu]; j++) begin
++      seen = '{default: 1'b0};
++      for (int r = symbol_first_request[j]; r < symbol_first_request[j] + symbol_requests[j]; r++) begin
++        user = int'(request_memory[r][31:28]);
++        if (seen[user])
++          continue;
++        seen[user] = 1'b1;
++        for (int i = ppdu_first_desc[ppdu]; i < ppdu_first_desc[ppdu] + ppdu_users[ppdu]; i++)
++          if (int'(desc_memory[i][3:0]) == user)
++            descriptor = desc_memory[i];
++        stream                 = int'(descriptor[102:101]);
++        request_gate_stream[r] = stream;
++        request_gate_word[r]   = symbol_position[j - 1][stream] * WORDS_PER_SYMBOL + 1
++                                 + (int'(descriptor[110:109]) * TONES_PER_SUBBLOCK + int'(descriptor[122:113])) / 4;
++      end
++    end
++  endfunction
++
++  // In the first two PPDUs of case eco each user's writes meet the reads of
++  // its bank while every output is ready, so each read is starved. The third
++  // writes the four banks of each lane in the same beats while the outputs
++  // are ready a quarter of the time, which moves the read-ahead level over
++  // its whole range.
 +  task automatic test_eco();
 +    int worst;
 +    load_case("eco");
++    for (int r = 0; r < requests_total; r++)
++      request_gate_stream[r] = -1;
++    gate_ppdu(0);
++    gate_ppdu(1);
++    gate_requests = 1'b1;
 +    set_traffic(0, 100, 0, 100, 0);
 +    start_case();
-+    wait (ppdus_done >= 1);
++    wait (ppdus_done >= 2);
++    gate_requests = 1'b0;
 +    set_traffic(0, 100, 0, 25, 0);
 +    wait_case_done(300_000);
 +    set_traffic(0, 100, 0, 100, 0);
 +    check_case_complete();
 +
-+    // a starved stream's words in the first PPDU
++    // a starved stream's words
 +    worst = 0;
-+    for (int j = ppdu_first_symbol[0]; j <= ppdu_last_symbol[0]; j++)
++    for (int j = ppdu_first_symbol[0]; j <= ppdu_last_symbol[1]; j++)
 +      for (int s = 0; s < 4; s++) begin
 +        if (!symbol_mask[j][s])
 +          continue;
@@ -348,6 +411,22 @@ diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
 +      end
 +    $display("BENCH INFO longest wait for a word of a starved stream %0d cycles against %0d", worst,
 +             WORD_GAP_LIMIT);
++
++    // the codewords of the one-bit users, whose writes each wait one cycle
++    // at most
++    worst = 0;
++    for (int r = symbol_first_request[ppdu_first_symbol[0]] + 1;
++         r < symbol_first_request[ppdu_last_symbol[0]] + symbol_requests[ppdu_last_symbol[0]]; r++) begin
++      if (request_gate_stream[r] >= 0)
++        continue;
++      if (request_cycle[r] - request_cycle[r - 1] > worst)
++        worst = int'(request_cycle[r] - request_cycle[r - 1]);
++      if (request_cycle[r] - request_cycle[r - 1] > REQUEST_GAP_LIMIT)
++        fail($sformatf("request %0d comes %0d cycles after the one before, at most %0d", r,
++                       request_cycle[r] - request_cycle[r - 1], REQUEST_GAP_LIMIT));
++    end
++    $display("BENCH INFO longest wait between two requests of one-bit users %0d cycles against %0d", worst,
++             REQUEST_GAP_LIMIT);
 +  endtask
 +
 +  // Resets of each domain alone while the writes of one bank meet its reads,
@@ -395,7 +474,7 @@ diff -ruN a/tb/lenc_tb.sv b/tb/lenc_tb.sv
    // ---- backpressure -----------------------------------------------------------
  
    // One stream is held at the first word of a symbol that has a successor. The
-@@ -2148,6 +2238,12 @@
+@@ -2594,6 +2747,12 @@
        "banks":        test_banks();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase

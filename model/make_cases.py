@@ -307,26 +307,27 @@ CASES = (
 # ----------------------------------------------------------------------------
 
 def case_eco(generator):
-    # In the first PPDU the writes into subblock 0 of every stream meet the
-    # reads of that bank while every output is ready: tones of one bit into
-    # one bank (stream 0), and RUs whose last full word is followed by the
-    # flush of their partial word in the next beat (streams 1 to 3). The
-    # second writes the four banks of each lane in the same beats, and the
-    # third writes every bank throughout the read of a symbol.
-    crowded = ppdu(generator, [
-        user(0, L648,  R12, 4,  streams=(0, 0), subblocks=(0, 0), ru_size=RU980, bpt=1),
-        user(1, L1944, R23, 8,  streams=(1, 1), subblocks=(0, 0), ru_size=RU468, tone_start=0,   bpt=12),
-        user(2, L1296, R34, 12, streams=(2, 3), subblocks=(0, 0), ru_size=RU234, tone_start=0,   bpt=12),
-        user(3, L648,  R56, 20, streams=(3, 3), subblocks=(0, 0), ru_size=RU468, tone_start=468, bpt=12),
+    # The first PPDU gives every bank its own user with tones of one bit, so
+    # that each bank is written one word per cycle while its stream reads
+    # it. In the second the last full word of an RU is followed by the flush
+    # of its partial word in the next beat. Both run with every output ready.
+    # The third writes the four banks of each lane in the same beats while
+    # the outputs are ready a quarter of the time.
+    one_bit = ppdu(generator, [
+        user(4 * subblock + stream, L648, stream, 3, streams=(stream, stream),
+             subblocks=(subblock, subblock), ru_size=RU980, bpt=1)
+        for subblock in range(4) for stream in range(4)
+    ])
+    flushes = ppdu(generator, [
+        user(1, L1944, R23, 5,  streams=(1, 1), subblocks=(0, 0), ru_size=RU468, tone_start=0,   bpt=12),
+        user(2, L1296, R34, 8,  streams=(2, 3), subblocks=(0, 0), ru_size=RU234, tone_start=0,   bpt=12),
+        user(3, L648,  R56, 16, streams=(3, 3), subblocks=(0, 0), ru_size=RU468, tone_start=468, bpt=12),
     ])
     lane_banks = ppdu(generator, [
         user(index, L1944, R56, 48, streams=(index, index), subblocks=(0, 3), ru_size=RU980, bpt=12)
         for index in range(4)
     ])
-    every_bank = ppdu(generator, [
-        user(0, L1944, R56, 192, streams=(0, 3), subblocks=(0, 3), ru_size=RU980, bpt=12),
-    ])
-    return [crowded, lane_banks, every_bank]
+    return [one_bit, flushes, lane_banks]
 
 
 def case_eco_reset(generator):
