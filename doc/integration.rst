@@ -7,12 +7,43 @@
 Moers-LENC integration notes
 ================================
 
-1. Placement in the chip
-========================
+1. Block and revisions
+======================
 
-One ``lenc`` serves the 6 GHz radio. The block is a flat hard macro with
-its signal pins on M4 to M7 and its supply pins on M9. The table below
-gives the pin sides.
+One ``lenc`` serves the 6 GHz radio. The block is one flat hard macro of
+312.768 x 224.64 um with its signal pins on M4 to M7 and its supply
+pins on M9. It ships in two revisions, which differ only in how a tone
+bank's port is shared between the parser's writes and the stream
+readers. The table below lists them.
+
+.. table:: Revisions
+
+   ========= ========================= ===============================================
+   revision  source                    bank port arbitration
+   ========= ========================= ===============================================
+   base      rtl/ as committed         a write wins the port, and the read waits
+   ECO       rtl/ with eco/rtl.patch,  a read wins when its stream holds fewer than
+             built by a script on the  eight tones (two output words) read ahead,
+             routed base database      counting reads in flight, and the losing write
+                                       is granted in the next cycle
+   ========= ========================= ===============================================
+
+Both revisions have the same pins, in name, width, direction, layer and
+position, and the same power grid and clock tree. They deliver the same
+words in the same order on every stream and take the same requests and
+words on din_req and din, so they differ at the ports only in the
+cycles in which transfers complete. In the ECO revision a stream that
+runs short of read-ahead is read before the parser writes, so its words
+keep coming while a bank is being filled. A bank write can then wait a
+cycle, which can hold the parser and, behind it, the ingress, so
+din_ready and din_req_valid can be low in cycles in which the base
+revision has them high. The two revisions need front-end FIFOs of
+different depth (section 7).
+
+2. Pins
+=======
+
+The pin sides are given below.
 
 .. table:: Pin sides
 
@@ -25,47 +56,96 @@ gives the pin sides.
    south    llr_out, in the same bit order as llr_in
    ======== ================================================================
 
-2. Clocks
+doc/pin_order.csv lists every pin shape with its direction, edge, layer,
+order along the edge (west to east on the north and south edges, south
+to north on the west and east edges) and centre in um. It is generated
+by scripts/pin_order.py from the routed DEF (make pin-order), and make
+handoff fails when a revision's pins differ from it. The routed base
+layout of commit b64a32d has 1,135 pins in 1,163 shapes, as listed
+below.
+
+.. table:: Pin shapes of the routed base layout (make handoff, commit b64a32d)
+
+   ========== ======= ============= ========================================
+   edge       shapes  layers        pins
+   ========== ======= ============= ========================================
+   west       357     M4, M6        clocks, resets, din, desc, AXI, scan,
+                                    test_mode
+   north      256     M5, M7        llr_in
+   east       264     M4, M6        stream0 to stream3
+   south      256     M5, M7        llr_out
+   core area  30      M9            15 VDD and 15 VSS straps
+   ========== ======= ============= ========================================
+
+The supply pins are M9 straps 1.6 um wide over the whole core height,
+21.6 um apart on each net. VSS straps are centred at x = 4.16 + 21.6 k um
+and VDD straps at x = 7.36 + 21.6 k um, for k = 0 to 14.
+
+3. Clocks
 =========
 
-clk_reg must be divided by two from clk_core outside the block, with its
-rising edges aligned with every other rising edge of clk_core. The two
-clocks are timed as synchronous inside the block. The arrivals at the
-two clock ports may differ by at most the skew given in the constraints
-(constraints/lenc_func.sdc), and chip timing must check that bound,
-because the block's timing model has no arc for a path between two
+clk_core runs at 1.0 GHz. clk_reg runs at 500 MHz and must be divided
+by two from clk_core outside the block, with its rising edges aligned
+with every other rising edge of clk_core. The two clocks are timed as
+synchronous inside the block.
+
+The arrivals at the clk_core and clk_reg pins may differ by at most
+20 ps. The block's functional constraints add this skew to the
+uncertainty of every path between the two clocks. Chip timing must hold
+the bound, because the timing model has no arc for a path between two
 internal registers.
 
-3. Resets
+4. Resets
 =========
 
-rst_core_n and rst_reg_n are asynchronous and active low. Each must
-stay low for at least four cycles of its clock with the clock running.
-A domain enters reset on the third rising edge of its clock after its
-pin falls and leaves it on the third rising edge after the pin rises.
-At power-up, the neighbours must ignore the block's handshake outputs
-until both resets have been held for four cycles, because the reset
-flops take those cycles to reach a known state.
+rst_core_n and rst_reg_n are asynchronous and active low, and each is
+synchronized inside the block to its own clock. A domain enters reset
+on the third rising edge of its clock after its pin falls and leaves it
+on the third rising edge after the pin rises. Each pin must stay low for
+at least four cycles of its clock with the clock running, and high for
+at least four cycles before it falls again.
+
+No port of a domain completes a transfer while that domain is in reset,
+and in the first cycle after the domain leaves reset its ports accept
+transfers as in any other cycle. At power-up the neighbours must ignore
+the block's handshake outputs until both resets have been held for four
+cycles, because the reset flops take those cycles to reach a known
+state.
 
 A reset of the core alone discards the PPDU in flight and every
 outstanding codeword request. Upstream must then drop its own copies of
-those requests and restart with new descriptors.
+those requests and restart with new descriptors. A reset of the
+register domain alone returns CTRL, ERROR and the AXI channels to their
+reset values, while the core continues with CTRL.ENABLE taken as 1. The
+pass-through keeps running through either reset. The interface
+specification (section 10) gives the full effect of each reset.
 
-4. Data interface conditions
-============================
+5. Codeword requests
+====================
 
-The block requests information bits codeword by codeword on din_req and
-encodes symbol by symbol. Upstream must meet the conditions below.
+The block asks for information bits one codeword at a time on the
+din_req handshake and encodes symbol by symbol. Each handshake of
+din_req_valid and din_req_ready asks for exactly one copy of codeword
+din_req_codeword of user din_req_user. din_req_valid is held with a
+stable payload until the handshake and is low while the core is in
+reset. Upstream must meet the conditions below.
 
-* It answers the requests in order, each with the codeword's K - shrt_c
-  information bits, starting in a new 64-bit word.
+* It answers the requests in the order of their handshakes. The block
+  may make further requests before the data of earlier ones has
+  arrived.
+* It answers each request with the codeword's K - shrt_c information
+  bits in ceil((K - shrt_c) / 64) words on din_data, first bit in bit 0,
+  each codeword starting in a new word.
 * It sends no word of a request before that request's handshake.
+* It tags every word with the user of its request on din_user. A word
+  with a wrong tag is used as if it were correct, and ERROR.DIN_USER is
+  set.
 * It keeps the information bits of the unfinished codeword of every
   user (up to 16 x 1,620 bits), because a codeword that straddles a
-  symbol boundary is requested again in the next symbol.
-* It tags every word with the user of its request on din_user.
+  symbol boundary is requested again in the next symbol. The same
+  codeword can therefore be requested in two consecutive handshakes.
 
-5. Descriptors
+6. Descriptors
 ==============
 
 The descriptors of a PPDU are accepted only after the previous PPDU has
@@ -73,17 +153,144 @@ left the stream outputs. The transmit front end should therefore expect
 a gap of about one symbol time between PPDUs that follow each other
 closely.
 
-6. Stream outputs
+7. Stream outputs
 =================
 
-Each stream in use delivers 980 words per symbol. A stream that a
-front end keeps not ready stops the other streams after at most one
-further symbol, because the bank halves are shared. A stream that no
-user of the PPDU holds delivers nothing for that PPDU.
+Each stream in use delivers 980 words per symbol. A stream that a front
+end keeps not ready stops the other streams after at most one further
+symbol, because the bank halves are shared. A stream that no user of
+the PPDU holds delivers nothing for that PPDU.
 
-7. Test
-=======
+The transmit front end takes each stream through an input FIFO whose
+depth depends on the revision, as derived in the interface
+specification (section 6.5) for a front end that takes a stream at the
+real-time rate of one word per 13.7 cycles.
+
+.. table:: Input FIFO of the front end per stream
+
+   ========= ======== ======================================================
+   revision  depth    set by
+   ========= ======== ======================================================
+   base      8 words  up to 126 cycles of writes on the bank being read,
+                      in which the stream gets no tone from that bank
+   ECO       2 words  the front end's own ready register, for a front end
+                      that takes at most one word per 10 cycles
+   ========= ======== ======================================================
+
+8. Hand-off views
+=================
+
+make handoff writes one folder for each revision, build/handoff/base/
+and build/handoff/eco/, and fails when a file is missing. The files of
+each folder are listed below.
+
+.. table:: Hand-off folder of one revision
+
+   =================== ==============================================================
+   file                content
+   =================== ==============================================================
+   lenc.def            routed layout, the exchange format for other tools
+   lenc.odb            routed database, readable by the router that wrote it
+   lenc.gds            layout with the cells' own layouts merged, macros as empty
+                       cells
+   lenc.lef            abstract, with pins and obstructions
+   lenc.v              routed netlist without fillers and taps
+   lenc.spef           parasitics extracted with the kit's one set of rules
+   lenc_SS.lib         timing model at SS (0.63 V, 100 C)
+   lenc_TT.lib         timing model at TT (0.70 V, 25 C)
+   lenc_FF.lib         timing model at FF (0.77 V, 0 C)
+   lenc_func.sdc       functional-mode constraints of the block
+   lenc_shift.sdc      scan-shift constraints of the block
+   lenc_views.sdc      the functional constraints from which the models were written
+   pin_order.csv       pin table of the revision
+   SHA256SUMS          checksums of the files above
+   =================== ==============================================================
+
+8.1 Timing models
+-----------------
+
+Each model is written in a session that loads its own corner alone,
+because a session with several corners gave the fast model the slow
+corner's minimum period (961.8 ps against 521.6 ps, on the routed base
+layout of commit b64a32d with SS and FF loaded). Use SS for setup,
+FF for hold and TT for typical timing. The models are of the functional
+mode (test_mode and scan_en at 0) and are referenced to the clock pins,
+so the block's clock insertion is inside every arc. Clock-to-output
+arcs carry an early and a late table, the early ones marked by an
+sdf_cond.
+
+The models are written from the functional constraints without their
+set_driving_cell lines, so no port driver is counted into an arc.
+The chip's SDC supplies the clocks (clk_core at 1.0 GHz and clk_reg
+divided by two from it), their uncertainty, the drivers or input
+transitions of the block's inputs and the loads of its outputs, and it
+holds the 20 ps bound between the two clock pins (section 3). The block
+was closed with the external delays of its functional constraints, which
+leave the chip 400 ps of each cycle outside the block for din, desc and
+the stream outputs, 550 ps for the pass-through and 900 ps for
+AXI4-Lite.
+
+The block's two SDC files take their port budgets from the mean clock
+arrival of the routed tree through the sign-off command's SDC helper, so
+they run only where that command is installed. Chip timing uses the
+models, or the netlist with its SPEF where the chip is timed flat.
+
+make handoff checks the three models against each other. Every
+clock-to-output and clock insertion arc and the minimum period must be
+longer at SS than at TT and longer at TT than at FF, and each model must
+carry its own corner's name and supply. The figures below come from
+make handoff on the routed base layout of commit b64a32d, where 2,374
+arcs and periods were compared and all were in order. Delays are read
+at the smallest input transition and load of each table.
+
+.. table:: Timing model figures of the base revision (make handoff, commit b64a32d)
+
+   ======================================= ========= ========= =========
+   figure                                  SS (ps)   TT (ps)   FF (ps)
+   ======================================= ========= ========= =========
+   clk_core to stream0_data[0], late rise  480.87    347.11    273.42
+   clk_core insertion, rise, min to max    206 - 322 159 - 245 133 - 204
+   clk_reg insertion, rise, min to max     280 - 292 211 - 220 173 - 180
+   clk_core minimum period                 961.82    675.41    521.57
+   ======================================= ========= ========= =========
+
+9. Static IR drop
+=================
+
+The specification allows 3% of the supply per rail. The block is one
+flat level, so this limit is the block's own drop from its supply pins
+on M9 to every cell and macro pin. The drop of the chip's grid down to
+those pins comes on top of it and is budgeted at chip level.
+
+The sign-off check feeds each rail at the block's M9 supply pins as
+ideal sources, since signoff/lenc.toml gives no [power] sources. These
+are the 15 straps of each net of section 2, which flow/pdn.tcl makes the
+block pins (define_pdn_grid -pins M9). The power is that of the
+sign-off workload on the routed netlist at TT, 126 mW, with 3 mW for
+each tone bank and 1 mW for each codeword-buffer macro. The results are
+listed below. They come from signoff run signoff/lenc.toml --only ir on
+the routed base layout of commit b64a32d.
+
+.. table:: Static IR drop of the base revision (sign-off ir check, commit b64a32d)
+
+   ====== ============== ================================ ======================
+   rail   worst drop     worst instance                   worst standard cell
+   ====== ============== ================================ ======================
+   VDD    19.9 mV, 2.84% u_cwbuf.u_sram.u_macro_low       7.9 mV, 1.13%
+   VSS    17.5 mV, 2.50% u_cwbuf.u_sram.u_macro_low       8.5 mV, 1.22%
+   ====== ============== ================================ ======================
+
+The drop is largest at the supply pins of the two codeword-buffer
+macros, u_macro_low at (77.4, 113.3) um and, next, u_macro_high at
+(69.1, 113.3) um with 15.8 mV on VDD. The worst standard cells stand in
+the row just south of the pair (clkbuf_leaf_72_clk_core at (72.8, 98.0)
+um). The block keeps 0.16% of the 3% on VDD.
+
+10. Test
+========
 
 Scan uses 16 chains. Chains 0 to 14 are clocked by clk_core and chain
 15 by clk_reg. In shift mode (test_mode = 1, scan_en = 1) both clock
-ports carry the 200 MHz scan clock.
+ports carry the 200 MHz scan clock. The timing models do not cover
+shift, whose port budgets are 40% of the shift period as in
+constraints/lenc_shift.sdc.
