@@ -16,7 +16,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 --- /dev/null
 +++ b/tb/lenc_eco_monitor.sv
-@@ -0,0 +1,257 @@
+@@ -0,0 +1,262 @@
 +// ============================================================================
 +// lenc_eco_monitor.sv : bank port assertions of the ECO revision
 +// ============================================================================
@@ -59,6 +59,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +  // ==========================================================================
 +
 +  int lost_writes;
++  int lost_idle;
 +  int lost_starved;
 +  int lost_starved_read;
 +  int conflicts_at       [LEVELS];
@@ -97,6 +98,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +      wire [7:0]   tone_tag      = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.tone_tag;
 +      wire         hold_request  = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.hold_request;
 +      wire [1:0]   buffer_pair   = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.buffer_pair;
++      wire [7:0]   group_match   = tb.dut.g_stream[s].u_lane.g_slice[b].u_slice.match;
 +
 +      bit     waiting     = 1'b0;
 +      bit     in_reset    = 1'b1;
@@ -154,6 +156,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +            lost_starved_read++;
 +          if (write_request && !write_grant)
 +            lost_writes++;
++          if (write_request && !write_grant && group_match == 8'd0)
++            lost_idle++;
 +          if (hold_request)
 +            holds[s][b]++;
 +          if (hold_request && buffer_pair == 2'b11)
@@ -235,8 +239,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +          banks_won++;
 +      end
 +    end
-+    $display("MONITOR %s: %0d writes lost, %0d waited while starved, %0d of them against a read",
-+             run_name, lost_writes, lost_starved, lost_starved_read);
++    $display("MONITOR %s: %0d writes lost, %0d with no group for the bank, %0d waited while starved, %0d of them against a read",
++             run_name, lost_writes, lost_idle, lost_starved, lost_starved_read);
 +    $display("MONITOR %s: reads won in %0d banks, all four writes with the starved bit in %0d lanes",
 +             run_name, banks_won, lanes_all);
 +    for (int s = 0; s < 4; s++)
@@ -256,6 +260,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +
 +    if ($test$plusargs("eco")) begin
 +      require(lost_writes > 0, "a write losing");
++      require(lost_idle > 0, "a write losing in a cycle without groups for its bank");
 +      require(lost_starved > 0, "a waiting write while its stream stays starved");
 +      require(lost_starved_read > 0, "a waiting write meeting the stream's next starved read");
 +      require(reads_won_at[4] > 0, "a read winning at one word");
