@@ -39,11 +39,14 @@ The bench contains the parts below.
    stream sinks       check every word against the case, with ready always
                       high, random, held for long stalls, or held at a chosen
                       word
-   AXI4-Lite master   one write and one read channel, random axi_bready and
-                      axi_rready where the run asks for them
+   AXI4-Lite master   writes queued for the address and data channels, each
+                      beat raised after its own random gap and given random
+                      payload once taken, one read channel, random axi_bready
+                      and axi_rready where the run asks for them (section 3.1)
    port monitors      protocol and reset rules of section 3, on every edge
-   watchdogs          no transfer for 60,000 core cycles while work is left, an
-                      AXI transaction open for 2,000 cycles, a run limit
+   watchdogs          no transfer for 60,000 core cycles while work is left, no
+                      AXI handshake for 2,000 cycles while a transaction is
+                      open, a run limit
    ================== ==========================================================
 
 2. Expected data
@@ -78,10 +81,13 @@ The checks below are made on every edge of every run.
   high from the cycle after the last word of the PPDU on every stream in
   use. It is not judged for 12 core cycles after CTRL.ENABLE changes and
   around a reset of the register domain.
-* A write is accepted exactly when axi_awvalid and axi_wvalid are high
-  and axi_bvalid is low, with axi_awready and axi_wready together, and a
-  read exactly when axi_arvalid is high and axi_rvalid is low. The
-  response is valid in the next cycle, and every response is OKAY.
+* axi_awready, axi_wready and axi_bvalid equal the bench's model of the
+  write channels in every cycle out of reset (section 3.1). A read is
+  accepted exactly when axi_arvalid is high and axi_rvalid is low,
+  axi_rvalid rises in the next cycle, and every response is OKAY.
+* A read of ID, CTRL, COMMAND or an unlisted address returns the value
+  that the model gives at the edge of its handshake, which excludes a
+  write completing on the same edge.
 * While a domain is in reset, its handshake outputs are low
   (din_req_valid, din_ready, desc_ready and streamN_valid for the core,
   the AXI ready and valid outputs for the register domain), while the
@@ -92,12 +98,65 @@ The checks below are made on every edge of every run.
   PPDU_COUNT and SYMBOL_COUNT equal the events since the last clear or
   core reset, and STATUS.BUSY is 0.
 
+3.1 AXI4-Lite write channels
+----------------------------
+
+The model follows section 8 of the interface specification. A beat is
+held from its handshake until its partner's, and the write completes on
+the edge of the second handshake, or of both when they fall together.
+From the next cycle a response waits until the edge at which axi_bready
+is high. axi_awready must be high exactly while no address is held and
+no response waits, and axi_wready likewise for data. A completed write
+of CTRL or COMMAND acts on the register model and on the checks of
+desc_ready and the counters from that edge on. In reset the model holds
+nothing and both ready outputs must be low.
+
+The master raises the two beats of a write independently, each 0 to 4
+clk_reg cycles after it takes up the write (no gap for half of the
+beats), so the writes of the runs reset_core, reset_reg and registers
+come in both orders, in one cycle and several cycles apart. The runs
+codes, ofdma, single, backpressure, stalls, workload and banks make no
+writes. Once a beat is taken its payload is replaced by random values,
+so that a slave which takes a held beat from the bus again writes the
+wrong register or value. A write whose beats are still waiting goes on
+through a reset of the register domain. A reset ends a write of which
+one beat was taken or whose response was waiting, and the master
+withdraws its other beat.
+
+The checks were seen to fail on the copies of lenc_regs below, built
+with the testbench at the commit of section 4.1 and run through all
+twelve runs in Verilator.
+
+.. table:: Bad inputs of the AXI write checks
+
+   ================= ================================== =====================================================
+   copy              change in lenc_regs                outcome
+   ================= ================================== =====================================================
+   former ready      both ready outputs high only in    every run fails from core cycle 27, the first edge
+                     the cycle of axi_awvalid and       out of the power-up reset, with ``awready 0 wready
+                     axi_wvalid, as before the change   0, expected 1 1 (address held 0, data held 0,
+                                                        response waiting 0, awvalid 0 wvalid 0)``
+   late write        CTRL written one clk_reg edge      run axi fails with ``CTRL read 1 clk_reg cycles
+                     after the second handshake         after a write of 00000000 completed returns
+                                                        00000001, expected 00000000``
+   data from bus     write data taken from the bus      runs axi, registers and reset_core fail with ``CTRL
+                     when the address completes the     written data first: register 04 reads 00000000,
+                     write                              expected 00000001``
+   address kept      held address not cleared by        run axi fails with ``awready 0 wready 1, expected 1
+                     reset                              1 (address held 0, data held 0, response waiting
+                                                        0, awvalid 0 wvalid 0)``
+   response ignored  axi_awready high while the         runs axi, registers, reset_core and reset_reg fail
+                     response waits                     with ``awready 1 wready 0, expected 0 0 (address
+                                                        held 0, data held 0, response waiting 1, awvalid 0
+                                                        wvalid 0)``
+   ================= ================================== =====================================================
+
 4. Runs
 =======
 
 The runs are listed below with the findings of the design review that
-they cover. The twelve runs together take about 20 seconds of
-simulation in Verilator, of which the run banks takes 3.
+they cover. The twelve runs together take about 22 seconds of
+simulation in Verilator (section 4.1).
 
 .. table:: Runs
 
@@ -120,7 +179,8 @@ simulation in Verilator, of which the run banks takes 3.
                            clk_reg, no transfer in reset, STATUS and counters 0 in reset,
                            CTRL and ERROR kept, the case offered through the reset and
                            its first descriptor accepted in the first cycle after it,
-                           then the whole case
+                           then the whole case, then resets of each domain alone and of
+                           both overlapping with random llr_in
    reset_reg     small     rst_reg_n alone three times in mid-traffic, traffic completes  R4, R6, S1
                            correctly, AXI channels closed in reset, CTRL and ERROR back
                            to reset values, an error inside the reset not recorded,
@@ -128,7 +188,7 @@ simulation in Verilator, of which the run banks takes 3.
                            or write waiting through the reset accepted in the first
                            cycle after it
    registers     small     reset values, read-only and unlisted addresses, byte strobes,  R6, S3
-                           a write and a read of CTRL in the same cycle, 50 invalid
+                           a write and a read of CTRL completing on one edge, 50 invalid
                            PPDUs (one per rule of validity, and the shortening and
                            puncturing limits in all twelve codes) discarded with
                            ERROR.DESC and no request, write-one-to-clear, CTRL.ENABLE 0
@@ -143,8 +203,17 @@ simulation in Verilator, of which the run banks takes 3.
    stalls        single    all four streams in use with random ready and stalls of 200    S5
                            to 1,500 cycles on each, so the writer waits for bank halves
                            and every lane holds its parser groups
-   passthrough   none      random llr_in every cycle through resets of each domain alone  \-
-                           and of both
+   axi           small     write beats address first and data first several cycles apart  R4
+                           and in one cycle, held beats to CTRL and to read-only and
+                           unlisted addresses, reads of CTRL raised with the first
+                           handshake, with the second and one clk_reg cycle after it,
+                           eight back-to-back writes with axi_bready high and random, a
+                           held address, held data and a waiting response each across a
+                           register reset, writes with a read of CTRL raised in the first
+                           cycle out of reset, strobe-0 writes to CTRL, ERROR and
+                           COMMAND, write-one-to-clear and CLEAR_COUNTS from held beats,
+                           then 300 random writes, up to three queued, beside 300 reads,
+                           with the case run twice meanwhile
    workload      workload  the worst code on four streams across 320 MHz at 12 bits per   R9, R11
                            tone, one user then 16 users, all ready and no gaps, printing
                            the two throughput figures of section 5 and checking its
@@ -161,6 +230,40 @@ simulation in Verilator, of which the run banks takes 3.
 The power-up reset of every run ends with a read of ID that waits on
 the channel through the reset and must be accepted in the first cycle
 after it.
+
+4.1 Results
+-----------
+
+The results below come from ``signoff run signoff/lenc.toml --only
+bench`` at commit 5568b89, in which every run passed. Each run's length
+is the core cycle at which it ended, and its time is the processor time
+that Verilator reported for it. The twelve times add up to 21.7 s.
+
+.. table:: Bench results (signoff --only bench at commit 5568b89)
+
+   ============= ============= ======== ======
+   run           core cycles   time     result
+   ============= ============= ======== ======
+   codes         29,029        1.4 s    pass
+   ofdma         30,775        1.6 s    pass
+   ofdma seed 2  30,749        1.4 s    pass
+   single        28,695        1.4 s    pass
+   reset_core    27,956        1.3 s    pass
+   reset_reg     12,833        0.7 s    pass
+   registers     32,125        1.6 s    pass
+   backpressure  54,233        2.4 s    pass
+   stalls        41,465        2.1 s    pass
+   axi           28,627        1.5 s    pass
+   workload      74,087        3.5 s    pass
+   banks         63,389        2.8 s    pass
+   ============= ============= ======== ======
+
+In the run axi the eight back-to-back writes with axi_bready high
+completed every 4 core cycles (2 clk_reg cycles), from cycle 215 to 243,
+and the eight with axi_bready random from cycle 255 to 313. The workload
+run printed 16.98 coded bits per cycle for the worst code and 16.39 for
+16 users. The same twelve runs also passed in the four-state simulator
+at this commit.
 
 5. Throughput figures and bounds
 ================================
@@ -219,8 +322,14 @@ readings below.
 * The domain is in reset at the third rising edge after the pin falls
   and at every edge before the third rising edge after the pin rises,
   which is the first edge out of reset.
-* A write is not accepted in a cycle in which axi_bvalid is high, even
-  when axi_bready is high too.
+* The interface specification says that a new write takes at least
+  three clk_reg cycles. Under its rule for the ready outputs, which the
+  bench checks, back-to-back writes complete every two clk_reg cycles,
+  so the bench reads the three cycles as the write's handshake, its
+  response and the next write's handshake.
+* A register reset ends a write of which one beat was taken. The master
+  withdraws the other beat and sends nothing more of that write, and a
+  beat after the reset must not meet the one taken before it.
 * Bits that a register does not list read as 0, and COMMAND reads 0.
 * STATUS reads 2 while the core is in reset (CORE_RESET set, BUSY
   clear), following the bit's definition in the register map, and 0 at
@@ -362,37 +471,50 @@ starts of sign-off cover R7.
 9. Changes that no test reveals
 ===============================
 
-The mutant check of sign-off draws single-bit changes of the RTL. The
-drawn changes below alter no output of the base revision under any
-input, so no test can catch them. Each one was also simulated on a copy
-of the RTL through all twelve runs, and every run passed.
+The mutant check of sign-off draws single-bit changes of the RTL. Its
+results from ``signoff run signoff/lenc.toml --only coverage,mutants``
+at commit 5568b89 are listed below.
+
+.. table:: Mutants (signoff --only coverage,mutants at commit 5568b89)
+
+   ============== ================ ========== ========
+   draw           caught           equivalent required
+   ============== ================ ========== ========
+   all modules    26 of 30 (86.7%) 0          85%
+   control logic  19 of 20 (95%)   2          70%
+   ============== ================ ========== ========
+
+The five survivors are the changes below. They alter no output of the
+base revision under any input, so no test can catch them, and every run
+passed on each of them in the check. The two mutants drawn in lenc_regs
+(data ready and read ready inverted) were caught by run reset_reg.
 
 .. table:: Changes that no output shows
 
-   ============================================ ========================================================
-   change                                       reason
-   ============================================ ========================================================
-   parser, stage_user_last set in every cycle   The stage holds only while a lane holds the bus. In the
-   without a new chunk (lenc_parser.v)          base revision a bank write is granted in the cycle of
-                                                its request, so a word buffer is free before the next
-                                                chunk needs it and lane_hold never rises. It rises in
-                                                the ECO revision, whose writes can wait.
-   parity lane, a mask bit above Z kept at 1    Bits Z to 80 of the row sums and parity words reach
-   (lenc_parity_lane.v)                         only buffer bits that the emitter masks off, and every
-                                                row sum, p0 and parity word is reloaded for each
-                                                codeword. Even all mask bits at 1 in every lane pass.
-   codeword buffer, write enable stuck at 1     The write address and data registers change only with
-   (lenc_cwbuf.v)                               a real write, so the extra writes repeat the last word
-                                                with its own data.
-   bank slice, a word buffer marked as paired   For tones of one bit the reader takes only the even
-   groups (lenc_bank_slice.v)                   group of a slot, so the odd group written with it is
-                                                never read.
-   bank slice, the upper half of a column       Chunks start at multiples of eight groups, and a
-   taken from a lane that does not write it     user's groups change half of a 16-group word only at
-   (lenc_bank_slice.v)                          multiples of 8 P groups, P being its banks. Every lane
-                                                of a beat therefore carries the same half, also with
-                                                this change in all lanes and columns.
-   ============================================ ========================================================
+   ================ ================================= ========================================================
+   module           change                            reason
+   ================ ================================= ========================================================
+   lenc_parser      stage_user_last set in every      The stage holds only while a lane holds the bus. In the
+                    cycle without a new chunk         base revision a bank write is granted in the cycle of
+                                                      its request, so a word buffer is free before the next
+                                                      chunk needs it and lane_hold never rises. It rises in
+                                                      the ECO revision, whose writes can wait.
+   lenc_parity_lane a mask bit above Z kept at 1      Bits Z to 80 of the row sums and parity words reach
+                                                      only buffer bits that the emitter masks off, and every
+                                                      row sum, p0 and parity word is reloaded for each
+                                                      codeword. Even all mask bits at 1 in every lane pass.
+   lenc_cwbuf       write enable stuck at 1           The write address and data registers change only with
+                                                      a real write, so the extra writes repeat the last word
+                                                      with its own data.
+   lenc_bank_slice  a word buffer marked as paired    For tones of one bit the reader takes only the even
+                    groups                            group of a slot, so the odd group written with it is
+                                                      never read.
+   lenc_bank_slice  the upper half of a column taken  Chunks start at multiples of eight groups, and a
+                    from a lane that does not write   user's groups change half of a 16-group word only at
+                    it                                multiples of 8 P groups, P being its banks. Every lane
+                                                      of a beat therefore carries the same half, also with
+                                                      this change in all lanes and columns.
+   ================ ================================= ========================================================
 
 10. Coverage
 ============
@@ -401,25 +523,26 @@ Line and branch coverage is measured by the coverage check of sign-off,
 which builds the testbench in Verilator with line coverage and merges
 all twelve runs. Every arm of each if, ?: and case item counts as a
 branch, and the instances of a module count as one. The check was run
-from the project root with the command below.
+from the project root at commit 5568b89 with the command below, and
+once more on a copy of the configuration without the exclusions.
 
 ::
 
-   signoff run signoff/lenc.toml --only coverage --out build/coverage/run1
+   signoff run signoff/lenc.toml --only coverage,mutants --out DIR
 
 The runs reach every line and branch of the RTL except five branches,
 one of them also a line, and no input can reach any of the five in the
 base revision. The figures with and without the exclusions of section
 10.1 are listed below.
 
-.. table:: Coverage
+.. table:: Coverage (signoff --only coverage,mutants at commit 5568b89)
 
    ====================== ================ ================
    measure                lines            branches
    ====================== ================ ================
-   without exclusions     1,584 of 1,585   875 of 880
+   without exclusions     1,602 of 1,603   887 of 892
                           (99.9%)          (99.4%)
-   with exclusions        1,576 of 1,576   871 of 871
+   with exclusions        1,594 of 1,594   883 of 883
                           (100%)           (100%)
    required               90%              90%
    ====================== ================ ================
@@ -437,15 +560,15 @@ below were left uncovered by all twelve runs.
 
 .. table:: Excluded items
 
-   ==================== ============================== ================================================
-   module (line)        item                           reason
-   ==================== ============================== ================================================
-   lenc_lane (67)       beat stage held                lane_hold_all never rises in the base revision.
-   lenc_parser (221,    lookup, split and bus stages   The same hold. The parser advances in every
-   296, 352)            held                           cycle.
-   lenc_schedule (365)  default arm of the sequencer   Codes 13 to 15 of the state register are never
-                                                       entered.
-   ==================== ============================== ================================================
+   ================================ ============================== ================================================
+   module (line)                    item                           reason
+   ================================ ============================== ================================================
+   lenc_lane (67)                   beat stage held                lane_hold_all never rises in the base revision.
+   lenc_parser (221, 296, 352)      lookup, split and bus stages   The same hold. The parser advances in every
+                                    held                           cycle.
+   lenc_schedule (365)              default arm of the sequencer   Codes 13 to 15 of the state register are never
+                                                                   entered.
+   ================================ ============================== ================================================
 
 lane_hold_all is the OR of the hold requests of the 16 bank slices. A
 slice requests a hold when the word buffer that the next chunk fills is
