@@ -582,3 +582,230 @@ arbiter may withhold a write grant fails the check at its third cycle.
 The hold arms become reachable in the ECO revision, whose writes can
 wait one cycle, so the ECO revision's configuration must not take these
 two exclusions.
+
+11. ECO revision
+================
+
+The ECO revision is verified on a copy of the tree. ``make eco-src``
+(eco/eco.mk) copies rtl/, tb/, tests/, model/, constraints/ and
+design.json to build/eco/src, applies eco/rtl.patch and then
+eco/bench.patch without fuzz, and rewrites the copy's design.json so
+that it names the copy's files, because sign-off takes those paths from
+the project root. A hunk that does not apply stops the build, and the
+copy is made again whenever the content of an input changes. The
+configuration signoff/lenc_eco.toml reads the copy's design.json.
+
+eco/bench.patch adds the tests eco and eco_reset to the testbench, two
+timing bounds and the arbiter monitor of section 11.3. The bench keeps
+twelve runs. With ``+eco`` the two tests follow the named test, each
+after a power-up reset, and the copy's design.json gives ``+eco`` to run
+reset_reg. The other eleven runs are those of the base revision and must
+pass unchanged on the ECO RTL.
+
+11.1 Cases and tests
+--------------------
+
+The cases eco and eco_reset are written by model/make_cases.py, in its
+group of ECO cases. Their PPDUs are listed below.
+
+.. table:: ECO cases
+
+   ========== ===== ============================================== ==========================================
+   case       PPDU  users                                          purpose
+   ========== ===== ============================================== ==========================================
+   eco        0     16 users, one per bank, tones of one bit on    every bank written one word per cycle
+                    the full subblock, 648-bit codes of rate 1/2   while its stream reads it
+                    to 5/6
+   eco        1     RUs of 468 tones at 12 bits on stream 1 and    the last full word of a bank followed by
+                    on stream 3, an RU of 234 tones at 12 bits on  the flush of its partial word in the next
+                    streams 2 and 3, all in subblock 0             beat
+   eco        2     four single-stream users on all four           the four banks of each lane written in
+                    subblocks at 12 bits per tone                  the same beats
+   eco_reset  0     one user with tones of one bit in bank (0, 0)  a bank's writes meeting all of its reads
+   ========== ===== ============================================== ==========================================
+
+Test eco runs PPDUs 0 and 1 with every input ready and no gaps. The
+first request of each user in a symbol is held, with din_req_ready low,
+until the user's stream has sent the word of the previous symbol that
+holds the user's first tone. The writes of every user therefore meet
+the reads of its own bank, whatever the pipeline's latency. PPDU 2 runs
+with every output ready a quarter of the time, which moves the
+read-ahead level over its whole range while writes meet reads.
+
+Test eco_reset drops rst_core_n six times, 0 to 15 core cycles after stream 0
+sent its first word, while the second symbol is written into the bank
+that the stream reads. The case is offered again through each reset,
+and its first descriptor must be taken in the first cycle after it. It
+then drops rst_reg_n six times in the same window and runs the case to
+its end.
+
+The reader of a lane sends reads to one bank at a time, because it moves
+to the next bank only after the last one drained, so a starved read in
+all four banks of a lane in one cycle cannot happen. The runs reach a
+starved read winning in each of the 16 banks, and the starved bit while
+all four banks of a lane request writes.
+
+11.2 Bounds at the ports
+------------------------
+
+Both revisions deliver the same words, so the arbitration shows at the
+ports only through timing. Test eco checks the bounds below.
+
+.. table:: ECO bounds
+
+   ============================== ====== =========================================== ========
+   bound                          limit  derivation                                  measured
+   ============================== ====== =========================================== ========
+   wait for the next word of a    24     a starved read is granted at least every    15
+   stream in PPDUs 0 and 1, also         second cycle of its bank (specification,
+   across symbols of one PPDU            section 12.1), so a word takes at most 8
+                                         cycles, and the change to the next
+                                         symbol's half adds up to 16
+   interval between two requests  200    a 648-bit codeword is 81 words of one       159
+   in PPDU 0, except the held            bank, and no write waits more than one
+   first requests                        cycle, which gives 162 cycles
+   ============================== ====== =========================================== ========
+
+The measured figures come from run test=reset_reg,eco of the sign-off
+bench check of lenc_eco at commit 9c4d639. In the base revision every
+bank's writes take its port for about 123 cycles while its stream reads
+it, and the first bound fails (127 cycles).
+
+11.3 Arbiter monitor
+--------------------
+
+The sign-off bench may not reach inside the design, and it also runs on
+netlists. The bank arbiters are therefore checked by the wrapper
+tb/lenc_eco_monitor.sv, which eco/bench.patch adds to the copy. It
+instantiates lenc_tb unchanged and observes each of the 16 slices
+through the hierarchy: the ports of lenc_bank_arbiter, the pins of
+lenc_sram_tone, the slice's tone return and hold request, and the
+lane's level register. It reads no signal that the ECO patch adds, so
+it also runs on the base RTL. ``make eco-monitor`` runs every run of the
+copy's design.json inside the wrapper in the four-state simulator. A
+run passes with the bench's pass line, no failure line and a clean exit
+within 900 seconds.
+
+In every cycle out of reset the monitor checks the items below.
+
+.. table:: Arbiter checks
+
+   ============ ===================================================================
+   check        rule
+   ============ ===================================================================
+   grant        the table of specification section 12.1, from the requests, the
+                level in that cycle and the monitor's own record of a write that
+                lost in the cycle before
+   lost write   a write that lost is requested again in the next cycle
+   macro port   enable, write enable, address and write data are those of the
+                grant, in the cycle of the request
+   read return  a granted read's tone reaches the read-ahead FIFO at most four
+                cycles after its request, counting the request's cycle, with the
+                FIFO entry of that read
+   ============ ===================================================================
+
+The run with ``+eco`` must also reach the events below, or the monitor
+fails it. The counts are those of ``make eco-monitor`` at commit
+9c4d639.
+
+.. table:: Events of the run with +eco
+
+   ============================================================== ===================
+   event                                                          count
+   ============================================================== ===================
+   a write that lost                                              2,670
+   a write that lost in a cycle without groups for its bank       63
+   (design review R5)
+   a waiting write while its stream is still starved              2,650
+   a waiting write meeting the stream's next starved read         2,649
+   a read winning over a write, in each of the 16 banks           123 to 435 per bank
+   the starved bit while all four banks of a lane request writes  all 4 lanes
+   a meeting at level 4 (one word), won by the read               669 of 1,311
+   a meeting at level 7, won by the read                          93 of 193
+   a meeting at level 8 (two words), won by the read              0 of 39
+   a slice's hold request (cycles), with paired groups            2,139, 3
+   the parser held with a chunk that is not a user's last         2,101 cycles
+   a core reset while a write waits                               4 of 6 resets
+   a register reset while a write waits                           6 of 6 resets
+   ============================================================== ===================
+
+The longest read took 3 cycles from its request to the read-ahead FIFO
+in every run.
+
+11.4 Results
+------------
+
+The checks were run from a copy of the tree at the commit named below,
+whose Makefile included eco/eco.mk, with the commands below.
+
+::
+
+   make eco-src
+   signoff run signoff/lenc_eco.toml --only lock,design,bench --out DIR
+   make eco-monitor
+   signoff run signoff/lenc_eco.toml --only coverage,mutants --out DIR
+
+Their results are listed below.
+
+.. table:: ECO results
+
+   ==================== ======= ========================================================
+   check                commit  result
+   ==================== ======= ========================================================
+   lock, design, bench  9c4d639 pass, 12 of 12 runs, worst_code_bits_per_cycle 16.98 and
+                                ofdma_bits_per_cycle 16.39
+   eco-monitor          9c4d639 12 of 12 runs pass
+   coverage             5e29273 lines 1,607 of 1,607, branches 893 of 893, one point
+                                excluded
+   mutants              5e29273 27 of 30 over all and 19 of 20 in control logic, one more
+                                proved equivalent
+   ==================== ======= ========================================================
+
+Commit 9c4d639 changed only the monitor, which the coverage and mutant
+checks do not run. The configuration excludes only the sequencer's
+default arm. The lane's beat stage and the parser's stages, excluded for
+the base revision in section 10.1, are reached.
+
+The four survivors are the changes of section 9 that no output shows in
+either revision: a parity lane's mask bit above Z at 1, the codeword
+buffer's write enable at 1, a bank slice's word buffer marked as paired
+groups, and the upper half of a column taken from a lane that does not
+write it. The change of section 9 that becomes visible in this revision,
+stage_user_last at 1 in every cycle without a new chunk, was drawn
+(mutant 12) and caught by run ofdma with seed 2, because slices hold in
+the base runs too on the ECO RTL. The same change in a copy failed runs
+codes, ofdma and reset_reg, and test eco after run single. A first draw
+left '~write_waited' inverted in bank (0, 3) alive, when case eco wrote
+only subblock 0 while it was read. PPDU 0 of case eco was then given a
+user in every bank, and run test=reset_reg,eco catches it.
+
+Gate-level runs of the ECO netlist and the ECO's equivalence proof come
+with its layout and were not run here. Changes of the grant that alter
+only timing, such as a read winning at a level of 8 or more, are caught
+by the monitor but not at the ports, and the monitor is not part of
+sign-off.
+
+11.5 Checks seen to fail
+------------------------
+
+Each check was seen to fail on the bad inputs below, each a copy of the
+patched tree in the build folder.
+
+.. table:: Bad inputs of the ECO checks
+
+   ======================================== ==================================================
+   bad input                                outcome
+   ======================================== ==================================================
+   base RTL, without eco/rtl.patch          bench: run test=reset_reg,eco fails, stream 0
+                                            waits 127 cycles for a word. eco-monitor: 12 of
+                                            12 runs fail on the grants, and every required
+                                            event is missing
+   bank (0, 3) given read_starved 0, so     test eco fails, stream 0 waits 127 cycles for a
+   that it grants as in the base            word
+   arbiter without write_waited in          bench: runs single, workload and
+   read_wins, so a starved read always      test=reset_reg,eco fail (504 cycles for a word,
+   wins                                     a request 980 cycles after the one before).
+                                            eco-monitor: 12 of 12 runs fail
+   a line of tb/lenc_tb.sv inside the       make eco-src stops at the failed hunk and leaves
+   context of a bench hunk changed          no design.json in the copy
+   ======================================== ==================================================
