@@ -14,7 +14,7 @@ ECO_INPUTS   = $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | 
 
 # A hunk applies only where all of its context matches, and a hunk that
 # does not apply leaves no reject file behind.
-ECO_PATCH    = patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+ECO_APPLY    = patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 # ============================================================================
 # Targets
@@ -44,8 +44,8 @@ $(STAMPS)/eco_src: FORCE
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@tar -cf - --exclude=__pycache__ $(ECO_TREES) design.json | tar -xf - -C $(ECO_SRC)
-	$(call run,eco_rtl_patch,$(ECO_PATCH) -i $(CURDIR)/eco/rtl.patch)
-	$(call run,eco_bench_patch,$(ECO_PATCH) -i $(CURDIR)/eco/bench.patch)
+	$(call run,eco_rtl_patch,$(ECO_APPLY) -i $(CURDIR)/eco/rtl.patch)
+	$(call run,eco_bench_patch,$(ECO_APPLY) -i $(CURDIR)/eco/bench.patch)
 	$(call run,eco_design,python3 -c '$(ECO_DESIGN)' $(ECO_SRC) $(ECO_TREES))
 
 # ============================================================================
