@@ -1,0 +1,2143 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_patch.py : functional ECO patch of a routed netlist
+# ============================================================================
+"""Computes the functional patch that takes a routed netlist to the function
+of a netlist synthesized from changed RTL, and writes it as odb Tcl, as a
+patched netlist and as a report.
+
+Both netlists are simulated with the same random values on every register,
+input port and macro output, matched by name. Endpoints whose function
+differs are mended by moving existing pins to new nets where that suffices,
+and otherwise by copying the new netlist's gates between cuts at nets whose
+function the routed netlist already has. The patched netlist is checked on
+every endpoint with fresh random values before anything is written.
+"""
+
+import argparse
+import bisect
+import gzip
+import hashlib
+import heapq
+import re
+import sys
+import time
+from collections import defaultdict
+
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}
+        self.buses = {}
+        self.flops = []
+        self.latches = []
+        self.gate_kind = None
+        self.gate_roles = {}
+        self.area = 0.0
+        self.kind = None
+        self.inputs = []
+        self.outputs = []
+        self.clocks = set()
+        self.functions = {}
+
+
+LIBERTY_TOKEN = re.compile(
+    r'(\w+)\s*\(([^()]*)\)\s*\{'
+    r'|(\})'
+    r'|(\w+)\s*:\s*("(?:[^"\\]|\\.)*"|[^;{}\n]+?)\s*;'
+    r'|"(?:[^"\\]|\\.)*"',
+    re.S)
+
+
+def read_liberty(path, cells, types):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as stream:
+        text = "".join(line for line in stream if "{" in line or "}" in line or ":" in line)
+
+    stack = []
+    for match in LIBERTY_TOKEN.finditer(text):
+        group, argument, close, key, value = match.group(1, 2, 3, 4, 5)
+        if group:
+            argument = argument.strip().strip('"')
+            record = {"group": group, "name": argument, "attributes": {}}
+            stack.append(record)
+            if group == "cell":
+                record["cell"] = Cell(argument)
+            elif group in ("pin", "bus"):
+                record["pins"] = {}
+            continue
+        if close:
+            if not stack:
+                continue
+            record = stack.pop()
+            finish_group(record, stack, cells, types)
+            continue
+        if key and stack:
+            value = value.strip()
+            if value.startswith('"'):
+                value = value[1:-1]
+            stack[-1]["attributes"][key] = value
+
+
+def finish_group(record, stack, cells, types):
+    group = record["group"]
+    attributes = record["attributes"]
+    parent = stack[-1] if stack else None
+
+    if group == "type":
+        if "bit_from" in attributes and "bit_to" in attributes:
+            types[record["name"]] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
+        return
+
+    if group == "cell":
+        cell = record["cell"]
+        cell.area = float(attributes.get("area", 0) or 0)
+        cell.gate_kind = attributes.get("clock_gating_integrated_cell")
+        settle_cell(cell)
+        cells[cell.name] = cell
+        return
+
+    cell_record = next((entry for entry in reversed(stack) if entry["group"] == "cell"), None)
+    if cell_record is None:
+        return
+    cell = cell_record["cell"]
+
+    if group == "pin":
+        if parent is not None and parent["group"] == "bus":
+            return
+        cell.pins[record["name"]] = dict(attributes)
+    elif group == "bus":
+        bus_type = attributes.get("bus_type")
+        if bus_type not in types:
+            raise SystemExit(f"liberty: bus {record['name']} of {cell.name} has unknown type {bus_type}")
+        first, last = types[bus_type]
+        step = -1 if first >= last else 1
+        bits = [f"{record['name']}[{index}]" for index in range(first, last + step, step)]
+        cell.buses[record["name"]] = bits
+        for bit in bits:
+            cell.pins[bit] = dict(attributes)
+    elif group == "ff":
+        names = [name.strip() for name in record["name"].split(",")]
+        cell.flops.append({"names": names, **attributes})
+    elif group == "latch":
+        cell.latches.append(dict(attributes))
+
+
+def settle_cell(cell):
+    for pin, attributes in cell.pins.items():
+        direction = attributes.get("direction")
+        if direction == "input":
+            cell.inputs.append(pin)
+        elif direction in ("output", "inout"):
+            cell.outputs.append(pin)
+        if attributes.get("clock") == "true":
+            cell.clocks.add(pin)
+        for role in ("clock_gate_clock_pin", "clock_gate_enable_pin", "clock_gate_test_pin", "clock_gate_out_pin"):
+            if attributes.get(role) == "true":
+                cell.gate_roles[role] = pin
+
+    if cell.gate_kind:
+        cell.kind = "gate"
+        cell.clocks.add(cell.gate_roles["clock_gate_clock_pin"])
+    elif cell.flops:
+        cell.kind = "flop"
+        for flop in cell.flops:
+            cell.clocks.add(flop["clocked_on"].strip())
+    elif cell.latches:
+        cell.kind = "latch"
+    elif cell.outputs and all("function" in cell.pins[pin] for pin in cell.outputs):
+        cell.kind = "logic"
+    elif cell.outputs:
+        cell.kind = "box"
+    else:
+        cell.kind = "physical"
+
+    for pin in cell.outputs:
+        if "function" in cell.pins[pin]:
+            cell.functions[pin] = parse_function(cell.pins[pin]["function"])
+
+
+# ============================================================================
+# Boolean functions
+# ============================================================================
+# A function is a tree of tuples: ("var", name), ("const", 0 or 1),
+# ("not", x), ("and", [...]), ("or", [...]) and ("xor", [...]).
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^])")
+
+
+def parse_function(text):
+    tokens = FUNCTION_TOKEN.findall(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        terms = [parse_xor()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(parse_xor())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def parse_xor():
+        terms = [parse_and()]
+        while peek() == "^":
+            take()
+            terms.append(parse_and())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def parse_and():
+        terms = [parse_unary()]
+        while True:
+            token = peek()
+            if token in ("*", "&"):
+                take()
+                terms.append(parse_unary())
+            elif token is not None and (token in ("!", "(", "0", "1") or token[0].isalpha() or token[0] == "_"):
+                terms.append(parse_unary())
+            else:
+                break
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def parse_unary():
+        token = take()
+        if token == "!":
+            node = ("not", parse_unary())
+        elif token == "(":
+            node = parse_or()
+            if take() != ")":
+                raise SystemExit(f"liberty: unbalanced function {text}")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = parse_or()
+    if position != len(tokens):
+        raise SystemExit(f"liberty: cannot parse function {text}")
+    return tree
+
+
+def function_variables(tree, found=None):
+    found = set() if found is None else found
+    if tree[0] == "var":
+        found.add(tree[1])
+    elif tree[0] == "not":
+        function_variables(tree[1], found)
+    elif tree[0] in ("and", "or", "xor"):
+        for term in tree[1]:
+            function_variables(term, found)
+    return found
+
+
+def function_code(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "mask" if tree[1] else "0"
+    if kind == "not":
+        return f"(mask ^ {function_code(tree[1], names)})"
+    operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + operator.join(function_code(term, names) for term in tree[1]) + ")"
+
+
+def compile_function(tree, variables, mask):
+    names = {variable: f"v{index}" for index, variable in enumerate(variables)}
+    arguments = ", ".join(names[variable] for variable in variables)
+    code = f"lambda {arguments}{', ' if arguments else ''}mask=mask: {function_code(tree, names)}"
+    return eval(code, {"mask": mask})
+
+
+# ============================================================================
+# Verilog netlist
+# ============================================================================
+
+VERILOG_TOKEN = re.compile(
+    r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+"
+    r"|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|\S", re.S)
+
+CONSTANT_ZERO = "1'b0"
+CONSTANT_ONE = "1'b1"
+
+
+class Instance:
+    __slots__ = ("name", "cell", "pins", "order")
+
+    def __init__(self, name, cell, pins, order):
+        self.name = name
+        self.cell = cell
+        self.pins = pins
+        self.order = order
+
+
+class Netlist:
+    def __init__(self):
+        self.module = None
+        self.header = []
+        self.ports = {}
+        self.vectors = {}
+        self.wires = {}
+        self.net_names = []
+        self.net_index = {}
+        self.instances = {}
+        self.assigns = []
+        self.created_nets = []
+
+    def net(self, name):
+        index = self.net_index.get(name)
+        if index is None:
+            index = len(self.net_names)
+            self.net_index[name] = index
+            self.net_names.append(name)
+        return index
+
+    def port_bits(self, name):
+        if name in self.vectors:
+            first, last = self.vectors[name]
+            step = -1 if first >= last else 1
+            return [f"{name}[{index}]" for index in range(first, last + step, step)]
+        return [name]
+
+
+def constant_bits(token, vectors):
+    width_text, value_text = token.split("'", 1)
+    base = value_text.lstrip("sS")[0].lower()
+    digits = value_text.lstrip("sS")[1:].replace("_", "")
+    if any(character in "xXzZ?" for character in digits):
+        raise SystemExit(f"netlist: constant {token} holds unknown bits")
+    value = int(digits, {"b": 2, "h": 16, "d": 10, "o": 8}[base])
+    width = int(width_text) if width_text else 32
+    return [CONSTANT_ONE if (value >> bit) & 1 else CONSTANT_ZERO for bit in range(width - 1, -1, -1)]
+
+
+def read_netlist(path, cells):
+    with open(path) as stream:
+        text = stream.read()
+    tokens = [token for token in VERILOG_TOKEN.findall(text)
+              if not token.startswith(("//", "/*", "(*"))]
+    netlist = Netlist()
+    netlist.net(CONSTANT_ZERO)
+    netlist.net(CONSTANT_ONE)
+    position = 0
+    count = len(tokens)
+
+    def expect(value):
+        nonlocal position
+        if tokens[position] != value:
+            raise SystemExit(f"netlist {path}: expected '{value}' but found '{tokens[position]}'")
+        position += 1
+
+    def reference():
+        nonlocal position
+        token = tokens[position]
+        if token == "{":
+            position += 1
+            bits = []
+            while tokens[position] != "}":
+                bits.extend(reference())
+                if tokens[position] == ",":
+                    position += 1
+            position += 1
+            return bits
+        if "'" in token:
+            position += 1
+            return constant_bits(token, netlist.vectors)
+        position += 1
+        if tokens[position] == "[" and not token.startswith("\\"):
+            first = int(tokens[position + 1])
+            if tokens[position + 2] == ":":
+                last = int(tokens[position + 3])
+                position += 5
+                step = -1 if first >= last else 1
+                return [f"{token}[{index}]" for index in range(first, last + step, step)]
+            position += 3
+            return [f"{token}[{first}]"]
+        if token in netlist.vectors:
+            return netlist.port_bits(token)
+        return [token]
+
+    while position < count:
+        token = tokens[position]
+        if token == "module":
+            netlist.module = tokens[position + 1]
+            position += 2
+            if tokens[position] == "(":
+                position += 1
+                while tokens[position] != ")":
+                    if tokens[position] != ",":
+                        netlist.header.append(tokens[position])
+                    position += 1
+                position += 1
+            expect(";")
+        elif token in ("input", "output", "inout", "wire"):
+            position += 1
+            bounds = None
+            if tokens[position] == "[":
+                bounds = (int(tokens[position + 1]), int(tokens[position + 3]))
+                position += 5
+            while True:
+                name = tokens[position]
+                position += 1
+                if bounds:
+                    netlist.vectors[name] = bounds
+                if token == "wire":
+                    netlist.wires[name] = bounds
+                else:
+                    netlist.ports[name] = token
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                expect(";")
+                break
+        elif token == "assign":
+            position += 1
+            left = reference()
+            expect("=")
+            right = reference()
+            expect(";")
+            if len(left) != len(right):
+                raise SystemExit(f"netlist {path}: assign of unequal widths")
+            for target, source in zip(left, right):
+                netlist.assigns.append((netlist.net(target), netlist.net(source)))
+        elif token == "endmodule":
+            position += 1
+        else:
+            cell_name = token
+            instance_name = tokens[position + 1]
+            position += 2
+            if tokens[position] == "#":
+                raise SystemExit(f"netlist {path}: parameters on {instance_name} are not read")
+            expect("(")
+            pins = {}
+            order = []
+            cell = cells.get(cell_name)
+            if cell is None:
+                raise SystemExit(f"netlist {path}: no Liberty cell {cell_name} for {instance_name}")
+            while tokens[position] != ")":
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                expect(".")
+                pin = tokens[position]
+                position += 1
+                expect("(")
+                bits = [] if tokens[position] == ")" else reference()
+                expect(")")
+                order.append(pin)
+                if pin in cell.buses:
+                    names = cell.buses[pin]
+                    if len(bits) != len(names):
+                        raise SystemExit(f"netlist {path}: {instance_name}.{pin} has {len(bits)} bits, not {len(names)}")
+                    for name, bit in zip(names, bits):
+                        pins[name] = netlist.net(bit)
+                elif bits:
+                    if len(bits) != 1 or pin not in cell.pins:
+                        raise SystemExit(f"netlist {path}: {instance_name}.{pin} does not fit {cell_name}")
+                    pins[pin] = netlist.net(bits[0])
+            position += 1
+            expect(";")
+            if instance_name in netlist.instances:
+                raise SystemExit(f"netlist {path}: instance {instance_name} appears twice")
+            netlist.instances[instance_name] = Instance(instance_name, cell_name, pins, order)
+
+    for name in netlist.ports:
+        for bit in netlist.port_bits(name):
+            netlist.net(bit)
+    return netlist
+
+
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# ============================================================================
+# Simulation model
+# ============================================================================
+
+def signature(name, width, seed):
+    digest = hashlib.shake_256(f"{seed}:{name}".encode()).digest(width // 8)
+    return int.from_bytes(digest, "little")
+
+
+class Model:
+    """One netlist as nodes in level order, with the sources and endpoints
+    that simulation and patching need. Clock nets carry the enable of their
+    clock, not a data value."""
+
+    def __init__(self, netlist, cells, constants, width):
+        self.netlist = netlist
+        self.cells = cells
+        self.constants = constants
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.compiled = {}
+        self.build()
+
+    # ------------------------------------------------------------------------
+    def function_of(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.compiled:
+            tree = cell.functions[pin]
+            variables = sorted(function_variables(tree))
+            self.compiled[key] = (compile_function(tree, variables, self.mask), variables)
+        return self.compiled[key]
+
+    def expression_of(self, text):
+        key = ("expression", text)
+        if key not in self.compiled:
+            tree = parse_function(text)
+            variables = sorted(function_variables(tree))
+            self.compiled[key] = (compile_function(tree, variables, self.mask), variables)
+        return self.compiled[key]
+
+    def build(self):
+        netlist = self.netlist
+        cells = self.cells
+        count = len(netlist.net_names)
+        self.driver = [None] * count
+        self.sinks = [[] for _ in range(count)]
+
+        for index, (target, source) in enumerate(netlist.assigns):
+            self.driver[target] = ("assign", index)
+            self.sinks[source].append(("assign", index))
+        for name, direction in netlist.ports.items():
+            for bit in netlist.port_bits(name):
+                net = netlist.net_index[bit]
+                if direction == "input":
+                    self.driver[net] = ("port", bit)
+                else:
+                    self.sinks[net].append(("port", bit))
+        for instance in netlist.instances.values():
+            cell = cells[instance.cell]
+            for pin, net in instance.pins.items():
+                direction = cell.pins[pin].get("direction")
+                if direction == "input":
+                    self.sinks[net].append((instance.name, pin))
+                elif direction in ("output", "inout"):
+                    if self.driver[net] is not None and net > 1:
+                        raise SystemExit(f"model: net {netlist.net_names[net]} has two drivers")
+                    self.driver[net] = (instance.name, pin)
+
+        self.find_clocks()
+        self.find_tainted()
+        self.order_nodes()
+
+    def find_clocks(self):
+        """Nets between a clock port and the clock pins, through buffers,
+        inverters and clock gates."""
+        netlist = self.netlist
+        cells = self.cells
+        self.supports = {}
+        self.clock_nets = set()
+        pending = []
+        for instance in netlist.instances.values():
+            cell = cells[instance.cell]
+            for pin in cell.clocks:
+                net = instance.pins.get(pin)
+                if net is not None:
+                    pending.append(net)
+        while pending:
+            net = pending.pop()
+            if net in self.clock_nets:
+                continue
+            self.clock_nets.add(net)
+            driver = self.driver[net]
+            if driver is None or driver[0] == "port":
+                continue
+            if driver[0] == "assign":
+                pending.append(netlist.assigns[driver[1]][1])
+                continue
+            instance = netlist.instances[driver[0]]
+            cell = cells[instance.cell]
+            if cell.kind == "gate":
+                pending.append(instance.pins[cell.gate_roles["clock_gate_clock_pin"]])
+            elif cell.kind == "logic" and len(cell.inputs) == 1:
+                pending.append(instance.pins[cell.inputs[0]])
+
+    def find_tainted(self):
+        """Nets that depend on an input held constant, such as the scan
+        enable. Their function in the held mode is never reused."""
+        netlist = self.netlist
+        self.tainted = set()
+        pending = [netlist.net_index[name] for name in self.constants if name in netlist.net_index]
+        while pending:
+            net = pending.pop()
+            if net in self.tainted:
+                continue
+            self.tainted.add(net)
+            for sink in self.sinks[net]:
+                if sink[0] == "port":
+                    continue
+                if sink[0] == "assign":
+                    pending.append(netlist.assigns[sink[1]][0])
+                    continue
+                instance = netlist.instances[sink[0]]
+                cell = self.cells[instance.cell]
+                if cell.kind in ("logic", "gate"):
+                    for pin in cell.outputs:
+                        if pin in instance.pins:
+                            pending.append(instance.pins[pin])
+
+    def order_nodes(self):
+        """Logic and clock gates in level order; every other output is a
+        source."""
+        netlist = self.netlist
+        cells = self.cells
+        self.level = {}
+        nodes = [name for name, instance in netlist.instances.items()
+                 if cells[instance.cell].kind in ("logic", "gate")]
+        inputs_of = {}
+        for name in nodes:
+            instance = netlist.instances[name]
+            inputs_of[name] = [net for pin, net in instance.pins.items()
+                               if cells[instance.cell].pins[pin].get("direction") == "input"]
+        depth = {}
+
+        def net_depth(net):
+            driver = self.driver[net]
+            if driver is None or driver[0] == "port":
+                return 0
+            if driver[0] == "assign":
+                return net_depth(netlist.assigns[driver[1]][1])
+            return depth.get(driver[0], 0)
+
+        indegree = {}
+        waiting = defaultdict(list)
+        ready = []
+        for name in nodes:
+            blocking = 0
+            for net in inputs_of[name]:
+                source = self.source_node(net)
+                if source is not None and source in inputs_of:
+                    blocking += 1
+                    waiting[source].append(name)
+            indegree[name] = blocking
+            if blocking == 0:
+                ready.append(name)
+        order = []
+        while ready:
+            name = ready.pop()
+            depth[name] = 1 + max((net_depth(net) for net in inputs_of[name]), default=0)
+            order.append(name)
+            for follower in waiting[name]:
+                indegree[follower] -= 1
+                if indegree[follower] == 0:
+                    ready.append(follower)
+        if len(order) != len(nodes):
+            stuck = [name for name in nodes if indegree[name] > 0][:5]
+            raise SystemExit(f"model: combinational loop through {', '.join(stuck)}")
+        order.sort(key=lambda name: depth[name])
+        self.order = order
+        self.level = depth
+
+    def source_node(self, net):
+        driver = self.driver[net]
+        while driver is not None and driver[0] == "assign":
+            driver = self.driver[self.netlist.assigns[driver[1]][1]]
+        if driver is None or driver[0] == "port":
+            return None
+        return driver[0]
+
+    def support(self, net):
+        """Names of the registers, ports and macro outputs that a net
+        depends on."""
+        memo = self.supports
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            driver = self.driver[current]
+            if driver is None or current <= 1:
+                memo[current] = frozenset()
+                continue
+            if driver[0] == "port":
+                memo[current] = frozenset(["port:" + driver[1]])
+                continue
+            if driver[0] == "assign":
+                source = self.netlist.assigns[driver[1]][1]
+                inputs = [source]
+            else:
+                instance = self.netlist.instances[driver[0]]
+                cell = self.cells[instance.cell]
+                if cell.kind != "logic":
+                    memo[current] = frozenset([f"{cell.kind}:{plain_name(instance.name)}"])
+                    continue
+                inputs = [instance.pins[pin] for pin in cell.inputs if pin in instance.pins]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs if source not in memo)
+                continue
+            found = set()
+            for source in inputs:
+                found |= memo[source]
+            memo[current] = frozenset(found)
+        return memo[net]
+
+    # ------------------------------------------------------------------------
+    def state_value(self, name, seed):
+        return signature("register:" + plain_name(name), self.width, seed)
+
+    def simulate(self, seed):
+        netlist = self.netlist
+        cells = self.cells
+        mask = self.mask
+        values = [0] * len(netlist.net_names)
+        values[1] = mask
+
+        for name, direction in netlist.ports.items():
+            if direction != "input":
+                continue
+            for bit in netlist.port_bits(name):
+                net = netlist.net_index[bit]
+                if net in self.clock_nets:
+                    values[net] = mask
+                elif bit in self.constants or name in self.constants:
+                    values[net] = mask if self.constants.get(bit, self.constants.get(name)) else 0
+                else:
+                    values[net] = signature("port:" + bit, self.width, seed)
+
+        for instance in netlist.instances.values():
+            cell = cells[instance.cell]
+            if cell.kind == "flop":
+                self.flop_outputs(instance, cell, values, seed)
+            elif cell.kind in ("box", "latch"):
+                for pin in cell.outputs:
+                    net = instance.pins.get(pin)
+                    if net is not None:
+                        values[net] = signature(f"box:{plain_name(instance.name)}/{pin}", self.width, seed)
+
+        self.resolve_assigns(values)
+        for name in self.order:
+            instance = netlist.instances[name]
+            pins = instance.pins
+            for net, value in self.evaluate(instance, lambda pin: values[pins[pin]]):
+                values[net] = value
+        self.resolve_assigns(values)
+        self.values = values
+        self.seed = seed
+        return values
+
+    def resolve_assigns(self, values):
+        for target, source in self.netlist.assigns:
+            values[target] = values[source]
+
+    def flop_outputs(self, instance, cell, values, seed):
+        state = self.state_value(instance.name, seed)
+        flop = cell.flops[0]
+        states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
+        for pin in cell.outputs:
+            net = instance.pins.get(pin)
+            if net is None:
+                continue
+            if pin not in cell.functions:
+                raise SystemExit(f"model: output {pin} of {cell.name} has no function")
+            function, variables = self.function_of(cell, pin)
+            values[net] = function(*[states[variable] for variable in variables])
+
+    def evaluate(self, instance, read):
+        """Output values of one logic cell or clock gate, as (net, value)
+        pairs; read(pin) gives the value at each connected input."""
+        cell = self.cells[instance.cell]
+        pins = instance.pins
+        result = []
+        if cell.kind == "gate":
+            roles = cell.gate_roles
+            out = pins.get(roles["clock_gate_out_pin"])
+            if out is None:
+                return result
+            enable = 0
+            for role in ("clock_gate_enable_pin", "clock_gate_test_pin"):
+                pin = roles.get(role)
+                if pin in pins:
+                    enable |= read(pin)
+            clock_pin = roles["clock_gate_clock_pin"]
+            clock = read(clock_pin) if clock_pin in pins else 0
+            result.append((out, clock & enable))
+            return result
+        for pin in cell.outputs:
+            out = pins.get(pin)
+            if out is None:
+                continue
+            function, variables = self.function_of(cell, pin)
+            if out in self.clock_nets and len(variables) == 1:
+                value = read(variables[0]) if variables[0] in pins else 0
+            else:
+                value = function(*[read(variable) if variable in pins else 0 for variable in variables])
+            result.append((out, value))
+        return result
+
+    # ------------------------------------------------------------------------
+    def endpoints(self):
+        """Endpoint values: the next state of every register (its value
+        when its clock is off), asynchronous controls, macro inputs under
+        their clock's enable, and output ports."""
+        values = self.values
+        result = {}
+        for instance in self.netlist.instances.values():
+            pins = instance.pins
+            result.update(self.instance_endpoints(instance, lambda pin: values[pins[pin]]))
+        for name, direction in self.netlist.ports.items():
+            if direction == "input":
+                continue
+            for bit in self.netlist.port_bits(name):
+                net = self.netlist.net_index[bit]
+                result[("port", bit)] = (self.mask, values[net])
+        return result
+
+    def instance_endpoints(self, instance, read):
+        cell = self.cells[instance.cell]
+        pins = instance.pins
+        result = {}
+        if cell.kind == "flop":
+            flop = cell.flops[0]
+            state = self.state_value(instance.name, self.seed)
+            states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
+
+            def expression(text):
+                function, variables = self.expression_of(text)
+                return function(*[states[variable] if variable in states else
+                                  (read(variable) if variable in pins else 0)
+                                  for variable in variables])
+
+            clock = read(flop["clocked_on"].strip()) if flop["clocked_on"].strip() in pins else 0
+            following = expression(flop["next_state"])
+            name = plain_name(instance.name)
+            result[("register", name)] = (self.mask, (clock & following) | ((self.mask ^ clock) & state))
+            for control in ("clear", "preset"):
+                if control in flop:
+                    result[(control, name)] = (self.mask, expression(flop[control]))
+        elif cell.kind in ("box", "latch"):
+            clock_pins = [pin for pin in cell.clocks if pin in pins]
+            enable = read(clock_pins[0]) if clock_pins else self.mask
+            for pin in cell.inputs:
+                if pin in cell.clocks:
+                    continue
+                value = read(pin) if pin in pins else 0
+                result[("pin", plain_name(instance.name), pin)] = (enable, value)
+        return result
+
+    def trial(self, overrides, start=None):
+        """Endpoints that change when input pins, (instance, pin) to value,
+        see other values, and their new values. Only the instances of the
+        pins in start are evaluated first. Nothing is kept."""
+        netlist = self.netlist
+        cells = self.cells
+        values = self.values
+        local = {}
+        heap = []
+        queued = set()
+        reached = set()
+        ports = set()
+
+        def touch(name):
+            if name == "port":
+                return
+            kind = cells[netlist.instances[name].cell].kind
+            if kind in ("logic", "gate"):
+                if name not in queued:
+                    queued.add(name)
+                    heapq.heappush(heap, (self.level[name], name))
+            elif kind in ("flop", "box", "latch"):
+                reached.add(name)
+
+        def reader(instance):
+            name = instance.name
+            pins = instance.pins
+
+            def read(pin):
+                key = (name, pin)
+                if key in overrides:
+                    return overrides[key]
+                net = pins[pin]
+                return local[net] if net in local else values[net]
+            return read
+
+        for name, _ in (overrides if start is None else start):
+            touch(name)
+        while heap:
+            _, name = heapq.heappop(heap)
+            instance = netlist.instances[name]
+            for net, value in self.evaluate(instance, reader(instance)):
+                old = local[net] if net in local else values[net]
+                if value == old:
+                    continue
+                local[net] = value
+                for sink in self.sinks[net]:
+                    if sink[0] == "port":
+                        ports.add(sink[1])
+                    elif sink[0] == "assign":
+                        raise SystemExit("model: trials through assign statements are not supported")
+                    else:
+                        touch(sink[0])
+
+        changed = {}
+        for name in reached:
+            instance = netlist.instances[name]
+            changed.update(self.instance_endpoints(instance, reader(instance)))
+        for bit in ports:
+            net = netlist.net_index[bit]
+            changed[("port", bit)] = (self.mask, local.get(net, values[net]))
+        return changed, local
+
+
+def mismatch(base, new, mask):
+    if base is None or new is None:
+        return mask
+    base_enable, base_value = base
+    new_enable, new_value = new
+    return (base_enable ^ new_enable) | (new_enable & (base_value ^ new_value))
+
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+def read_locations(path):
+    """Instance origins from the COMPONENTS section of a DEF."""
+    locations = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            found = pattern.match(line)
+            if found:
+                name = found.group(1).replace("\\", "")
+                locations[name] = (int(found.group(2)), int(found.group(3)))
+    return locations
+
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+def ones(value):
+    return value.bit_count()
+
+
+class Patcher:
+    def __init__(self, cells, base, new, options, locations):
+        self.cells = cells
+        self.base = base
+        self.new = new
+        self.options = options
+        self.locations = locations
+        self.width = options.width
+        self.mask = (1 << options.width) - 1
+        self.seed = options.seed
+        self.constants = dict(options.constants)
+        self.ignored = set(options.ignore_port)
+        self.prefix = options.prefix
+        self.counter = 0
+        self.original = {name: (instance.cell, dict(instance.pins)) for name, instance in base.instances.items()}
+        self.original_nets = len(base.net_names)
+        self.memo = {}
+        self.availability = {}
+        self.anchor = {}
+        self.users = defaultdict(set)
+        self.moves = []
+        self.log = []
+
+        self.new_model = Model(new, cells, self.constants, self.width)
+        self.new_model.simulate(self.seed)
+        self.new_endpoints = self.keep(self.new_model.endpoints())
+        self.new_index = defaultdict(list)
+        for net, value in enumerate(self.new_model.values):
+            if self.is_data(self.new_model, net):
+                self.new_index[value].append(net)
+        self.inverter = self.common_cell(lambda cell: self.is_inverter(cell))
+        self.rebuild()
+        self.originally_dead = set(self.dead_instances())
+
+    # ------------------------------------------------------------------------
+    def keep(self, endpoints):
+        return {key: value for key, value in endpoints.items()
+                if not (key[0] == "port" and key[1].split("[")[0] in self.ignored)}
+
+    def is_data(self, model, net):
+        return net > 1 and net not in model.clock_nets and net not in model.tainted and model.driver[net] is not None
+
+    def is_inverter(self, cell):
+        if cell.kind != "logic" or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            return False
+        return cell.functions[cell.outputs[0]] == ("not", ("var", cell.inputs[0]))
+
+    def common_cell(self, test):
+        counts = defaultdict(int)
+        for instance in self.new.instances.values():
+            if test(self.cells[instance.cell]):
+                counts[instance.cell] += 1
+        if not counts:
+            raise SystemExit("patch: the new netlist has no inverter to copy")
+        return max(counts, key=lambda name: (counts[name], name))
+
+    def rebuild(self):
+        self.availability = {}
+        self.base_model = Model(self.base, self.cells, self.constants, self.width)
+        self.base_model.simulate(self.seed)
+        self.base_endpoints = self.keep(self.base_model.endpoints())
+        self.index = defaultdict(list)
+        self.clock_index = defaultdict(list)
+        model = self.base_model
+        for net, value in enumerate(model.values):
+            if self.is_data(model, net):
+                self.index[value].append(net)
+            elif net in model.clock_nets and model.driver[net] is not None:
+                self.clock_index[value].append(net)
+
+    def mismatched(self):
+        result = {}
+        for key, new in self.new_endpoints.items():
+            difference = mismatch(self.base_endpoints.get(key), new, self.mask)
+            if difference:
+                result[key] = difference
+        return result
+
+    # ------------------------------------------------------------------------
+    def group_of(self, key):
+        if key[0] == "port":
+            return "ports"
+        found = re.search(self.options.group, key[1])
+        return found.group(0) if found else "other"
+
+    def location_of(self, name):
+        if name in self.locations:
+            return self.locations[name]
+        if name in self.anchor:
+            return self.location_of(self.anchor[name])
+        return None
+
+    def fresh_name(self, kind):
+        self.counter += 1
+        return f"{self.prefix}{kind}{self.counter}"
+
+    def add_net(self, name=None):
+        name = name or self.fresh_name("net_")
+        if name in self.base.net_index:
+            raise SystemExit(f"patch: net {name} exists already")
+        net = self.base.net(name)
+        self.base_model.driver.append(None)
+        self.base_model.sinks.append([])
+        self.base_model.values.append(0)
+        return net
+
+    def add_instance(self, name, cell_name, pins, anchor, users):
+        if name in self.base.instances:
+            raise SystemExit(f"patch: instance {name} exists already")
+        instance = Instance(name, cell_name, dict(pins), [])
+        self.base.instances[name] = instance
+        self.anchor[name] = anchor
+        self.users[name] |= users
+        cell = self.cells[cell_name]
+        for pin, net in pins.items():
+            if cell.pins[pin].get("direction") == "input":
+                self.base_model.sinks[net].append((name, pin))
+            else:
+                self.base_model.driver[net] = (name, pin)
+        return instance
+
+    def connect(self, name, pin, net):
+        instance = self.base.instances[name]
+        old = instance.pins.get(pin)
+        if old is not None:
+            sinks = self.base_model.sinks[old]
+            if (name, pin) in sinks:
+                sinks.remove((name, pin))
+        instance.pins[pin] = net
+        self.base_model.sinks[net].append((name, pin))
+        supports = self.base_model.supports
+        if supports:
+            for current in self.fanout_instances(name):
+                instance = self.base.instances[current]
+                for output in self.cells[instance.cell].outputs:
+                    supports.pop(instance.pins.get(output), None)
+
+    # ------------------------------------------------------------------------
+    def fanout_instances(self, name):
+        """Logic reached from the outputs of one instance, up to the next
+        registers, so that no net of it is reused at its inputs."""
+        model = self.base_model
+        reached = set()
+        pending = [name]
+        while pending:
+            current = pending.pop()
+            if current in reached:
+                continue
+            instance = self.base.instances[current]
+            cell = self.cells[instance.cell]
+            if cell.kind not in ("logic", "gate"):
+                continue
+            reached.add(current)
+            for pin in cell.outputs:
+                net = instance.pins.get(pin)
+                if net is None:
+                    continue
+                for sink in model.sinks[net]:
+                    if sink[0] not in ("port", "assign"):
+                        pending.append(sink[0])
+        return reached
+
+    def pick(self, nets, anchor, preferred, forbidden, origin=None):
+        """The best of the patched netlist's nets for a function: within
+        the support of the new net it stands for, never a near-constant
+        function of logic, and nearest to the anchor."""
+        model = self.base_model
+        choices = []
+        here = self.location_of(anchor) if anchor else None
+        support = self.new_model.support(origin) if origin is not None else None
+        for net in nets:
+            driver = model.driver[net]
+            if driver is None:
+                continue
+            if support is not None:
+                own = model.support(net)
+                if not own <= support:
+                    continue
+                count = ones(model.values[net])
+                if min(count, self.width - count) < self.options.rare and own != support:
+                    continue
+            if driver[0] != "port" and driver[0] in forbidden:
+                continue
+            if driver[0] != "port" and driver[0] not in self.base.instances:
+                continue
+            same = 0 if driver[0] == preferred else 1
+            where = self.location_of(driver[0]) if driver[0] != "port" else None
+            distance = abs(where[0] - here[0]) + abs(where[1] - here[1]) if here and where else 1 << 40
+            choices.append((distance, same, len(model.sinks[net]), net))
+            if anchor is None:
+                break
+        if not choices:
+            return None
+        return min(choices)[3]
+
+    def available(self, net, invert):
+        key = (net, invert, len(self.base.net_names))
+        if key not in self.availability:
+            value = self.new_model.values[net] ^ (self.mask if invert else 0)
+            nets = self.index.get(value)
+            self.availability[key] = bool(nets) and self.pick(nets, None, None, frozenset(), net) is not None
+        return self.availability[key]
+
+    def new_driver(self, net):
+        return self.new_model.driver[net]
+
+    def copy_cost(self, net, budget=6, seen=None):
+        """Gates that a copy of the new net's cone takes, cut at nets whose
+        function the patched netlist has, up to a budget."""
+        seen = set() if seen is None else seen
+        if net in seen or self.available(net, False):
+            return 0
+        seen.add(net)
+        driver = self.new_driver(net)
+        if driver is None or driver[0] == "port":
+            return 0
+        instance = self.new.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind != "logic":
+            return 1
+        total = 1
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                total += self.copy_cost(instance.pins[pin], budget, seen)
+                if total > budget:
+                    return total
+        return total
+
+    def plan(self, net, invert, seen):
+        """Gates that resolve() would add for a net of the new netlist,
+        counting those already planned as free."""
+        key = (net, invert)
+        value = self.new_model.values[net] ^ (self.mask if invert else 0)
+        if key in self.planned or key in seen or self.available(net, invert):
+            return 0
+        seen.add(key)
+        driver = self.new_driver(net)
+        if driver is None or driver[0] == "port":
+            return 0
+        if invert:
+            twins = [other for other in self.new_index.get(value, ()) if other != net]
+            if twins:
+                return self.plan(twins[0], False, seen)
+            return self.plan(net, False, seen) + 1
+        if self.available(net, not invert) and self.copy_cost(net) > 1:
+            return 1
+        instance = self.new.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        total = 1
+        for pin in cell.inputs:
+            if pin in instance.pins and pin not in cell.clocks:
+                total += self.plan(instance.pins[pin], False, seen)
+        return total
+
+    def resolve(self, net, invert, anchor, users, forbidden=frozenset()):
+        """A net of the patched netlist with the function of a net of the
+        new netlist, or of its complement."""
+        key = (net, invert)
+        if key in self.memo:
+            found = self.memo[key]
+            driver = self.base_model.driver[found]
+            if driver is not None and (driver[0] == "port" or driver[0] not in forbidden):
+                self.add_users(found, users)
+                return found
+        value = self.new_model.values[net] ^ (self.mask if invert else 0)
+        driver = self.new_driver(net)
+        if driver is not None and driver[0] == "port" and not invert:
+            return self.base.net_index[driver[1]]
+        preferred = driver[0] if driver is not None else None
+        found = self.pick(self.index.get(value, ()), anchor, preferred, forbidden, net)
+        if found is None and self.new_model.driver[net] is not None and net > 1:
+            found = self.build(net, invert, value, anchor, users, forbidden)
+        if found is None:
+            raise SystemExit(f"patch: no way to make net {self.new.net_names[net]} of the new netlist")
+        self.memo[key] = found
+        self.add_users(found, users)
+        return found
+
+    def add_users(self, net, users):
+        driver = self.base_model.driver[net]
+        if driver is not None and driver[0] in self.anchor:
+            if users - self.users[driver[0]]:
+                self.users[driver[0]] |= users
+                instance = self.base.instances[driver[0]]
+                cell = self.cells[instance.cell]
+                for pin in cell.inputs:
+                    if pin in instance.pins:
+                        self.add_users(instance.pins[pin], users)
+
+    def build(self, net, invert, value, anchor, users, forbidden):
+        new_driver = self.new_driver(net)
+        if invert:
+            twins = [other for other in self.new_index.get(value, ()) if other != net]
+            if twins:
+                return self.resolve(twins[0], False, anchor, users, forbidden)
+            return self.invert(self.resolve(net, False, anchor, users, forbidden), value, anchor, users)
+
+        complement = self.pick(self.index.get(value ^ self.mask, ()), anchor, None, forbidden, net)
+        if complement is not None and self.copy_cost(net) > 1:
+            return self.invert(complement, value, anchor, users)
+
+        instance = self.new.instances[new_driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind == "flop":
+            return self.copy_register(instance, new_driver[1], anchor, users)
+        if cell.kind != "logic":
+            raise SystemExit(f"patch: {instance.name} ({cell.name}) of the new netlist is not in the patched netlist")
+        pins = {}
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                pins[pin] = self.resolve(instance.pins[pin], False, anchor, users, forbidden)
+        output = self.add_net()
+        pins[new_driver[1]] = output
+        for pin in cell.outputs:
+            if pin != new_driver[1] and pin in instance.pins:
+                pins[pin] = self.add_net()
+        name = self.fresh_name("")
+        self.add_instance(name, instance.cell, pins, anchor, users)
+        self.base_model.values[output] = value
+        self.index[value].append(output)
+        self.log.append(("copy", name, instance.name))
+        return output
+
+    def invert(self, source, value, anchor, users):
+        cell = self.cells[self.inverter]
+        output = self.add_net()
+        name = self.fresh_name("")
+        self.add_instance(name, self.inverter, {cell.inputs[0]: source, cell.outputs[0]: output}, anchor, users)
+        self.base_model.values[output] = value
+        self.index[value].append(output)
+        self.log.append(("invert", name, self.base.net_names[source]))
+        return output
+
+    def resolve_clock(self, net, anchor, users):
+        value = self.new_model.values[net]
+        driver = self.new_driver(net)
+        preferred = driver[0] if driver is not None and driver[0] != "port" else None
+        if driver is not None and driver[0] == "port":
+            return self.base.net_index[driver[1]]
+        found = self.pick(self.clock_index.get(value, ()), anchor, preferred, frozenset())
+        if found is not None:
+            return found
+        instance = self.new.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind != "gate":
+            raise SystemExit(f"patch: no clock in the patched netlist has the enable of {self.new.net_names[net]}")
+        roles = cell.gate_roles
+        pins = {}
+        for pin, source in instance.pins.items():
+            if pin == roles["clock_gate_clock_pin"]:
+                pins[pin] = self.resolve_clock(source, anchor, users)
+            elif pin == roles.get("clock_gate_test_pin"):
+                pins[pin] = self.scan_enable_net(anchor)
+            elif cell.pins[pin].get("direction") == "input":
+                pins[pin] = self.resolve(source, False, anchor, users)
+        output = self.add_net()
+        pins[roles["clock_gate_out_pin"]] = output
+        name = self.fresh_name("")
+        self.add_instance(name, instance.cell, pins, anchor, users)
+        self.base_model.values[output] = value
+        self.base_model.clock_nets.add(output)
+        self.clock_index[value].append(output)
+        self.log.append(("copy", name, instance.name))
+        return output
+
+    def scan_enable_net(self, anchor):
+        """The scan enable net of the register nearest to the anchor."""
+        port = self.options.scan_enable
+        if port not in self.base.net_index:
+            raise SystemExit(f"patch: the netlist has no port {port}")
+        nets = set()
+        for instance in self.base.instances.values():
+            cell = self.cells[instance.cell]
+            if cell.kind == "flop" and "SE" in instance.pins and instance.pins["SE"] in self.base_model.tainted:
+                nets.add(instance.pins["SE"])
+        if not nets:
+            return self.base.net_index[port]
+        return self.pick(sorted(nets), anchor, None, frozenset()) or self.base.net_index[port]
+
+    def copy_register(self, instance, pin, anchor, users):
+        """A register of the new netlist that the base lacks, under its own
+        name, with its inputs resolved in turn."""
+        name = instance.name
+        if name in self.base.instances:
+            raise SystemExit(f"patch: register {name} exists in both netlists but its output differs")
+        cell = self.cells[instance.cell]
+        cell_name = instance.cell
+        twin = self.scan_twin(cell_name)
+        outputs = {}
+        for output in cell.outputs:
+            if output in instance.pins:
+                outputs[output] = self.add_net()
+        self.add_instance(name, twin or cell_name, outputs, anchor, users)
+        flop_anchor = anchor
+        self.anchor[name] = flop_anchor
+        state = self.base_model.state_value(name, self.seed)
+        flop = cell.flops[0]
+        states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
+        for output, net in outputs.items():
+            function, variables = self.base_model.function_of(cell, output)
+            value = function(*[states[variable] for variable in variables])
+            self.base_model.values[net] = value
+            self.index[value].append(net)
+        self.log.append(("register", name, cell_name if twin is None else f"{cell_name} as {twin}"))
+        for input_pin in cell.inputs:
+            source = instance.pins.get(input_pin)
+            if source is None:
+                continue
+            if input_pin in cell.clocks:
+                self.connect(name, input_pin, self.resolve_clock(source, name, users))
+            else:
+                self.connect(name, input_pin, self.resolve(source, False, name, users))
+        if twin:
+            self.connect(name, "SE", self.scan_enable_net(name))
+        return outputs[pin]
+
+    def scan_twin(self, cell_name):
+        for pair in self.options.scan_twin:
+            plain, scan = pair.split("=", 1)
+            if cell_name.startswith(plain + "_"):
+                return scan + cell_name[len(plain):]
+        return None
+
+    # ------------------------------------------------------------------------
+    def endpoint_sources(self, model, netlist, key):
+        """Nets that an endpoint reads, with the enables of the clock
+        gates on its clock path."""
+        if key[0] == "port":
+            return [netlist.net_index[key[1]]]
+        name = key[1] if ("\\" + key[1]) not in netlist.instances else "\\" + key[1]
+        instance = netlist.instances.get(name) or netlist.instances.get(key[1])
+        if instance is None:
+            return []
+        cell = self.cells[instance.cell]
+        if key[0] == "pin":
+            return [instance.pins[key[2]]] if key[2] in instance.pins else []
+        nets = [net for pin, net in instance.pins.items()
+                if pin in cell.inputs and pin not in cell.clocks and net not in model.tainted]
+        for pin in cell.clocks:
+            if pin in instance.pins:
+                nets.extend(self.gate_enables(model, netlist, instance.pins[pin]))
+        return nets
+
+    def gate_enables(self, model, netlist, net):
+        found = []
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = model.driver[net]
+            if driver is None or driver[0] in ("port", "assign"):
+                break
+            instance = netlist.instances[driver[0]]
+            cell = self.cells[instance.cell]
+            if cell.kind == "gate":
+                enable = instance.pins.get(cell.gate_roles["clock_gate_enable_pin"])
+                if enable is not None:
+                    found.append(enable)
+                net = instance.pins.get(cell.gate_roles["clock_gate_clock_pin"])
+            elif cell.kind == "logic" and len(cell.inputs) == 1:
+                net = instance.pins.get(cell.inputs[0])
+            else:
+                break
+        return found
+
+    def first_gate(self, model, netlist, net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = model.driver[net]
+            if driver is None or driver[0] in ("port", "assign"):
+                return None
+            instance = netlist.instances[driver[0]]
+            cell = self.cells[instance.cell]
+            if cell.kind == "gate":
+                return instance
+            if cell.kind == "logic" and len(cell.inputs) == 1:
+                net = instance.pins.get(cell.inputs[0])
+            else:
+                return None
+        return None
+
+    def cone(self, model, netlist, nets, depth):
+        """Nets of the logic cone behind the given nets, to a depth."""
+        reached = {}
+        frontier = [net for net in nets if net is not None]
+        for level in range(depth + 1):
+            following = []
+            for net in frontier:
+                if net in reached:
+                    continue
+                reached[net] = level
+                driver = model.driver[net]
+                if driver is None or driver[0] in ("port", "assign"):
+                    continue
+                instance = netlist.instances[driver[0]]
+                cell = self.cells[instance.cell]
+                if cell.kind != "logic" or net in model.clock_nets:
+                    continue
+                following.extend(instance.pins[pin] for pin in cell.inputs if pin in instance.pins)
+            frontier = following
+        return reached
+
+    # ------------------------------------------------------------------------
+    def rewire(self):
+        """Moves existing input pins to nets of new functions where that
+        mends endpoints, choosing the move that mends the most each time."""
+        model = self.base_model
+        new_values = self.new_model.values
+        mask = self.mask
+        width = self.width
+        depth = self.options.depth
+        wrong = self.mismatched()
+        if not wrong:
+            return 0
+
+        base_cones = {}
+        fresh = set()
+        for key in wrong:
+            base_cones[key] = self.cone(model, self.base, self.endpoint_sources(model, self.base, key), depth)
+            for net in self.cone(self.new_model, self.new, self.endpoint_sources(self.new_model, self.new, key), depth):
+                value = new_values[net]
+                if self.is_data(self.new_model, net) and value not in self.index and (value ^ mask) not in self.index:
+                    fresh.add(net)
+
+        base_values = {}
+        for cone in base_cones.values():
+            for net in cone:
+                if self.is_data(model, net):
+                    base_values.setdefault(model.values[net], net)
+
+        # partners of each new function
+        partners = defaultdict(list)
+        for net in sorted(fresh):
+            value = new_values[net]
+            count = ones(value)
+            limit = min(count, width - count) * self.options.closeness
+            for old in base_values:
+                distance = ones(value ^ old)
+                if distance <= limit:
+                    partners[old].append((net, False))
+                elif width - distance <= limit:
+                    partners[old].append((net, True))
+
+        # single moves, then moves of every such pin of one cell and of one
+        # endpoint's cone together
+        singles = {}
+        for old, targets in partners.items():
+            for polarity in (False, True):
+                for source in self.index.get(old ^ (mask if polarity else 0), ()):
+                    for sink in model.sinks[source]:
+                        if sink[0] in ("port", "assign"):
+                            continue
+                        instance = self.base.instances[sink[0]]
+                        cell = self.cells[instance.cell]
+                        if sink[1] in cell.clocks:
+                            continue
+                        for target, flip in targets:
+                            singles.setdefault((sink, target, flip != polarity), None)
+        moves = [((sink,), target, invert) for sink, target, invert in singles]
+        by_cell = defaultdict(list)
+        for sink, target, invert in singles:
+            by_cell[(sink[0], target)].append((sink, invert))
+        for (name, target), members in by_cell.items():
+            if len(members) > 1 and len({invert for _, invert in members}) == 1:
+                moves.append((tuple(sink for sink, _ in members), target, members[0][1]))
+        for key, cone in base_cones.items():
+            cone_cells = {model.driver[net][0] for net in cone
+                          if model.driver[net] is not None and model.driver[net][0] != "port"}
+            cone_cells.add(key[1] if ("\\" + key[1]) not in self.base.instances else "\\" + key[1])
+            grouped = defaultdict(list)
+            for sink, target, invert in singles:
+                if sink[0] in cone_cells:
+                    grouped[(target, invert)].append(sink)
+            for (target, invert), sinks in grouped.items():
+                if len(sinks) > 1:
+                    moves.append((tuple(sorted(sinks)), target, invert))
+        moves = list(dict.fromkeys(moves))
+
+        # greedy choice: the most mended bits for each gate that the move
+        # needs, where a gate that an earlier move builds is free
+        self.committed = {}
+        self.planned = set()
+        self.current = {key: self.mismatched_one(key) for key in self.new_endpoints}
+        scores = {}
+        watchers = defaultdict(set)
+        for index, move in enumerate(moves):
+            scores[index] = self.score(move)
+            for key in scores[index][1]:
+                watchers[key].add(index)
+        taken = set()
+        chosen = []
+        while True:
+            costs = {}
+            best = None
+            for index, move in enumerate(moves):
+                sinks, target, invert = move
+                delta = scores[index][0]
+                if delta >= 0 or any(sink in taken for sink in sinks):
+                    continue
+                if (target, invert) not in costs:
+                    costs[(target, invert)] = self.plan(target, invert, set())
+                cost = costs[(target, invert)]
+                rank = (-delta / (1 + cost), -cost, -len(sinks), -index)
+                if best is None or rank > best[0]:
+                    best = (rank, index)
+            if best is None:
+                break
+            index = best[1]
+            sinks, target, invert = moves[index]
+            seen = set()
+            self.plan(target, invert, seen)
+            self.planned |= seen
+            touched = self.commit(moves[index])
+            chosen.append((moves[index], touched))
+            taken.update(sinks)
+            stale = set()
+            for key in touched:
+                stale |= watchers[key]
+            for other in stale:
+                if other == index:
+                    continue
+                scores[other] = self.score(moves[other])
+                for key in scores[other][1]:
+                    watchers[key].add(other)
+
+        # the moved pins on real nets
+        self.availability = {}
+        self.index = defaultdict(list)
+        for net, value in enumerate(model.values):
+            if self.is_data(model, net):
+                self.index[value].append(net)
+        for (sinks, target, invert), touched in chosen:
+            users = {self.group_of(key) for key in touched} or {"other"}
+            for sink in sinks:
+                name, pin = sink
+                forbidden = self.fanout_instances(name)
+                net = self.resolve(target, invert, name, users, frozenset(forbidden))
+                old = self.base.instances[name].pins.get(pin)
+                self.connect(name, pin, net)
+                self.moves.append((name, pin, old, net, users))
+        return len(chosen)
+
+    def mismatched_one(self, key):
+        return mismatch(self.base_endpoints.get(key), self.new_endpoints[key], self.mask)
+
+    def overrides_of(self, move):
+        sinks, target, invert = move
+        value = self.new_model.values[target] ^ (self.mask if invert else 0)
+        return {sink: value for sink in sinks}
+
+    def score(self, move):
+        overrides = dict(self.committed)
+        added = self.overrides_of(move)
+        overrides.update(added)
+        changed, _ = self.base_model.trial(overrides, start=added)
+        delta = 0
+        touched = set()
+        for key, value in changed.items():
+            if key not in self.new_endpoints:
+                continue
+            after = ones(mismatch(value, self.new_endpoints[key], self.mask))
+            before = ones(self.current[key])
+            if after != before or value != self.base_endpoints.get(key):
+                touched.add(key)
+            delta += after - before
+        return delta, touched
+
+    def commit(self, move):
+        added = self.overrides_of(move)
+        self.committed.update(added)
+        changed, local = self.base_model.trial(dict(self.committed), start=added)
+        for net, value in local.items():
+            self.base_model.values[net] = value
+        touched = set()
+        for key, value in changed.items():
+            if key in self.new_endpoints:
+                self.base_endpoints[key] = value
+                self.current[key] = self.mismatched_one(key)
+                touched.add(key)
+        return touched
+
+    # ------------------------------------------------------------------------
+    def instance_of(self, netlist, name):
+        return netlist.instances.get("\\" + name) or netlist.instances.get(name)
+
+    def nearest_instance(self, name):
+        """The base instance whose name shares the longest start with a
+        name, to place what has no location yet."""
+        names = self.sorted_names if hasattr(self, "sorted_names") else None
+        if names is None:
+            names = self.sorted_names = sorted(plain_name(key) for key in self.original)
+        position = bisect.bisect_left(names, plain_name(name))
+        best = None
+        best_length = -1
+        for candidate in names[max(0, position - 2):position + 2]:
+            length = 0
+            for left, right in zip(candidate, plain_name(name)):
+                if left != right:
+                    break
+                length += 1
+            if length > best_length:
+                best, best_length = candidate, length
+        return best if best is None or best in self.base.instances else "\\" + best
+
+    def mend(self):
+        """Endpoints that the moves left wrong get the new netlist's cone,
+        cut at nets that the patched netlist has."""
+        wrong = self.mismatched()
+        for key in sorted(wrong, key=str):
+            users = {self.group_of(key)}
+            if key[0] == "port":
+                raise SystemExit(f"patch: output {key[1]} changes, which this script does not mend")
+            new_instance = self.instance_of(self.new, key[1])
+            base_instance = self.instance_of(self.base, key[1])
+            if base_instance is None:
+                anchor = self.nearest_instance(new_instance.name)
+                output = next(pin for pin in self.cells[new_instance.cell].outputs if pin in new_instance.pins)
+                self.resolve(new_instance.pins[output], False, anchor, users)
+                continue
+            cell = self.cells[base_instance.cell]
+            new_cell = self.cells[new_instance.cell]
+            if key[0] == "register":
+                self.mend_clock(base_instance, new_instance, users)
+            enable = self.mask
+            for pin in new_cell.clocks:
+                if pin in new_instance.pins:
+                    enable = self.new_model.values[new_instance.pins[pin]]
+            for pin in new_cell.inputs:
+                if pin in new_cell.clocks or pin not in cell.pins:
+                    continue
+                if key[0] == "pin" and pin != key[2]:
+                    continue
+                new_net = new_instance.pins.get(pin)
+                new_value = self.new_model.values[new_net] if new_net is not None else 0
+                base_net = base_instance.pins.get(pin)
+                base_value = self.base_model.values[base_net] if base_net is not None else 0
+                if (new_value ^ base_value) & enable == 0:
+                    continue
+                net = self.resolve(new_net, False, base_instance.name, users) if new_net is not None else 0
+                self.connect(base_instance.name, pin, net)
+                self.moves.append((base_instance.name, pin, base_net, net, users))
+
+    def mend_clock(self, base_instance, new_instance, users):
+        cell = self.cells[base_instance.cell]
+        new_cell = self.cells[new_instance.cell]
+        base_clock = next((base_instance.pins[pin] for pin in cell.clocks if pin in base_instance.pins), None)
+        new_clock = next((new_instance.pins[pin] for pin in new_cell.clocks if pin in new_instance.pins), None)
+        if base_clock is None or new_clock is None:
+            return
+        if self.base_model.values[base_clock] == self.new_model.values[new_clock]:
+            return
+        base_gate = self.first_gate(self.base_model, self.base, base_clock)
+        new_gate = self.first_gate(self.new_model, self.new, new_clock)
+        if base_gate is not None and new_gate is not None:
+            gate_cell = self.cells[base_gate.cell]
+            new_gate_cell = self.cells[new_gate.cell]
+            base_upper = base_gate.pins[gate_cell.gate_roles["clock_gate_clock_pin"]]
+            new_upper = new_gate.pins[new_gate_cell.gate_roles["clock_gate_clock_pin"]]
+            if self.base_model.values[base_upper] == self.new_model.values[new_upper]:
+                pin = gate_cell.gate_roles["clock_gate_enable_pin"]
+                new_enable = new_gate.pins[new_gate_cell.gate_roles["clock_gate_enable_pin"]]
+                old = base_gate.pins.get(pin)
+                net = self.resolve(new_enable, False, base_gate.name, users)
+                self.connect(base_gate.name, pin, net)
+                self.moves.append((base_gate.name, pin, old, net, users))
+                gate_value = self.base_model.values[base_upper] & self.new_model.values[new_enable]
+                self.base_model.values[base_gate.pins[gate_cell.gate_roles["clock_gate_out_pin"]]] = gate_value
+                return
+        pin = next(pin for pin in cell.clocks if pin in base_instance.pins)
+        net = self.resolve_clock(new_clock, base_instance.name, users)
+        self.connect(base_instance.name, pin, net)
+        self.moves.append((base_instance.name, pin, base_clock, net, users))
+
+    # ------------------------------------------------------------------------
+    def dead_instances(self):
+        model_sinks = self.base_model.sinks
+        dead = []
+        for name, instance in self.base.instances.items():
+            cell = self.cells[instance.cell]
+            if cell.kind not in ("logic", "gate"):
+                continue
+            if all(not model_sinks[net] for pin, net in instance.pins.items() if pin in cell.outputs):
+                dead.append(name)
+        return dead
+
+    def sweep(self):
+        """Logic that the patch left without loads, and the logic that fed
+        only it."""
+        removed = []
+        while True:
+            dead = [name for name in self.dead_instances() if name not in self.originally_dead]
+            if not dead:
+                break
+            for name in dead:
+                instance = self.base.instances.pop(name)
+                for pin, net in instance.pins.items():
+                    sinks = self.base_model.sinks[net]
+                    if (name, pin) in sinks:
+                        sinks.remove((name, pin))
+                    if self.base_model.driver[net] == (name, pin):
+                        self.base_model.driver[net] = None
+                removed.append(name)
+        return removed
+
+    # ------------------------------------------------------------------------
+    def verify(self, seed, width):
+        """Every endpoint of both netlists under fresh random values."""
+        base_model = Model(self.base, self.cells, self.constants, width)
+        new_model = Model(self.new, self.cells, self.constants, width)
+        base_model.simulate(seed)
+        new_model.simulate(seed)
+        mask = (1 << width) - 1
+        base_endpoints = self.keep(base_model.endpoints())
+        new_endpoints = self.keep(new_model.endpoints())
+        wrong = [key for key, value in new_endpoints.items()
+                 if mismatch(base_endpoints.get(key), value, mask)]
+        extra = [key for key in base_endpoints if key not in new_endpoints]
+        return wrong, extra, len(new_endpoints)
+
+
+# ============================================================================
+# Results
+# ============================================================================
+
+def odb_name(name):
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+def tcl_word(text):
+    if re.fullmatch(r"[\w.]+", text):
+        return text
+    return "{" + text + "}"
+
+
+def difference(patcher):
+    base = patcher.base
+    added = [name for name in base.instances if name not in patcher.original]
+    removed = [name for name in patcher.original if name not in base.instances]
+    moved = []
+    for name, (cell, pins) in patcher.original.items():
+        instance = base.instances.get(name)
+        if instance is None:
+            continue
+        for pin in sorted(set(pins) | set(instance.pins)):
+            if pins.get(pin) != instance.pins.get(pin):
+                moved.append((name, pin, pins.get(pin), instance.pins.get(pin)))
+    return added, removed, moved
+
+
+def connected_nets(patcher):
+    used = set()
+    for instance in patcher.base.instances.values():
+        used.update(instance.pins.values())
+    for name in patcher.base.ports:
+        for bit in patcher.base.port_bits(name):
+            used.add(patcher.base.net_index[bit])
+    for target, source in patcher.base.assigns:
+        used.update((target, source))
+    return used
+
+
+def write_tcl(patcher, path, sources):
+    base = patcher.base
+    names = base.net_names
+    added, removed, moved = difference(patcher)
+    used = connected_nets(patcher)
+    created = [net for net in range(patcher.original_nets, len(names)) if net in used]
+    emptied = sorted({old for _, _, old, _ in moved if old is not None and old > 1 and old not in used}
+                     | {net for name in removed for net in patcher.original[name][1].values()
+                        if net > 1 and net not in used})
+
+    def net_word(net):
+        if net == 0 or net == 1:
+            raise SystemExit("patch: a constant net needs a tie cell, which the patch does not add")
+        return f"[eco_find Net {tcl_word(odb_name(names[net]))}]"
+
+    rule = "# " + "=" * 76
+    lines = [
+        rule,
+        f"# {path.split('/')[-1]} : functional ECO patch of the routed database",
+        rule,
+        f"# Written by flow/eco_patch.py from {sources[0]} and {sources[1]}.",
+        "",
+        "set eco_block [ord::get_db_block]",
+        "set eco_db    [ord::get_db]",
+        "",
+        "proc eco_find {kind name} {",
+        "    set object [[ord::get_db_block] find$kind $name]",
+        '    if {$object eq "NULL"} {',
+        '        error "eco: no $kind $name in the database"',
+        "    }",
+        "    return $object",
+        "}",
+        "",
+        "proc eco_pin {instance pin} {",
+        "    set iterm [[eco_find Inst $instance] findITerm $pin]",
+        '    if {$iterm eq "NULL"} {',
+        '        error "eco: $instance has no pin $pin"',
+        "    }",
+        "    return $iterm",
+        "}",
+        "",
+        "proc eco_master {name} {",
+        "    set master [[ord::get_db] findMaster $name]",
+        '    if {$master eq "NULL"} {',
+        '        error "eco: no master $name"',
+        "    }",
+        "    return $master",
+        "}",
+        "",
+        rule,
+        "# Nets",
+        rule,
+    ]
+    for net in created:
+        lines.append(f"odb::dbNet_create $eco_block {tcl_word(odb_name(names[net]))}")
+    lines += ["", rule, "# Instances", rule]
+    lines.append("# Each new instance is unplaced; eco_anchors names the instance it serves.")
+    lines.append("set eco_anchors [dict create]")
+    for name in added:
+        instance = base.instances[name]
+        lines.append(f"odb::dbInst_create $eco_block [eco_master {instance.cell}] {tcl_word(odb_name(name))}")
+        anchor = patcher.anchor.get(name)
+        if anchor is not None:
+            lines.append(f"dict set eco_anchors {tcl_word(odb_name(name))} {tcl_word(odb_name(anchor))}")
+    lines += ["", rule, "# Connections of new instances", rule]
+    for name in added:
+        instance = base.instances[name]
+        for pin, net in instance.pins.items():
+            lines.append(f"[eco_pin {tcl_word(odb_name(name))} {pin}] connect {net_word(net)}")
+    lines += ["", rule, "# Moved pins", rule]
+    for name, pin, old, new in moved:
+        lines.append(f"set iterm [eco_pin {tcl_word(odb_name(name))} {pin}]")
+        if old is not None:
+            lines.append("$iterm disconnect")
+        if new is not None:
+            lines.append(f"$iterm connect {net_word(new)}")
+    lines += ["", rule, "# Removed instances and nets", rule]
+    for name in removed:
+        lines.append(f"odb::dbInst_destroy [eco_find Inst {tcl_word(odb_name(name))}]")
+    for net in emptied:
+        lines.append(f"odb::dbNet_destroy [eco_find Net {tcl_word(odb_name(names[net]))}]")
+    lines += ["", f'puts "eco: {len(added)} instances added, {len(removed)} removed, '
+                  f'{len(moved)} pins moved"', ""]
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines))
+
+
+def verilog_net(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def write_netlist(patcher, path):
+    base = patcher.base
+    cells = patcher.cells
+    names = base.net_names
+    used = connected_nets(patcher)
+    lines = [f"module {base.module} ({', '.join(base.header)});"]
+    for name in base.header:
+        direction = base.ports[name]
+        bounds = base.vectors.get(name)
+        size = f" [{bounds[0]}:{bounds[1]}]" if bounds else ""
+        lines.append(f" {direction}{size} {verilog_net(name)};")
+    for name, bounds in base.wires.items():
+        size = f" [{bounds[0]}:{bounds[1]}]" if bounds else ""
+        lines.append(f" wire{size} {verilog_net(name)};")
+    for net in range(patcher.original_nets, len(names)):
+        if net in used:
+            lines.append(f" wire {verilog_net(names[net])};")
+    lines.append("")
+    for target, source in base.assigns:
+        lines.append(f" assign {verilog_net(names[target])} = {verilog_net(names[source])};")
+    for name, instance in base.instances.items():
+        cell = cells[instance.cell]
+        order = list(instance.order)
+        for pin in instance.pins:
+            owner = next((bus for bus, bits in cell.buses.items() if pin in bits), pin)
+            if owner not in order:
+                order.append(owner)
+        connections = []
+        for pin in order:
+            if pin in cell.buses:
+                bits = cell.buses[pin]
+                missing = [bit for bit in bits if bit not in instance.pins]
+                if len(missing) == len(bits):
+                    continue
+                if missing:
+                    raise SystemExit(f"patch: {name}.{pin} is connected in part")
+                connections.append(f".{pin}({{{', '.join(verilog_net(names[instance.pins[bit]]) for bit in bits)}}})")
+            elif pin in instance.pins:
+                connections.append(f".{pin}({verilog_net(names[instance.pins[pin]])})")
+        lines.append(f" {instance.cell} {verilog_net(name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def group_label(users):
+    if len(users) == 1:
+        return next(iter(users))
+    return "shared by " + ", ".join(sorted(users))
+
+
+def write_report(patcher, path, facts):
+    base = patcher.base
+    added, removed, moved = difference(patcher)
+    changed = facts["changed"]
+
+    rows = defaultdict(lambda: {"endpoints": 0, "added": 0, "moved": 0})
+    for key in changed:
+        rows[patcher.group_of(key)]["endpoints"] += 1
+    for name in added:
+        rows[group_label(patcher.users.get(name) or {"other"})]["added"] += 1
+    move_users = {}
+    for name, pin, _, _, users in patcher.moves:
+        move_users[(name, pin)] = users
+    for name, pin, _, _ in moved:
+        rows[group_label(move_users.get((name, pin)) or {"other"})]["moved"] += 1
+
+    cells = defaultdict(int)
+    for name in added:
+        cells[base.instances[name].cell] += 1
+    kinds = defaultdict(int)
+    for key in changed:
+        kinds[key[0]] += 1
+
+    width = max([len(label) for label in rows] + [5])
+    lines = [
+        "ECO patch",
+        "",
+        f"base netlist      {facts['base']}",
+        f"new netlist       {facts['new']}",
+        f"endpoints         {facts['endpoints']}",
+        f"changed           {len(changed)} ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})",
+        f"instances added   {len(added)}",
+        f"instances removed {len(removed)}",
+        f"pins moved        {len(moved)}",
+        "",
+        "Per group",
+        "",
+        f"{'group':<{width}}  {'changed':>7}  {'added':>5}  {'moved':>5}",
+    ]
+    for label in sorted(rows):
+        row = rows[label]
+        lines.append(f"{label:<{width}}  {row['endpoints']:>7}  {row['added']:>5}  {row['moved']:>5}")
+    lines += ["", "Added cells", ""]
+    for cell, count in sorted(cells.items()):
+        lines.append(f"{cell:<28} {count:>5}")
+    lines += ["", "Added instances", ""]
+    for name in added:
+        instance = base.instances[name]
+        lines.append(f"{plain_name(name):<60} {instance.cell:<26} {group_label(patcher.users.get(name) or {'other'})}")
+    lines += ["", "Removed instances", ""]
+    for name in removed:
+        lines.append(f"{plain_name(name):<60} {patcher.original[name][0]}")
+    lines += ["", "Moved pins", ""]
+    names = base.net_names
+    for name, pin, old, new in moved:
+        old_name = names[old] if old is not None else "-"
+        new_name = names[new] if new is not None else "-"
+        lines.append(f"{plain_name(name) + '/' + pin:<64} {plain_name(old_name):<24} -> {plain_name(new_name)}")
+    lines += ["", "Checks", ""]
+    for line in facts["checks"]:
+        lines.append(line)
+    lines += ["", "Run time", ""]
+    for step, seconds in facts["times"]:
+        lines.append(f"{step:<24} {seconds:>7.1f} s")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def arguments():
+    parser = argparse.ArgumentParser(
+        description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--base", required=True, help="routed netlist of the base revision")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", action="extend", required=True,
+                        help="Liberty files of the cells and macros, gzipped or not")
+    parser.add_argument("--tcl", required=True, help="odb Tcl patch to write")
+    parser.add_argument("--netlist", required=True, help="patched netlist to write")
+    parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--def", dest="def_file",
+                        help="DEF of the routed base; reused nets are then taken nearest to their loads")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="input held constant in both netlists, NAME=0|1 (default scan_en=0)")
+    parser.add_argument("--ignore-port", action="append", default=[],
+                        help="output port not compared (default scan_out)")
+    parser.add_argument("--scan-enable", default="scan_en",
+                        help="scan enable port, whose nets feed the SE pin of a scan twin")
+    parser.add_argument("--scan-twin", action="append", default=[],
+                        help="PLAIN=SCAN master prefix, such as DFFHQNx1=SDFHx1: new flops are made as "
+                             "the scan twin with SE on the nearest register's scan enable and SI open")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
+    parser.add_argument("--group", default=r"g_stream\[\d+\]\.u_lane\.g_slice\[\d+\]|g_stream\[\d+\]",
+                        help="regular expression whose match in an endpoint name groups the report")
+    parser.add_argument("--width", type=int, default=4096, help="random vectors while patching")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--check-width", type=int, default=16384, help="random vectors of the final check")
+    parser.add_argument("--check-seed", type=int, default=2)
+    parser.add_argument("--depth", type=int, default=8, help="logic depth searched for pins to move")
+    parser.add_argument("--closeness", type=float, default=0.25,
+                        help="largest share of differing vectors, relative to the rarer value, "
+                             "for an old function to stand in for a new one")
+    parser.add_argument("--rare", type=int, default=32,
+                        help="fewest ones or zeros in the vectors for a net to stand in for one of "
+                             "a larger support")
+    parser.add_argument("--no-moves", action="store_true", help="copy cones only, moving no existing pin")
+    parser.add_argument("--keep-dead", action="store_true", help="keep logic that the patch leaves unloaded")
+    options = parser.parse_args()
+    options.constants = {}
+    for entry in options.constant or ["scan_en=0"]:
+        name, value = entry.split("=", 1)
+        options.constants[name] = int(value)
+    options.ignore_port = options.ignore_port or ["scan_out"]
+    for width in (options.width, options.check_width):
+        if width % 64:
+            raise SystemExit("eco_patch: widths must be multiples of 64")
+    return options
+
+
+def main():
+    options = arguments()
+    times = []
+    clock = time.time()
+
+    def lap(step):
+        nonlocal clock
+        now = time.time()
+        times.append((step, now - clock))
+        print(f"eco_patch: {step} in {now - clock:.1f} s", flush=True)
+        clock = now
+
+    cells = {}
+    types = {}
+    for path in options.liberty:
+        read_liberty(path, cells, types)
+    lap("Liberty")
+    base = read_netlist(options.base, cells)
+    new = read_netlist(options.new, cells)
+    locations = read_locations(options.def_file) if options.def_file else {}
+    lap("netlists")
+
+    patcher = Patcher(cells, base, new, options, locations)
+    changed = patcher.mismatched()
+    new_registers = [key for key in patcher.new_endpoints if key not in patcher.base_endpoints]
+    print(f"eco_patch: {len(changed)} of {len(patcher.new_endpoints)} endpoints differ, "
+          f"{len(new_registers)} of them new", flush=True)
+    lap("simulation")
+
+    if not options.no_moves:
+        count = patcher.rewire()
+        patcher.rebuild()
+        print(f"eco_patch: {count} moves, {len(patcher.mismatched())} endpoints still differ", flush=True)
+        lap("moves")
+
+    for _ in range(4):
+        if not patcher.mismatched():
+            break
+        patcher.mend()
+        patcher.rebuild()
+    left = patcher.mismatched()
+    lap("cones")
+
+    if not options.keep_dead:
+        patcher.sweep()
+        patcher.rebuild()
+        left = patcher.mismatched()
+        lap("sweep")
+
+    wrong, extra, total = patcher.verify(options.check_seed, options.check_width)
+    lap("check")
+    checks = [
+        f"seed {options.seed}, {options.width} vectors: {len(left)} of {len(patcher.new_endpoints)} endpoints differ",
+        f"seed {options.check_seed}, {options.check_width} vectors: {len(wrong)} of {total} endpoints differ",
+        f"endpoints of the patched netlist that the new one lacks: {len(extra)}",
+    ]
+    for key in (list(left) + wrong)[:20]:
+        checks.append(f"differs: {key}")
+
+    added, removed, moved = difference(patcher)
+    write_tcl(patcher, options.tcl, (options.base, options.new))
+    write_netlist(patcher, options.netlist)
+    lap("writing")
+    write_report(patcher, options.report, {
+        "base": options.base, "new": options.new, "endpoints": len(patcher.new_endpoints),
+        "changed": changed, "checks": checks, "times": times})
+    print(f"eco_patch: {len(added)} instances added, {len(removed)} removed, {len(moved)} pins moved")
+    for line in checks:
+        print(f"eco_patch: {line}")
+    if left or wrong:
+        print("eco_patch: the patched netlist does not match the new one", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
