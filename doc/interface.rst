@@ -389,8 +389,8 @@ write takes effect on the clk_reg edge that completes the second of the
 two handshakes (both, when they fall in one cycle), and axi_bvalid
 rises in the next cycle. A response is waiting while axi_bvalid is
 high, even in the cycle of its handshake, so both ready outputs rise
-again in the cycle after the axi_bvalid handshake at the earliest. A
-new write therefore takes at least three clk_reg cycles. Both ready
+again in the cycle after the axi_bvalid handshake at the earliest, and
+a write completes at most every second clk_reg cycle. Both ready
 outputs are low while the register domain is in reset and high in its
 first cycle out of reset (section 10).
 
