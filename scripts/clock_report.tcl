@@ -97,10 +97,13 @@ foreach cell [get_cells *] {
 }
 
 # Registers on port paths: those that an input reaches, and those that
-# reach an output. The clock ports themselves are left out.
+# reach an output. The clock ports are left out, and so are the inputs
+# that the functional constraints hold by case analysis, because their
+# fan-out (every scan flop's enable) carries no timed path.
+set held_inputs {scan_en test_mode}
 set inputs {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clocks} {
+    if {[get_full_name $port] ni [concat $clocks $held_inputs]} {
         lappend inputs $port
     }
 }
