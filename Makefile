@@ -174,3 +174,6 @@ $(BUILD)/placed.png: $(PLACED).odb flow/picture.tcl
 	    openroad -no_init -no_splash -exit flow/picture.tcl)
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/reports.mk
+include eco/eco.mk
+include flow/handoff.mk
