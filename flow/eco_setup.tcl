@@ -1,0 +1,219 @@
+# ============================================================================
+# eco_setup.tcl : design, corners and change record of the ECO stages
+# ============================================================================
+# ECO_RECORD names the file in which the stages pass on the cells that the
+# change added, the nets that it touched and the nets that repair must
+# leave alone.
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+set record_file $::env(ECO_RECORD)
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+# ============================================================================
+# Change record
+# ============================================================================
+# Each line holds a kind (cell, net or held) and a name.
+set eco_cells [dict create]
+set eco_nets  [dict create]
+set held_nets [dict create]
+
+proc read_record {} {
+    set source [open $::record_file]
+    foreach line [split [read $source] \n] {
+        if {$line eq ""} continue
+        lassign $line kind name
+        switch $kind {
+            cell { dict set ::eco_cells $name 1 }
+            net  { dict set ::eco_nets  $name 1 }
+            held { dict set ::held_nets $name 1 }
+            default { error "eco: unknown line '$line' in $::record_file" }
+        }
+    }
+    close $source
+}
+
+proc write_record {} {
+    set target [open $::record_file w]
+    foreach {kind names} [list cell $::eco_cells net $::eco_nets held $::held_nets] {
+        foreach name [lsort [dict keys $names]] {
+            puts $target [list $kind $name]
+        }
+    }
+    close $target
+}
+
+# ============================================================================
+# Cells at the start of a stage
+# ============================================================================
+# Each cell is recorded with its place, master and pin nets, so that a
+# stage can tell what it added, rewired or moved.
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
+
+proc take_snapshot {} {
+    set ::start_cells [dict create]
+    foreach inst [$::block getInsts] {
+        dict set ::start_cells [$inst getName] [list [$inst getOrigin] [$inst getOrient] \
+                                                   [[$inst getMaster] getName] [pin_nets $inst]]
+    }
+}
+
+# Cells added since the snapshot join the change, with their nets and the
+# nets of every pin that was moved to another net.
+proc note_changes {} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name] || [dict exists $::eco_cells $name]} {
+            dict set ::eco_cells $name 1
+            foreach {pin net} [pin_nets $inst] {
+                if {$net ne ""} {
+                    dict set ::eco_nets $net 1
+                }
+            }
+            continue
+        }
+        set now [pin_nets $inst]
+        set was [lindex [dict get $::start_cells $name] 3]
+        if {$now eq $was} continue
+        foreach {pin net} $now {pin old} $was {
+            if {$net eq $old} continue
+            foreach changed [list $net $old] {
+                if {$changed ne ""} {
+                    dict set ::eco_nets $changed 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $::eco_nets] {
+        if {[$::block findNet $name] eq "NULL"} {
+            dict unset ::eco_nets $name
+        }
+    }
+    foreach name [dict keys $::eco_cells] {
+        if {[$::block findInst $name] eq "NULL"} {
+            dict unset ::eco_cells $name
+        }
+    }
+}
+
+# Cells of the start that are not part of the change but changed place,
+# orientation or master
+proc moved_cells {} {
+    set moved {}
+    dict for {name record} $::start_cells {
+        if {[dict exists $::eco_cells $name]} continue
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $record origin orient master
+        if {[$inst getOrigin] ne $origin || [$inst getOrient] ne $orient ||
+            [[$inst getMaster] getName] ne $master} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
+# ============================================================================
+# Legal places for the change alone
+# ============================================================================
+# Every other cell that the placer could move is locked around the
+# legalization and placed again after it.
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::eco_cells [$inst getName]] && [dict exists $::start_cells [$inst getName]] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ============================================================================
+# Repair held to the change
+# ============================================================================
+# Every other cell and net is marked untouchable, so that a repair can only
+# size the new cells and buffer the touched nets. The clock leaves and
+# scan enables that took a new flop are held as well, since they gained
+# one load only. Returns what it marked, for release_base.
+proc hold_base {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set free 0
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[dict exists $::eco_nets $name] && ![dict exists $::held_nets $name]} {
+            incr free
+        } elseif {![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "eco: repair held to [dict size $::eco_cells] cells and $free nets"
+    return $held
+}
+
+proc release_base {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# Data pins of flops and macros on the touched nets, by name
+proc touched_endpoints {} {
+    set pins [dict create]
+    foreach name [dict keys $::eco_nets] {
+        foreach iterm [[$::block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [string match SDFH* [[$inst getMaster] getName]]} {
+                dict set pins $iterm "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+# ============================================================================
+# Supply pins
+# ============================================================================
+proc check_supplies {stage} {
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                error "$stage: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+}
