@@ -5,6 +5,11 @@ include = "signoff/lenc.limits.toml"
 name    = "lenc_eco"
 design  = "build/eco/src/design.json"
 
+[files]
+synth = "build/eco/synth/lenc.v"
+def   = "build/eco/final/lenc.def"
+gds   = "build/eco/final/lenc.gds"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -77,3 +82,23 @@ from   = ["rst_reg_n"]
 to     = ["u_reset_reg.u_sync.stage_first", "u_reset_reg.u_sync.stage_second"]
 modes  = ["func"]
 reason = "asynchronous reset pin, asserted at once and released through the two-stage synchronizer of lenc_reset"
+
+# ============================================================================
+# Frozen base and disturbance
+# ============================================================================
+# The ECO starts from the base's routed layout. Macros, power grid, pins
+# and clock tree stay. The M7 straps share their layer with signals, so
+# the layers that carry supply shapes alone are M8, M9 and the vias on
+# either side of M8.
+[frozen]
+start  = "build/flow/final/lenc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["*.u_arbiter.write_waited*"]
+reason = "the ECO's new arbiter flops join the arbiter clock leaf of their bank slice, which adds them as sinks of the tree"
+
+# The specification's limit on the instances that the ECO adds or moves
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 300
