@@ -45,7 +45,8 @@ endef
 $(eval $(call backend,4_1_cts,cts,3_3_place,,))
 $(eval $(call backend,5_1_grt,route,4_1_cts,ROUTE_STEP=global,))
 $(eval $(call backend,5_2_route,route,5_1_grt,ROUTE_STEP=detailed,))
-$(eval $(call backend,6_1_final,finish,5_2_route,,flow/merge_gds.py))
+$(eval $(call backend,5_3_trim,clock_trim,5_2_route,,))
+$(eval $(call backend,6_1_final,finish,5_3_trim,,flow/merge_gds.py))
 
 # ============================================================================
 # Hand-off views

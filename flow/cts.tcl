@@ -245,6 +245,164 @@ foreach entry $sram_pins {
 }
 
 # ============================================================================
+# Late branches
+# ============================================================================
+# The tree builder balances its own delay model, and the timer can find
+# whole branches of the built tree later than the rest: in the first
+# layout with registered AXI ready outputs the registers under a few
+# leaves arrived 40 to 50 ps after the clock's mean at SS, before and
+# after routing alike. Each branch whose registers arrive more than
+# branch_late from the mean is fed from a tree net that arrives that much
+# earlier or later, the branches nearest the root first.
+set branch_late       12
+set branch_registers  12
+set branch_reach      120
+
+# Register clock pins under each tree buffer of a port, through buffers,
+# inverters and clock gates, with each buffer's parent and depth
+proc tree_branches {port} {
+    upvar branches branches parent parent depth depth
+    set branches [dict create]
+    set parent   [dict create]
+    set depth    [dict create]
+    set queue    [list [list [[[ord::get_db_block] findBTerm $port] getNet] "" 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net buffer level
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                set next ""
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set next [$output getNet]
+                    }
+                }
+                if {$next eq ""} continue
+                set owner $buffer
+                if {![string match ICG* $master]} {
+                    set owner [$inst getName]
+                    dict set depth  $owner $level
+                    dict set parent $owner $buffer
+                }
+                lappend queue [list $next $owner [expr {$level + 1}]]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                set walk $buffer
+                while {$walk ne ""} {
+                    dict lappend branches $walk [string map {\\ ""} [iterm_name $iterm]]
+                    set walk [dict get $parent $walk]
+                }
+            }
+        }
+    }
+}
+
+proc inside_branch {name branch} {
+    upvar parent parent
+    while {$name ne ""} {
+        if {$name eq $branch} {
+            return 1
+        }
+        set name [dict get $parent $name]
+    }
+    return 0
+}
+
+tree_branches clk_core
+set net_driver [dict create]
+foreach entry [tree_nets clk_core] {
+    lassign $entry net driver
+    dict set net_driver $net [[$driver getInst] getName]
+}
+
+set arrival_at [dict create]
+foreach pin [register_clock_pins clk_core] {
+    set time [arrival_of $pin SS]
+    if {$time ne ""} {
+        dict set arrival_at [get_full_name $pin] $time
+    }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}[dict values $arrival_at]] / [dict size $arrival_at]}]
+puts [format "cts: clk_core registers at %.1f ps on average at SS" $clock_mean]
+
+set by_depth {}
+dict for {name level} $depth {
+    lappend by_depth [list $level $name]
+}
+
+set moved {}
+foreach entry [lsort -integer -index 0 $by_depth] {
+    set name [lindex $entry 1]
+    if {![dict exists $branches $name]} continue
+    set times {}
+    foreach pin [dict get $branches $name] {
+        if {[dict exists $arrival_at $pin]} {
+            lappend times [dict get $arrival_at $pin]
+        }
+    }
+    if {[llength $times] < $branch_registers} continue
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $clock_mean}]
+    if {abs($late) <= $branch_late} continue
+
+    set skip 0
+    foreach done $moved {
+        if {[inside_branch $name $done]} {
+            set skip 1
+        }
+    }
+    if {$skip} continue
+
+    set input  [$block findITerm "$name/A"]
+    lassign [iterm_location $input] pin_x pin_y
+    set now    [arrival_of [get_pins "$name/A"] SS]
+    set target [expr {$now - $late}]
+    set ranked {}
+    foreach candidate $candidates(clk_core) {
+        lassign $candidate net location time
+        if {$net eq [$input getNet] || ![dict exists $net_driver $net]} continue
+        if {[inside_branch [dict get $net_driver $net] $name]} continue
+        lassign $location x y
+        set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$reach > $branch_reach} continue
+        lappend ranked [list [expr {abs($time + $sram_wire_delay * $reach - $target)}] $net $reach]
+    }
+    if {![llength $ranked]} continue
+
+    set old  [$input getNet]
+    set best [list $old $now 0]
+    foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
+        lassign $trial guess net reach
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set time [arrival_of [get_pins "$name/A"] SS]
+        if {abs($time - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $time $reach]
+        }
+    }
+    lassign $best net time reach
+    $input disconnect
+    $input connect $net
+    if {$net ne $old} {
+        lappend moved $name
+    }
+    puts [format "cts: branch %-28s %5d registers %+6.1f ps off, input from %-26s %6.1f ps for %6.1f" \
+              $name [llength $times] $late [$net getName] $time $target]
+}
+estimate_parasitics -placement
+set after {}
+foreach pin [register_clock_pins clk_core] {
+    set time [arrival_of $pin SS]
+    if {$time ne ""} {
+        lappend after $time
+    }
+}
+puts [format "cts: %d branches moved, clk_core registers at %.1f to %.1f ps at SS" \
+          [llength $moved] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 # Port budgets follow the tree, so the constraints are read again before
