@@ -162,7 +162,7 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: backend equiv check-routed
+signoff: backend equiv check-routed port-paths
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 	signoff run signoff/lenc.toml $(SIGNOFF_ARGS)
 
