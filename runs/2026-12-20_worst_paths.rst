@@ -7,17 +7,19 @@
 Run record: worst paths of the base layout
 =================================================
 
-Run 10 timed the routed layout that `make backend` built at commit
-b64a32d, in which the AXI write ready outputs come from registers. The
-database was build/flow/6_1_final.odb with the parasitics of
-build/flow/views/lenc.spef. scripts/worst_paths.tcl ran four sessions
-under the router at 4 threads, each with one corner loaded: setup at SS
-and hold at FF, with constraints/lenc_func.sdc and with
-constraints/lenc_shift.sdc. scripts/port_paths.tcl ran one session at SS
-in functional mode. These are the steps of `make worst-paths` and
-`make port-paths`. The same scripts also ran on the layout of the RTL
-before that commit (commit a517eed, the RTL of sign-off run 9), rebuilt
-with `make backend`.
+The figures below come from the layout of run 14, which the flow at
+commit 148326d builds: the AXI write ready outputs come from registers,
+late and early clock branches are fed from better tree nets, and
+clk_reg's delay chain is trimmed on extracted wires. The database was
+build/flow/6_1_final.odb with the parasitics of build/flow/views/lenc.spef.
+scripts/worst_paths.tcl ran four sessions under the router at 4
+threads, each with one corner loaded: setup at SS and hold at FF, with
+constraints/lenc_func.sdc and with constraints/lenc_shift.sdc.
+scripts/port_paths.tcl ran one session at SS in functional mode. These
+are the steps of `make worst-paths` and `make port-paths`. Run 10 ran
+the same scripts on the layout of commit b64a32d, before the clock
+changes, and on the layout of the RTL before that commit (commit
+a517eed, the RTL of sign-off run 9). Section 6 compares them.
 
 1. Input-to-output paths
 ========================
@@ -28,15 +30,15 @@ found on both layouts, with the worst setup and hold slack of each pair.
 
 .. table:: Input-to-output paths in functional mode
 
-   ================================ ==================== ======================
-   pair                             commit a517eed       commit b64a32d
-   ================================ ==================== ======================
-   axi_awvalid to axi_wready        +16.5 / +38.9 ps     none
-   axi_awvalid to axi_awready       +19.3 / +36.5 ps     none
-   axi_wvalid to axi_wready         +24.2 / +30.8 ps     none
-   axi_wvalid to axi_awready        +27.0 / +28.5 ps     none
-   result                           FAIL, 4 paths        pass
-   ================================ ==================== ======================
+   ================================ ==================== ============== ==============
+   pair                             commit a517eed       commit b64a32d run 14
+   ================================ ==================== ============== ==============
+   axi_awvalid to axi_wready        +16.5 / +38.9 ps     none           none
+   axi_awvalid to axi_awready       +19.3 / +36.5 ps     none           none
+   axi_wvalid to axi_wready         +24.2 / +30.8 ps     none           none
+   axi_wvalid to axi_awready        +27.0 / +28.5 ps     none           none
+   result                           FAIL, 4 paths        pass           pass
+   ================================ ==================== ============== ==============
 
 On both layouts test_mode reaches the AXI ready and valid outputs,
 din_ready, din_req_valid, desc_ready and the four streamN_valid through
@@ -70,33 +72,35 @@ The ten worst setup endpoints are given below. Times in ps.
 
 .. table:: Worst setup endpoints, func, SS
 
-   ====== ====== ===== ====== ====== ========= ================================ ===================================
-   slack  logic  wire  skew   port   dominant  start                            end
-   ====== ====== ===== ====== ====== ========= ================================ ===================================
-   38.2   897.6  2.3   -0.4   0.0    logic     u_cwbuf.u_setup.offset[4]/QN     u_cwbuf.u_setup.offset[11]/D
-   39.5   878.4  1.8   -19.2  0.0    logic     u_desc.u_schedule.enc_rate[0]/QN u_ingress.next_bits[9]/D
-   40.1   319.1  25.6  -35.2  550.0  logic     u_passthrough.llr_out[228]/QN    llr_out[228]
-   41.8   415.7  9.7   -63.0  402.9  logic     desc_data[115]                   u_desc.u_check.order_fault[14]/D
-   43.6   441.3  3.2   -62.7  402.5  logic     desc_data[88]                    u_desc.u_check.field_fault[34]/D
-   44.5   411.6  12.4  -63.0  402.9  logic     desc_data[115]                   u_desc.u_check.order_fault[13]/D
-   47.1   438.3  1.2   -62.7  404.1  logic     desc_data[9]                     u_desc.u_check.field_fault[36]/D
-   48.3   407.8  11.2  -63.0  402.9  logic     desc_data[115]                   u_desc.u_check.order_fault[12]/D
-   50.7   405.6  6.2   -61.4  413.1  logic     desc_data[101]                   u_desc.u_check.shares_pair/D
-   51.8   426.7  9.9   -47.0  402.7  logic     din_valid                        u_ingress.arrived[4]/D
-   ====== ====== ===== ====== ====== ========= ================================ ===================================
+   ====== ====== ===== ====== ====== ========= ========================================= ==========================================
+   slack  logic  wire  skew   port   dominant  start                                     end
+   ====== ====== ===== ====== ====== ========= ========================================= ==========================================
+   29.0   454.8  4.2   -61.8  403.0  logic     desc_data[123]                            u_desc.u_check.entry_end[9]/D
+   35.1   858.3  3.2   -36.5  0.0    logic     u_cwbuf.u_setup.offset[0]/QN              u_cwbuf.u_setup.u_divide_info.rest[9]/D
+   36.1   452.8  1.9   -61.5  402.2  logic     desc_data[9]                              u_desc.u_check.field_fault[36]/D
+   37.6   871.2  11.1  -27.3  0.0    logic     u_ingress.info_index[0]/QN                u_parity.lane_present[2]/D
+   40.8   496.0  18.6  -14.6  400.0  logic     u_desc.u_schedule.codeword[6]/QN          din_req_codeword[6]
+   41.0   867.1  11.3  -27.4  0.0    logic     u_ingress.info_index[0]/QN                u_parity.lane_shift[18]/D
+   41.2   445.1  2.0   -61.4  402.2  logic     desc_data[9]                              u_desc.u_check.field_fault[35]/D
+   43.8   427.7  4.1   -61.8  403.0  logic     desc_data[123]                            u_desc.u_check.entry_end[8]/D
+   43.9   865.2  11.1  -27.3  0.0    logic     u_ingress.info_index[0]/QN                u_parity.lane_shift[17]/D
+   44.3   844.3  6.2   -37.5  0.0    logic     u_cwbuf.u_setup.offset[6]/QN              u_cwbuf.u_setup.u_divide_parity.rest[9]/D
+   ====== ====== ===== ====== ====== ========= ========================================= ==========================================
 
-No SRAM starts any of them. The first two are carry chains of full
-adders at about 890 ps of logic: the offset reduction of the codeword
-buffer's emitter set-up and the ingress's count of a codeword's
-information bits less shortening. If margin were
-needed, these chains would first be given SLVT cells, since SLVT stands
-far below its limit of 35%, and then the offset sum would be split over
-two cycles. The descriptor checks lose about 63 ps to skew, of which
-about 30 ps is the derate on some 300 ps of insertion. Bringing the
-clock leaf of u_desc.u_check to the mean arrival would be tried first.
-The llr_out path spends its 319 ps in the register's clock to output
-(127 ps), an inverter and a delay cell (HB1xp67) that drives the south
-pin, and a plain buffer in place of the delay cell would be tried.
+No SRAM starts any of them, and logic dominates every one. Two groups
+make up the list. The descriptor checks (desc_data into u_desc.u_check)
+lose about 62 ps to skew, because their registers are clocked early
+against the mean arrival that the input budget counts from, of which
+about 30 ps is the derate on some 300 ps of insertion. If margin were
+needed, their clock branch would be fed from a later tree net, as the
+tree stage already does for branches over 12 ps off the mean. The other
+group is the carry chains of full adders at 840 to 870 ps of logic: the
+emitter set-up's offset division in the codeword buffer and the
+ingress's index into the parity lanes. These would first get SLVT
+cells, since SLVT stands far below its limit of 35%, and then the sums
+would be split over two cycles. The output din_req_codeword[6] spends
+its logic in the descriptor's schedule mux, which a register before the
+port would take out.
 
 4. Functional mode, hold at FF
 ==============================
@@ -105,22 +109,23 @@ The five worst hold endpoints are given below. Times in ps.
 
 .. table:: Worst hold endpoints, func, FF
 
-   ====== ====== ===== ====== ====== ========== ======================================= =========================================================
-   slack  logic  wire  skew   port   dominant   start                                   end
-   ====== ====== ===== ====== ====== ========== ======================================= =========================================================
-   8.7    25.8   13.3  27.9   7.1    clock skew llr_in[114]                             u_passthrough.llr_stage[114]/D
-   11.4   42.9   0.3   18.7   0.0    logic      u_desc.u_schedule.length[0]/QN          u_desc.entry[2].parameters[28]/SI
-   12.3   38.6   0.1   12.9   0.0    logic      u_passthrough.llr_stage[23]/QN          g_stream[0].u_lane.g_slice[2].u_slice.buffers[8]/SI
-   12.5   32.0   0.1   6.2    0.0    logic      g_stream[1].u_stream_out.last_sent/QN   g_stream[2].u_lane.beat_hit[5]/SI
-   12.5   43.7   0.1   18.9   0.0    logic      u_desc.evt_desc_error/QN                u_desc.entry[7].parameters[11]/SI
-   ====== ====== ===== ====== ====== ========== ======================================= =========================================================
+   ====== ====== ===== ====== ====== ========== ========================================================= =========================================================
+   slack  logic  wire  skew   port   dominant   start                                                     end
+   ====== ====== ===== ====== ====== ========== ========================================================= =========================================================
+   9.5    21.1   11.3  18.3   4.3    logic      llr_in[162]                                               u_passthrough.llr_stage[162]/D
+   10.5   31.8   0.1   6.4    0.0    logic      u_desc.streams_used[0]/QN                                 u_desc.u_check.pair_end[64]/SI
+   10.6   53.4   0.1   27.3   0.0    logic      g_stream[2].u_lane.g_slice[1].u_slice.buffers[67]/QN      g_stream[2].u_lane.g_slice[1].u_slice.buffers[22]/SI
+   12.0   39.5   0.3   15.0   0.0    logic      g_stream[1].u_lane.g_slice[1].u_slice.buffers[27]/QN      g_stream[1].u_lane.g_slice[1].u_slice.buffers[161]/SI
+   12.2   55.3   0.3   27.9   0.0    logic      g_stream[2].u_lane.g_slice[1].u_slice.buffers[117]/QN     g_stream[2].u_lane.g_slice[1].u_slice.buffers[152]/SI
+   ====== ====== ===== ====== ====== ========== ========================================================= =========================================================
 
-The pass-through's first stage is clocked 28 ps after the register that
+The pass-through's first stage is clocked 18 ps after the register that
 the input budget counts from, and its input has a minimum delay of 0.
 The other four are scan connections between neighbouring registers
-with one flop's clock to output between them. If margin were needed,
-hold repair would run with a few ps more margin at FF, and the
-pass-through's first stage would be moved to a leaf nearer the mean
+with one flop's clock to output between them, where the capture flop
+is clocked up to 28 ps after the launch flop. If margin were needed,
+hold repair would run with a few ps more margin at FF, and the word
+buffers' scan order in the bank slices would follow their clock
 arrival.
 
 5. Shift mode
@@ -128,8 +133,8 @@ arrival.
 
 In shift mode setup at SS has over 2.3 ns of slack. The ten worst
 endpoints are the register file's address decode, from axi_awaddr and
-axi_araddr into error_desc and axi_rdata, with 530 to 554 ps of logic
-against a 2.0 ns input budget (worst 2,328.8 ps, axi_awaddr[7] to
+axi_araddr into error_desc and axi_rdata, with 489 to 498 ps of logic
+against a 2.0 ns input budget (worst 2,386.1 ps, axi_awaddr[7] to
 u_regs.error_desc/D). No margin is needed there. The five worst hold
 endpoints at FF are the paths and slacks of the table in section 4,
 because hold does not depend on the period and the scan enable selects
@@ -139,21 +144,21 @@ The remedies of section 4 apply.
 6. Before and after
 ===================
 
-The table below compares the worst endpoints of the two layouts.
+The table below compares the worst endpoints of the three layouts.
 
-.. table:: Worst endpoints of the two layouts
+.. table:: Worst endpoints of the three layouts
 
-   ======================= ================================== ===================================
-   check                   commit a517eed                     commit b64a32d
-   ======================= ================================== ===================================
-   func setup, SS          +16.5 ps, axi_awvalid to           +38.2 ps, codeword buffer offset
-                           axi_wready                         chain
-   func hold, FF           +5.8 ps, scan_in[7] to a           +8.7 ps, llr_in[114] to the
-                           descriptor register                pass-through
-   shift setup, SS         +816.5 ps, axi_awvalid to          +2,328.8 ps, axi_awaddr[7] to
-                           axi_wready                         u_regs.error_desc
-   shift hold, FF          as func                            as func
-   ======================= ================================== ===================================
+   ================ ========================== =========================== ===========================
+   check            commit a517eed             commit b64a32d (run 10)     run 14
+   ================ ========================== =========================== ===========================
+   func setup, SS   +16.5 ps, axi_awvalid to   +38.2 ps, codeword buffer   +29.0 ps, desc_data[123]
+                    axi_wready                 offset chain                to the descriptor check
+   func hold, FF    +5.8 ps, scan_in[7] to a   +8.7 ps, llr_in[114] to     +9.5 ps, llr_in[162] to
+                    descriptor register        the pass-through            the pass-through
+   shift setup, SS  +816.5 ps, axi_awvalid to  +2,328.8 ps, axi_awaddr[7]  +2,386.1 ps, axi_awaddr[7]
+                    axi_wready                 to u_regs.error_desc        to u_regs.error_desc
+   shift hold, FF   as func                    as func                     as func
+   ================ ========================== =========================== ===========================
 
 7. Not checked
 ==============

@@ -32,6 +32,10 @@ the kit's typical-only macro views and is an estimate.
    8   2026-12-20 ccebb01 views          +16.6  0     14.8 / 6.0   0        0     35,050    52%
    9   2026-12-20 d34829a sign-off       +58.3  0     14.8 / 6.3   0        0     35,050    52%
    10  2026-12-20 b64a32d worst paths    +38.2  0     27.5 / 8.7   n/a      n/a   35,113    52%
+   11  2026-12-20 521e81d views          +49.1  0     5.1 / 2.5    n/a      0     35,109    52%
+   12  2026-12-20 521e81d clock tree     n/a    n/a   n/a          n/a      n/a   n/a       n/a
+   13  2026-12-20 521e81d views          n/a    n/a   n/a          n/a      0     n/a       52%
+   14  2026-12-20 148326d views          +27.9  0     19.1 / 9.7   19       0     35,088    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -83,4 +87,39 @@ commit given, from synthesis on.
   and overflow and DRC were not taken from this run. The port path check
   found no input-to-output path, where the layout of commit a517eed had
   four (axi_awvalid and axi_wvalid to axi_awready and axi_wready). See
+  2026-12-20_worst_paths.rst.
+- Runs 11 to 14 looked for the cause of the clock report's misses on the
+  layout of run 10 (clk_core skew 62.2 ps against 50, registers on port
+  paths 41.8 ps off the mean against 30, clk_reg 32.2 ps after its
+  crossing registers against 20, all at SS). Each ran `make THREADS=8
+  backend` in a scratch clone from the placement of commit b64a32d.
+  The timer put 580 registers under one branch of the tree
+  (clkbuf_4_9_0) about 40 ps after the mean already at the clock tree
+  stage, where the tree builder had reported a skew of 14.1 ps, and the
+  routed tree's extraction made clk_core about 33 ps faster than its
+  estimate while clk_reg's delay chain, whose delay lies in its cells,
+  kept its time.
+- Run 11 built the tree without the non-default rule of its upper nets.
+  The clock report came out the same (skew 62.8 ps, crossing 31.6 ps),
+  so the rule's wider spacing was not the cause.
+- Run 12 estimated clock wires with the resistance and capacitance per
+  um of the routed clock nets of run 10 (37.7 ohm and 0.131 fF). The
+  tree stage wrote the same layout as before, so the tree builder and
+  the estimate do not take that setting. It was dropped.
+- Run 13 fed each tree branch of at least 24 registers whose registers
+  arrive over 12 ps after the mean from a tree net that arrives that much
+  earlier. Five branches moved, the skew fell to 50.4 ps and the port
+  registers to 26.1 ps, and the crossing stayed 35.5 ps apart.
+- Run 14 moved early branches as well as late ones, down to 12
+  registers (12 branches moved; 308.4 to 357.4 ps at the tree stage
+  against 306.0 to 374.5), and added the stage 5_3_trim, which
+  extracts the routed layout, takes buffers off clk_reg's chain until it
+  lies within half a buffer of its crossing registers (one buffer of
+  21.6 ps), and routes the joined net again with no violation. The
+  clock report passed: skew 49.1 ps, port registers 23.6 ps off the mean
+  and the crossing 6.9 ps at SS, 33.6, 17.2 and 1.5 ps at FF. Overflow
+  is the global route's last report (19 tracks on 19 gcell edges, after
+  1,703 on its first pass), and the detailed route ended with no
+  violation. This is the layout
+  that the flow at commit 148326d builds. Its worst paths are in
   2026-12-20_worst_paths.rst.
