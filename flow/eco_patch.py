@@ -475,6 +475,31 @@ def signature(name, width, seed):
     return int.from_bytes(digest, "little")
 
 
+class Vectors:
+    """Random values by name, followed by vectors that set chosen names,
+    such as the counterexamples of a failed proof."""
+
+    def __init__(self, width, seed, chosen=()):
+        self.random_width = width
+        self.seed = seed
+        self.chosen = list(chosen)
+        self.width = width + -(-len(self.chosen) // 64) * 64
+        self.cache = {}
+
+    def value(self, name):
+        found = self.cache.get(name)
+        if found is not None:
+            return found
+        value = signature(name, self.random_width, self.seed)
+        if self.chosen:
+            filler = signature("chosen:" + name, self.width - self.random_width, self.seed)
+            for index, assignment in enumerate(self.chosen):
+                bit = assignment.get(name, (filler >> index) & 1)
+                value |= bit << (self.random_width + index)
+        self.cache[name] = value
+        return value
+
+
 class Model:
     """One netlist as nodes in level order, with the sources and endpoints
     that simulation and patching need. Clock nets carry the enable of their
@@ -655,8 +680,8 @@ class Model:
         return driver[0]
 
     def support(self, net):
-        """Names of the registers, ports and macro outputs that a net
-        depends on."""
+        """Names of the random values (registers, ports and macro outputs)
+        that a net depends on."""
         memo = self.supports
         if net in memo:
             return memo[net]
@@ -665,23 +690,11 @@ class Model:
             current, expanded = stack.pop()
             if current in memo:
                 continue
-            driver = self.driver[current]
-            if driver is None or current <= 1:
-                memo[current] = frozenset()
+            inputs = self.node_inputs(current)
+            if inputs is None:
+                name = self.source_name(current)
+                memo[current] = frozenset([name] if name else [])
                 continue
-            if driver[0] == "port":
-                memo[current] = frozenset(["port:" + driver[1]])
-                continue
-            if driver[0] == "assign":
-                source = self.netlist.assigns[driver[1]][1]
-                inputs = [source]
-            else:
-                instance = self.netlist.instances[driver[0]]
-                cell = self.cells[instance.cell]
-                if cell.kind != "logic":
-                    memo[current] = frozenset([f"{cell.kind}:{plain_name(instance.name)}"])
-                    continue
-                inputs = [instance.pins[pin] for pin in cell.inputs if pin in instance.pins]
             if not expanded:
                 stack.append((current, True))
                 stack.extend((source, False) for source in inputs if source not in memo)
@@ -692,38 +705,105 @@ class Model:
             memo[current] = frozenset(found)
         return memo[net]
 
-    # ------------------------------------------------------------------------
-    def state_value(self, name, seed):
-        return signature("register:" + plain_name(name), self.width, seed)
+    def node_inputs(self, net):
+        """Input nets of the logic or clock gate that drives a net, or None
+        for a source."""
+        driver = self.driver[net]
+        if driver is None or net <= 1 or driver[0] == "port":
+            return None
+        if driver[0] == "assign":
+            return [self.netlist.assigns[driver[1]][1]]
+        instance = self.netlist.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind not in ("logic", "gate"):
+            return None
+        return [instance.pins[pin] for pin in cell.inputs if pin in instance.pins]
 
-    def simulate(self, seed):
+    def source_name(self, net):
+        """The name of the random value on a source net, None for a
+        constant."""
+        driver = self.driver[net]
+        if driver is None or net <= 1:
+            return None
+        if driver[0] == "port":
+            bit = driver[1]
+            if net in self.clock_nets or bit in self.constants or bit.split("[")[0] in self.constants:
+                return None
+            return "port:" + bit
+        instance = self.netlist.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind == "flop":
+            return "register:" + plain_name(instance.name)
+        return f"box:{plain_name(instance.name)}/{driver[1]}"
+
+    def source_value(self, net, lookup):
+        """The value of a source net, lookup(name) giving each random
+        value."""
+        driver = self.driver[net]
+        if net == 1:
+            return self.mask
+        if driver is None or net == 0:
+            return 0
+        if driver[0] == "port":
+            bit = driver[1]
+            if net in self.clock_nets:
+                return self.mask
+            for name in (bit, bit.split("[")[0]):
+                if name in self.constants:
+                    return self.mask if self.constants[name] else 0
+            return lookup("port:" + bit)
+        instance = self.netlist.instances[driver[0]]
+        cell = self.cells[instance.cell]
+        if cell.kind == "flop":
+            state = lookup("register:" + plain_name(instance.name))
+            flop = cell.flops[0]
+            states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
+            function, variables = self.function_of(cell, driver[1])
+            return function(*[states[variable] for variable in variables])
+        return lookup(f"box:{plain_name(instance.name)}/{driver[1]}")
+
+    def cone_values(self, nets, lookup):
+        """Values of the given nets alone, from the random values that
+        lookup(name) gives."""
+        values = {}
+        stack = [(net, False) for net in nets]
+        while stack:
+            current, expanded = stack.pop()
+            if current in values:
+                continue
+            inputs = self.node_inputs(current)
+            if inputs is None:
+                values[current] = self.source_value(current, lookup)
+                continue
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs if source not in values)
+                continue
+            driver = self.driver[current]
+            if driver[0] == "assign":
+                values[current] = values[inputs[0]]
+                continue
+            instance = self.netlist.instances[driver[0]]
+            pins = instance.pins
+            for net, value in self.evaluate(instance, lambda pin: values[pins[pin]]):
+                values[net] = value
+        return values
+
+    # ------------------------------------------------------------------------
+    def state_value(self, name):
+        return self.vectors.value("register:" + plain_name(name))
+
+    def simulate(self, vectors):
         netlist = self.netlist
         cells = self.cells
         mask = self.mask
         values = [0] * len(netlist.net_names)
-        values[1] = mask
-
-        for name, direction in netlist.ports.items():
-            if direction != "input":
-                continue
-            for bit in netlist.port_bits(name):
-                net = netlist.net_index[bit]
-                if net in self.clock_nets:
-                    values[net] = mask
-                elif bit in self.constants or name in self.constants:
-                    values[net] = mask if self.constants.get(bit, self.constants.get(name)) else 0
-                else:
-                    values[net] = signature("port:" + bit, self.width, seed)
-
-        for instance in netlist.instances.values():
-            cell = cells[instance.cell]
-            if cell.kind == "flop":
-                self.flop_outputs(instance, cell, values, seed)
-            elif cell.kind in ("box", "latch"):
-                for pin in cell.outputs:
-                    net = instance.pins.get(pin)
-                    if net is not None:
-                        values[net] = signature(f"box:{plain_name(instance.name)}/{pin}", self.width, seed)
+        if vectors.width != self.width:
+            raise SystemExit("model: the vectors do not fit the model's width")
+        self.vectors = vectors
+        for net in range(len(values)):
+            if self.node_inputs(net) is None:
+                values[net] = self.source_value(net, vectors.value)
 
         self.resolve_assigns(values)
         for name in self.order:
@@ -733,25 +813,11 @@ class Model:
                 values[net] = value
         self.resolve_assigns(values)
         self.values = values
-        self.seed = seed
         return values
 
     def resolve_assigns(self, values):
         for target, source in self.netlist.assigns:
             values[target] = values[source]
-
-    def flop_outputs(self, instance, cell, values, seed):
-        state = self.state_value(instance.name, seed)
-        flop = cell.flops[0]
-        states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
-        for pin in cell.outputs:
-            net = instance.pins.get(pin)
-            if net is None:
-                continue
-            if pin not in cell.functions:
-                raise SystemExit(f"model: output {pin} of {cell.name} has no function")
-            function, variables = self.function_of(cell, pin)
-            values[net] = function(*[states[variable] for variable in variables])
 
     def evaluate(self, instance, read):
         """Output values of one logic cell or clock gate, as (net, value)
@@ -803,13 +869,16 @@ class Model:
                 result[("port", bit)] = (self.mask, values[net])
         return result
 
-    def instance_endpoints(self, instance, read):
+    def instance_endpoints(self, instance, read, lookup=None):
         cell = self.cells[instance.cell]
         pins = instance.pins
         result = {}
         if cell.kind == "flop":
             flop = cell.flops[0]
-            state = self.state_value(instance.name, self.seed)
+            if lookup is None:
+                state = self.state_value(instance.name)
+            else:
+                state = lookup("register:" + plain_name(instance.name))
             states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
 
             def expression(text):
@@ -834,6 +903,35 @@ class Model:
                 value = read(pin) if pin in pins else 0
                 result[("pin", plain_name(instance.name), pin)] = (enable, value)
         return result
+
+    def endpoint_support(self, key):
+        instance = self.endpoint_owner(key)
+        if instance is None:
+            return self.support(self.netlist.net_index[key[1]])
+        found = set()
+        cell = self.cells[instance.cell]
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                found |= self.support(instance.pins[pin])
+        if cell.kind == "flop":
+            found.add("register:" + plain_name(instance.name))
+        return found
+
+    def endpoint_owner(self, key):
+        if key[0] == "port":
+            return None
+        return self.netlist.instances.get("\\" + key[1]) or self.netlist.instances.get(key[1])
+
+    def exact_endpoint(self, key, lookup):
+        """An endpoint's value from the random values that lookup(name)
+        gives, evaluating its cone alone."""
+        instance = self.endpoint_owner(key)
+        if instance is None:
+            net = self.netlist.net_index[key[1]]
+            return (self.mask, self.cone_values([net], lookup)[net])
+        pins = instance.pins
+        values = self.cone_values(list(pins.values()), lookup)
+        return self.instance_endpoints(instance, lambda pin: values[pins[pin]], lookup)[key]
 
     def trial(self, overrides, start=None):
         """Endpoints that change when input pins, (instance, pin) to value,
@@ -908,6 +1006,247 @@ def mismatch(base, new, mask):
 
 
 # ============================================================================
+# Decision diagrams
+# ============================================================================
+
+class Diagrams:
+    """Reduced ordered binary decision diagrams, to prove an endpoint of
+    both netlists equal over all values of its support. Node 0 is false
+    and node 1 true."""
+
+    def __init__(self, limit):
+        self.variable = [1 << 30, 1 << 30]
+        self.low = [0, 1]
+        self.high = [0, 1]
+        self.unique = {}
+        self.cache = {}
+        self.order = {}
+        self.limit = limit
+
+    def literal(self, name):
+        if name not in self.order:
+            self.order[name] = len(self.order)
+        return self.node(self.order[name], 0, 1)
+
+    def node(self, variable, low, high):
+        if low == high:
+            return low
+        key = (variable, low, high)
+        found = self.unique.get(key)
+        if found is None:
+            if len(self.variable) > self.limit:
+                raise OverflowError
+            found = len(self.variable)
+            self.variable.append(variable)
+            self.low.append(low)
+            self.high.append(high)
+            self.unique[key] = found
+        return found
+
+    def ite(self, condition, then, otherwise):
+        if condition == 1:
+            return then
+        if condition == 0:
+            return otherwise
+        if then == otherwise:
+            return then
+        if then == 1 and otherwise == 0:
+            return condition
+        key = (condition, then, otherwise)
+        found = self.cache.get(key)
+        if found is not None:
+            return found
+        top = min(self.variable[condition], self.variable[then], self.variable[otherwise])
+        parts = []
+        for side in (self.low, self.high):
+            parts.append(self.ite(*[side[item] if self.variable[item] == top else item
+                                    for item in (condition, then, otherwise)]))
+        found = self.node(top, parts[0], parts[1])
+        self.cache[key] = found
+        return found
+
+    def invert(self, item):
+        return self.ite(item, 0, 1)
+
+    def example(self, item):
+        """Values of the variables on one path to true."""
+        names = {index: name for name, index in self.order.items()}
+        assignment = {}
+        while item > 1:
+            name = names[self.variable[item]]
+            if self.low[item] != 0:
+                assignment[name] = 0
+                item = self.low[item]
+            else:
+                assignment[name] = 1
+                item = self.high[item]
+        return assignment
+
+    def function(self, tree, read):
+        kind = tree[0]
+        if kind == "var":
+            return read(tree[1])
+        if kind == "const":
+            return tree[1]
+        if kind == "not":
+            return self.invert(self.function(tree[1], read))
+        terms = [self.function(term, read) for term in tree[1]]
+        result = terms[0]
+        for term in terms[1:]:
+            if kind == "and":
+                result = self.ite(result, term, 0)
+            elif kind == "or":
+                result = self.ite(result, 1, term)
+            else:
+                result = self.ite(result, self.invert(term), term)
+        return result
+
+
+class Prover:
+    """Endpoint functions of one netlist as decision diagrams."""
+
+    def __init__(self, model, diagrams):
+        self.model = model
+        self.diagrams = diagrams
+        self.memo = {}
+
+    def net(self, net):
+        model = self.model
+        memo = self.memo
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            inputs = model.node_inputs(current)
+            if inputs is None:
+                memo[current] = self.source(current)
+                continue
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs if source not in memo)
+                continue
+            driver = model.driver[current]
+            if driver[0] == "assign":
+                memo[current] = memo[inputs[0]]
+                continue
+            instance = model.netlist.instances[driver[0]]
+            cell = model.cells[instance.cell]
+            pins = instance.pins
+
+            def read(pin):
+                return memo[pins[pin]] if pin in pins else 0
+
+            if cell.kind == "gate":
+                roles = cell.gate_roles
+                enable = 0
+                for role in ("clock_gate_enable_pin", "clock_gate_test_pin"):
+                    if roles.get(role) in pins:
+                        enable = self.diagrams.ite(enable, 1, read(roles[role]))
+                value = self.diagrams.ite(read(roles["clock_gate_clock_pin"]), enable, 0)
+                memo[pins[roles["clock_gate_out_pin"]]] = value
+                continue
+            for pin in cell.outputs:
+                out = pins.get(pin)
+                if out is None:
+                    continue
+                tree = cell.functions[pin]
+                variables = function_variables(tree)
+                if out in model.clock_nets and len(variables) == 1:
+                    memo[out] = read(next(iter(variables)))
+                else:
+                    memo[out] = self.diagrams.function(tree, read)
+        return memo[net]
+
+    def source(self, net):
+        model = self.model
+        driver = model.driver[net]
+        if net == 1:
+            return 1
+        if driver is None or net == 0:
+            return 0
+        if driver[0] == "port":
+            bit = driver[1]
+            if net in model.clock_nets:
+                return 1
+            for name in (bit, bit.split("[")[0]):
+                if name in model.constants:
+                    return 1 if model.constants[name] else 0
+            return self.diagrams.literal("port:" + bit)
+        instance = model.netlist.instances[driver[0]]
+        cell = model.cells[instance.cell]
+        if cell.kind == "flop":
+            state = self.diagrams.literal("register:" + plain_name(instance.name))
+            flop = cell.flops[0]
+            states = {flop["names"][0]: state, flop["names"][1]: self.diagrams.invert(state)}
+            return self.diagrams.function(cell.functions[driver[1]], states.__getitem__)
+        return self.diagrams.literal(f"box:{plain_name(instance.name)}/{driver[1]}")
+
+    def endpoint(self, key):
+        """(enable, value) of an endpoint, as in Model.instance_endpoints."""
+        model = self.model
+        diagrams = self.diagrams
+        instance = model.endpoint_owner(key)
+        if instance is None:
+            return (1, self.net(model.netlist.net_index[key[1]]))
+        cell = model.cells[instance.cell]
+        pins = instance.pins
+
+        def read(pin):
+            return self.net(pins[pin]) if pin in pins else 0
+
+        if cell.kind == "flop":
+            flop = cell.flops[0]
+            state = diagrams.literal("register:" + plain_name(instance.name))
+            states = {flop["names"][0]: state, flop["names"][1]: diagrams.invert(state)}
+
+            def variable(name):
+                return states[name] if name in states else read(name)
+
+            if key[0] == "register":
+                clock = read(flop["clocked_on"].strip())
+                following = diagrams.function(parse_function(flop["next_state"]), variable)
+                return (1, diagrams.ite(clock, following, state))
+            return (1, diagrams.function(parse_function(flop[key[0]]), variable))
+        clocks = [pin for pin in cell.clocks if pin in pins]
+        enable = read(clocks[0]) if clocks else 1
+        return (enable, read(key[2]))
+
+
+def prove(base_model, new_model, keys, limit):
+    """Endpoints that differ with a counterexample for each, and those
+    whose diagrams outgrow the limit."""
+    differ = []
+    undecided = []
+    examples = []
+    diagrams = Diagrams(limit)
+    base = Prover(base_model, diagrams)
+    new = Prover(new_model, diagrams)
+    for key in sorted(keys, key=str):
+        if new_model.endpoint_owner(key) is None and key[0] != "port":
+            continue
+        if base_model.endpoint_owner(key) is None and key[0] != "port":
+            differ.append(key)
+            continue
+        try:
+            new_enable, new_value = new.endpoint(key)
+            base_enable, base_value = base.endpoint(key)
+            enables = diagrams.ite(base_enable, diagrams.invert(new_enable), new_enable)
+            values = diagrams.ite(base_value, diagrams.invert(new_value), new_value)
+            wrong = diagrams.ite(enables, 1, diagrams.ite(new_enable, values, 0))
+        except (OverflowError, RecursionError):
+            undecided.append(key)
+            diagrams = Diagrams(limit)
+            base = Prover(base_model, diagrams)
+            new = Prover(new_model, diagrams)
+            continue
+        if wrong != 0:
+            differ.append(key)
+            examples.append(diagrams.example(wrong))
+    return differ, undecided, examples
+
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -939,15 +1278,15 @@ def ones(value):
 
 
 class Patcher:
-    def __init__(self, cells, base, new, options, locations):
+    def __init__(self, cells, base, new, options, locations, chosen=()):
         self.cells = cells
         self.base = base
         self.new = new
         self.options = options
         self.locations = locations
-        self.width = options.width
-        self.mask = (1 << options.width) - 1
-        self.seed = options.seed
+        self.vectors = Vectors(options.width, options.seed, chosen)
+        self.width = self.vectors.width
+        self.mask = (1 << self.width) - 1
         self.constants = dict(options.constants)
         self.ignored = set(options.ignore_port)
         self.prefix = options.prefix
@@ -962,7 +1301,7 @@ class Patcher:
         self.log = []
 
         self.new_model = Model(new, cells, self.constants, self.width)
-        self.new_model.simulate(self.seed)
+        self.new_model.simulate(self.vectors)
         self.new_endpoints = self.keep(self.new_model.endpoints())
         self.new_index = defaultdict(list)
         for net, value in enumerate(self.new_model.values):
@@ -997,7 +1336,7 @@ class Patcher:
     def rebuild(self):
         self.availability = {}
         self.base_model = Model(self.base, self.cells, self.constants, self.width)
-        self.base_model.simulate(self.seed)
+        self.base_model.simulate(self.vectors)
         self.base_endpoints = self.keep(self.base_model.endpoints())
         self.index = defaultdict(list)
         self.clock_index = defaultdict(list)
@@ -1333,7 +1672,7 @@ class Patcher:
         self.add_instance(name, twin or cell_name, outputs, anchor, users)
         flop_anchor = anchor
         self.anchor[name] = flop_anchor
-        state = self.base_model.state_value(name, self.seed)
+        state = self.base_model.state_value(name)
         flop = cell.flops[0]
         states = {flop["names"][0]: state, flop["names"][1]: self.mask ^ state}
         for output, net in outputs.items():
@@ -1743,12 +2082,55 @@ class Patcher:
         return removed
 
     # ------------------------------------------------------------------------
+    def touched(self):
+        """Endpoints that read a net the patch made or a pin it moved."""
+        added, _, moved = difference(self)
+        model = self.base_model
+        nets = set()
+        pins = set()
+        pending = list(added)
+        for name, pin, _, new in moved:
+            pins.add((name, pin))
+            pending.append(name)
+        seen = set()
+        keys = set()
+        while pending:
+            name = pending.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            instance = self.base.instances[name]
+            cell = self.cells[instance.cell]
+            if cell.kind in ("logic", "gate"):
+                for pin in cell.outputs:
+                    net = instance.pins.get(pin)
+                    if net is None:
+                        continue
+                    nets.add(net)
+                    for sink in model.sinks[net]:
+                        if sink[0] == "port":
+                            keys.add(("port", sink[1]))
+                        elif sink[0] != "assign":
+                            pins.add(sink)
+                            pending.append(sink[0])
+            elif cell.kind == "flop":
+                keys.add(("register", plain_name(name)))
+                for control in ("clear", "preset"):
+                    if control in cell.flops[0]:
+                        keys.add((control, plain_name(name)))
+        for name, pin in pins:
+            instance = self.base.instances.get(name)
+            if instance is not None and self.cells[instance.cell].kind in ("box", "latch") and pin not in self.cells[instance.cell].clocks:
+                keys.add(("pin", plain_name(name), pin))
+        return {key for key in keys if key in self.new_endpoints}
+
     def verify(self, seed, width):
         """Every endpoint of both netlists under fresh random values."""
+        vectors = Vectors(width, seed)
         base_model = Model(self.base, self.cells, self.constants, width)
         new_model = Model(self.new, self.cells, self.constants, width)
-        base_model.simulate(seed)
-        new_model.simulate(seed)
+        base_model.simulate(vectors)
+        new_model.simulate(vectors)
         mask = (1 << width) - 1
         base_endpoints = self.keep(base_model.endpoints())
         new_endpoints = self.keep(new_model.endpoints())
@@ -2050,6 +2432,10 @@ def arguments():
     parser.add_argument("--rare", type=int, default=32,
                         help="fewest ones or zeros in the vectors for a net to stand in for one of "
                              "a larger support")
+    parser.add_argument("--rounds", type=int, default=4,
+                        help="patch attempts, each with the counterexamples of the proofs before it")
+    parser.add_argument("--diagram-limit", type=int, default=2000000,
+                        help="decision diagram nodes at which the proof of an endpoint is given up")
     parser.add_argument("--no-moves", action="store_true", help="copy cones only, moving no existing pin")
     parser.add_argument("--keep-dead", action="store_true", help="keep logic that the patch leaves unloaded")
     options = parser.parse_args()
@@ -2066,6 +2452,7 @@ def arguments():
 
 def main():
     options = arguments()
+    sys.setrecursionlimit(20000)
     times = []
     clock = time.time()
 
@@ -2086,42 +2473,64 @@ def main():
     locations = read_locations(options.def_file) if options.def_file else {}
     lap("netlists")
 
-    patcher = Patcher(cells, base, new, options, locations)
-    changed = patcher.mismatched()
-    new_registers = [key for key in patcher.new_endpoints if key not in patcher.base_endpoints]
-    print(f"eco_patch: {len(changed)} of {len(patcher.new_endpoints)} endpoints differ, "
-          f"{len(new_registers)} of them new", flush=True)
-    lap("simulation")
+    chosen = []
+    rounds = []
+    for round_number in range(1, options.rounds + 1):
+        if round_number > 1:
+            base = read_netlist(options.base, cells)
+        patcher = Patcher(cells, base, new, options, locations, chosen)
+        changed = patcher.mismatched()
+        new_registers = [key for key in patcher.new_endpoints if key not in patcher.base_endpoints]
+        print(f"eco_patch: round {round_number}, {patcher.width} vectors: {len(changed)} of "
+              f"{len(patcher.new_endpoints)} endpoints differ, {len(new_registers)} of them new", flush=True)
+        lap(f"round {round_number} simulation")
 
-    if not options.no_moves:
-        count = patcher.rewire()
-        patcher.rebuild()
-        print(f"eco_patch: {count} moves, {len(patcher.mismatched())} endpoints still differ", flush=True)
-        lap("moves")
+        if not options.no_moves:
+            count = patcher.rewire()
+            patcher.rebuild()
+            print(f"eco_patch: {count} moves, {len(patcher.mismatched())} endpoints still differ", flush=True)
+            lap(f"round {round_number} moves")
 
-    for _ in range(4):
-        if not patcher.mismatched():
-            break
-        patcher.mend()
-        patcher.rebuild()
-    left = patcher.mismatched()
-    lap("cones")
-
-    if not options.keep_dead:
-        patcher.sweep()
-        patcher.rebuild()
+        for _ in range(4):
+            if not patcher.mismatched():
+                break
+            patcher.mend()
+            patcher.rebuild()
+        if not options.keep_dead:
+            patcher.sweep()
+            patcher.rebuild()
         left = patcher.mismatched()
-        lap("sweep")
+        lap(f"round {round_number} cones")
+
+        proved = set(changed) | patcher.touched()
+        differ, undecided, examples = prove(patcher.base_model, patcher.new_model, proved, options.diagram_limit)
+        added, removed, moved = difference(patcher)
+        rounds.append((round_number, patcher.width, len(changed), len(added), len(removed), len(moved),
+                       len(proved), len(differ), len(undecided)))
+        print(f"eco_patch: round {round_number}: {len(added)} instances added, {len(proved)} endpoints proved, "
+              f"{len(differ)} differ, {len(undecided)} undecided", flush=True)
+        lap(f"round {round_number} proof")
+        if not differ or not examples:
+            break
+        chosen.extend(examples)
 
     wrong, extra, total = patcher.verify(options.check_seed, options.check_width)
     lap("check")
-    checks = [
-        f"seed {options.seed}, {options.width} vectors: {len(left)} of {len(patcher.new_endpoints)} endpoints differ",
+    checks = []
+    for number, width, count, added_count, removed_count, moved_count, proof_count, differ_count, undecided_count in rounds:
+        checks.append(f"round {number}: {width} vectors, {count} endpoints differ at first; "
+                      f"{added_count} instances added, {removed_count} removed, {moved_count} pins moved; "
+                      f"{proof_count} endpoints proved by decision diagrams, {differ_count} differ, "
+                      f"{undecided_count} undecided")
+    checks += [
+        f"seed {options.seed}, {patcher.width} vectors: {len(left)} of {len(patcher.new_endpoints)} endpoints differ",
         f"seed {options.check_seed}, {options.check_width} vectors: {len(wrong)} of {total} endpoints differ",
         f"endpoints of the patched netlist that the new one lacks: {len(extra)}",
     ]
-    for key in (list(left) + wrong)[:20]:
+    for key in (list(left) + wrong + differ)[:20]:
         checks.append(f"differs: {key}")
+    for key in undecided[:20]:
+        checks.append(f"undecided: {key}")
 
     added, removed, moved = difference(patcher)
     write_tcl(patcher, options.tcl, (options.base, options.new))
@@ -2133,7 +2542,7 @@ def main():
     print(f"eco_patch: {len(added)} instances added, {len(removed)} removed, {len(moved)} pins moved")
     for line in checks:
         print(f"eco_patch: {line}")
-    if left or wrong:
+    if left or wrong or differ:
         print("eco_patch: the patched netlist does not match the new one", file=sys.stderr)
         return 1
     return 0
