@@ -1689,8 +1689,12 @@ class Patcher:
                 self.connect(name, input_pin, self.resolve_clock(source, name, users))
             else:
                 self.connect(name, input_pin, self.resolve(source, False, name, users))
+        # The scan input waits on the scan enable until the chains are
+        # stitched again, because an open input fails the equivalence check.
         if twin:
-            self.connect(name, "SE", self.scan_enable_net(name))
+            enable = self.scan_enable_net(name)
+            self.connect(name, "SE", enable)
+            self.connect(name, "SI", enable)
         return outputs[pin]
 
     def scan_twin(self, cell_name):
@@ -2417,7 +2421,7 @@ def arguments():
                         help="scan enable port, whose nets feed the SE pin of a scan twin")
     parser.add_argument("--scan-twin", action="append", default=[],
                         help="PLAIN=SCAN master prefix, such as DFFHQNx1=SDFHx1: new flops are made as "
-                             "the scan twin with SE on the nearest register's scan enable and SI open")
+                             "the scan twin with SE and SI on the nearest register's scan enable")
     parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
     parser.add_argument("--group", default=r"g_stream\[\d+\]\.u_lane\.g_slice\[\d+\]|g_stream\[\d+\]",
                         help="regular expression whose match in an endpoint name groups the report")
