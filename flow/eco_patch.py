@@ -19,6 +19,7 @@ import bisect
 import gzip
 import hashlib
 import heapq
+import itertools
 import re
 import sys
 import time
@@ -1308,6 +1309,8 @@ class Patcher:
             if self.is_data(self.new_model, net):
                 self.new_index[value].append(net)
         self.inverter = self.common_cell(lambda cell: self.is_inverter(cell))
+        self.gates = self.small_gates()
+        self.planned = set()
         self.rebuild()
         self.originally_dead = set(self.dead_instances())
 
@@ -1584,6 +1587,10 @@ class Patcher:
             return self.copy_register(instance, new_driver[1], anchor, users)
         if cell.kind != "logic":
             raise SystemExit(f"patch: {instance.name} ({cell.name}) of the new netlist is not in the patched netlist")
+        if self.copy_cost(net) > 1:
+            found = self.rectify(net, value, self.mask, None, anchor, users, forbidden)
+            if found is not None:
+                return found
         pins = {}
         for pin in cell.inputs:
             if pin in instance.pins:
@@ -1907,6 +1914,7 @@ class Patcher:
                     watchers[key].add(other)
 
         # the moved pins on real nets
+        self.planned = set()
         self.availability = {}
         self.index = defaultdict(list)
         for net, value in enumerate(model.values):
@@ -1916,8 +1924,16 @@ class Patcher:
             users = {self.group_of(key) for key in touched} or {"other"}
             for sink in sinks:
                 name, pin = sink
-                forbidden = self.fanout_instances(name)
-                net = self.resolve(target, invert, name, users, frozenset(forbidden))
+                forbidden = frozenset(self.fanout_instances(name))
+                net = None
+                if self.plan(target, invert, set()) > 1:
+                    value = self.new_model.values[target] ^ (self.mask if invert else 0)
+                    old = self.base.instances[name].pins.get(pin)
+                    net = self.rectify(target, value, self.mask, old, name, users, forbidden)
+                    if net is not None:
+                        self.memo[(target, invert)] = net
+                if net is None:
+                    net = self.resolve(target, invert, name, users, forbidden)
                 old = self.base.instances[name].pins.get(pin)
                 self.connect(name, pin, net)
                 self.moves.append((name, pin, old, net, users))
@@ -1985,6 +2001,179 @@ class Patcher:
                 best, best_length = candidate, length
         return best if best is None or best in self.base.instances else "\\" + best
 
+    def small_gates(self):
+        """One cell for each function of two to four inputs that the new
+        netlist uses, keyed by truth table, with its pins in the order of
+        the table's variables."""
+        tables = {2: (0b1100, 0b1010),
+                  3: (0b11110000, 0b11001100, 0b10101010),
+                  4: (0xFF00, 0xF0F0, 0xCCCC, 0xAAAA)}
+        counts = defaultdict(int)
+        for instance in self.new.instances.values():
+            counts[instance.cell] += 1
+        chosen = {}
+        for name in sorted(counts, key=lambda name: (-counts[name], name)):
+            cell = self.cells[name]
+            if cell.kind != "logic" or len(cell.outputs) != 1 or len(cell.inputs) not in tables:
+                continue
+            tree = cell.functions[cell.outputs[0]]
+            if function_variables(tree) != set(cell.inputs):
+                continue
+            patterns = tables[len(cell.inputs)]
+            mask = (1 << (1 << len(cell.inputs))) - 1
+            function = compile_function(tree, cell.inputs, mask)
+            for order in itertools.permutations(cell.inputs):
+                values = dict(zip(order, patterns))
+                table = function(*[values[pin] for pin in cell.inputs])
+                chosen.setdefault((len(cell.inputs), table), (name, order))
+        return chosen
+
+    def resubstitute(self, target, care, pool):
+        """One cell over nets of the pool that gives the target wherever
+        care is set, as (cell, pins, nets), or None. Each form is searched
+        as an AND of literals, or the OR of two such terms, of the target
+        or of its complement, after the candidates that cannot fit are
+        left out."""
+        mask = self.mask
+        entries = list(pool.items())
+
+        def literal(value, positive):
+            return value if positive else mask ^ value
+
+        def covering(goal, positive):
+            return [(value, net) for value, net in entries if goal & ~literal(value, positive) & care & mask == 0]
+
+        def conjunctions(goal, polarities):
+            """Nets whose literals AND to the goal."""
+            lists = [covering(goal, positive) for positive in polarities]
+            if len(polarities) == 2:
+                for first_value, first in lists[0]:
+                    for second_value, second in lists[1]:
+                        if first == second:
+                            continue
+                        if (literal(first_value, polarities[0]) & literal(second_value, polarities[1]) ^ goal) & care == 0:
+                            return [first, second]
+            else:
+                for first_value, first in lists[0]:
+                    for second_value, second in lists[1]:
+                        if first == second:
+                            continue
+                        partial = literal(first_value, polarities[0]) & literal(second_value, polarities[1])
+                        if partial & ~goal & care & mask == 0:
+                            continue
+                        for third_value, third in lists[2]:
+                            if third in (first, second):
+                                continue
+                            if (partial & literal(third_value, polarities[2]) ^ goal) & care == 0:
+                                return [first, second, third]
+            return None
+
+        def two_terms(goal, positive):
+            """Four nets whose two AND terms of literals OR to the goal."""
+            terms = []
+            for first in range(len(entries)):
+                for second in range(first + 1, len(entries)):
+                    term = literal(entries[first][0], positive) & literal(entries[second][0], positive)
+                    if term & care and term & ~goal & care & mask == 0:
+                        terms.append((term, entries[first][1], entries[second][1]))
+            if len(terms) > self.options.terms:
+                terms.sort(key=lambda entry: -ones(entry[0]))
+                del terms[self.options.terms:]
+            for index, (term, first, second) in enumerate(terms):
+                rest = goal & ~term & care & mask
+                for other, third, fourth in terms[index + 1:]:
+                    if rest & ~other == 0 and len({first, second, third, fourth}) == 4:
+                        return [first, second, third, fourth]
+            return None
+
+        def and_or(goal):
+            """(a & b) | c."""
+            for third_value, third in entries:
+                if third_value & ~goal & care & mask:
+                    continue
+                rest = goal & ~third_value & care & mask
+                fitting = [(value, net) for value, net in entries if rest & ~value == 0 and net != third]
+                for first in range(len(fitting)):
+                    for second in range(first + 1, len(fitting)):
+                        value = (fitting[first][0] & fitting[second][0]) | third_value
+                        if (value ^ goal) & care == 0:
+                            return [fitting[first][1], fitting[second][1], third]
+            return None
+
+        searches = []
+        for (arity, table), (cell, order) in self.gates.items():
+            size = 1 << arity
+            ones_count = bin(table).count("1")
+            if arity in (2, 3) and ones_count in (1, size - 1):
+                inverted = ones_count != 1
+                minterm = (table ^ ((1 << size) - 1) if inverted else table).bit_length() - 1
+                polarities = [bool((minterm >> (arity - 1 - index)) & 1) for index in range(arity)]
+                searches.append((arity, cell, order,
+                                 lambda goal, polarities=polarities: conjunctions(goal, polarities), inverted))
+        ao21 = 0b11101010
+        oa21 = 0b10101000
+        ao22 = 0xF888
+        for table, inverted, function in ((ao21, False, and_or), (ao21 ^ 0xFF, True, and_or),
+                                          (ao22, False, lambda goal: two_terms(goal, True)),
+                                          (ao22 ^ 0xFFFF, True, lambda goal: two_terms(goal, True))):
+            arity = 3 if table < 256 and function is and_or else 4
+            if (arity, table) in self.gates:
+                cell, order = self.gates[(arity, table)]
+                searches.append((arity, cell, order, function, inverted))
+        # An OR-AND cell is the AND-OR of the complements, so its search
+        # takes the complemented pool through the same code.
+        for table, inverted, arity in ((oa21, False, 3), (oa21 ^ 0xFF, True, 3),
+                                       (0xEEE0, False, 4), (0xEEE0 ^ 0xFFFF, True, 4)):
+            if (arity, table) in self.gates:
+                cell, order = self.gates[(arity, table)]
+                searches.append((arity, cell, order, ("dual", arity), not inverted))
+
+        for arity, cell, order, function, inverted in sorted(searches, key=lambda search: search[0]):
+            goal = target ^ (mask if inverted else 0)
+            if isinstance(function, tuple):
+                saved = entries
+                entries = [(mask ^ value, net) for value, net in saved]
+                nets = and_or(goal) if arity == 3 else two_terms(goal, True)
+                entries = saved
+            else:
+                nets = function(goal)
+            if nets is not None:
+                return cell, order, nets
+        return None
+
+    def resubstitution_pool(self, base_net, new_net, anchor, forbidden):
+        """Nets near an endpoint that the patched netlist has: its old
+        cone, the nets of the new cone that need no copy, and the nets
+        that the patch made."""
+        model = self.base_model
+        pool = {}
+        if base_net is not None:
+            for net in self.cone(model, self.base, [base_net], self.options.resubstitution_depth):
+                if self.is_data(model, net):
+                    pool.setdefault(model.values[net], net)
+        for net in self.cone(self.new_model, self.new, [new_net] if new_net is not None else [],
+                             self.options.resubstitution_depth):
+            for invert in (False, True):
+                if self.available(net, invert):
+                    value = self.new_model.values[net] ^ (self.mask if invert else 0)
+                    found = self.pick(self.index[value], anchor, None, forbidden, net)
+                    if found is not None:
+                        pool.setdefault(value, found)
+        for net in range(self.original_nets, len(self.base.net_names)):
+            driver = model.driver[net]
+            if driver is not None and driver[0] in self.anchor and self.is_data(model, net):
+                pool.setdefault(model.values[net], net)
+        pool.pop(0, None)
+        pool.pop(self.mask, None)
+        kept = {}
+        for value, net in pool.items():
+            driver = model.driver[net]
+            if driver is not None and driver[0] not in forbidden:
+                kept[value] = net
+            if len(kept) == self.options.pool:
+                break
+        return kept
+
     def mend(self):
         """Endpoints that the moves left wrong get the new netlist's cone,
         cut at nets that the patched netlist has."""
@@ -2019,9 +2208,35 @@ class Patcher:
                 base_value = self.base_model.values[base_net] if base_net is not None else 0
                 if (new_value ^ base_value) & enable == 0:
                     continue
-                net = self.resolve(new_net, False, base_instance.name, users) if new_net is not None else 0
+                net = None
+                if new_net is not None and self.plan(new_net, False, set()) > 1:
+                    net = self.rectify(new_net, new_value, enable, base_net, base_instance.name, users)
+                if net is None:
+                    net = self.resolve(new_net, False, base_instance.name, users) if new_net is not None else 0
                 self.connect(base_instance.name, pin, net)
                 self.moves.append((base_instance.name, pin, base_net, net, users))
+
+    def rectify(self, new_net, target, care, base_net, anchor, users, forbidden=frozenset()):
+        """A single new cell over nearby nets in place of a copied cone."""
+        pool = self.resubstitution_pool(base_net, new_net, anchor, forbidden)
+        found = self.resubstitute(target, care, pool)
+        if found is None:
+            return None
+        cell_name, order, nets = found
+        cell = self.cells[cell_name]
+        output = self.add_net()
+        pins = dict(zip(order, nets))
+        pins[cell.outputs[0]] = output
+        name = self.fresh_name("")
+        self.add_instance(name, cell_name, pins, anchor, users)
+        value = self.base_model.values[output] = self.gate_value(cell, pins)
+        self.index[value].append(output)
+        self.log.append(("rectify", name, self.new.net_names[new_net]))
+        return output
+
+    def gate_value(self, cell, pins):
+        function, variables = self.base_model.function_of(cell, cell.outputs[0])
+        return function(*[self.base_model.values[pins[variable]] for variable in variables])
 
     def mend_clock(self, base_instance, new_instance, users):
         cell = self.cells[base_instance.cell]
@@ -2053,6 +2268,72 @@ class Patcher:
         net = self.resolve_clock(new_clock, base_instance.name, users)
         self.connect(base_instance.name, pin, net)
         self.moves.append((base_instance.name, pin, base_clock, net, users))
+
+    # ------------------------------------------------------------------------
+    def compact(self):
+        """Each input pin fed by new logic that only it uses gets a single
+        cell in place of that logic where one fits."""
+        model = self.base_model
+        saved = 0
+        sinks = []
+        for name in list(self.base.instances):
+            if name in self.original:
+                continue
+            instance = self.base.instances[name]
+            for pin in self.cells[instance.cell].outputs:
+                net = instance.pins.get(pin)
+                if net is not None:
+                    sinks.extend((sink, net) for sink in model.sinks[net] if sink[0] not in ("port", "assign"))
+        for (name, pin), net in sinks:
+            if name not in self.base.instances or self.base.instances[name].pins.get(pin) != net:
+                continue
+            owned = self.owned_cone(net, (name, pin))
+            if len(owned) < 2:
+                continue
+            forbidden = frozenset(self.fanout_instances(name)) | owned
+            users = set()
+            for member in owned:
+                users |= self.users.get(member, set())
+            original = self.original.get(name, (None, {}))[1].get(pin)
+            pool = self.resubstitution_pool(original, None, name, forbidden)
+            found = self.resubstitute(model.values[net], self.mask, pool)
+            if found is None:
+                continue
+            cell_name, order, nets = found
+            cell = self.cells[cell_name]
+            output = self.add_net()
+            pins = dict(zip(order, nets))
+            pins[cell.outputs[0]] = output
+            gate = self.fresh_name("")
+            self.add_instance(gate, cell_name, pins, name, users or {"other"})
+            model.values[output] = model.values[net]
+            self.connect(name, pin, output)
+            self.moves.append((name, pin, net, output, users))
+            saved += len(owned) - 1
+        return saved
+
+    def owned_cone(self, net, sink):
+        """New instances whose outputs reach only the given sink."""
+        model = self.base_model
+        owned = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            driver = model.driver[current]
+            if driver is None or driver[0] in ("port", "assign") or driver[0] in self.original:
+                continue
+            instance = self.base.instances[driver[0]]
+            cell = self.cells[instance.cell]
+            if cell.kind != "logic" or driver[0] in owned:
+                continue
+            loads = [load for output in cell.outputs if output in instance.pins
+                     for load in model.sinks[instance.pins[output]]]
+            inside = all(load == sink or (load[0] in owned) for load in loads)
+            if not inside:
+                continue
+            owned.add(driver[0])
+            pending.extend(instance.pins[input_pin] for input_pin in cell.inputs if input_pin in instance.pins)
+        return owned
 
     # ------------------------------------------------------------------------
     def dead_instances(self):
@@ -2436,6 +2717,12 @@ def arguments():
     parser.add_argument("--rare", type=int, default=32,
                         help="fewest ones or zeros in the vectors for a net to stand in for one of "
                              "a larger support")
+    parser.add_argument("--pool", type=int, default=120,
+                        help="most nets tried as inputs of a single cell that mends an endpoint")
+    parser.add_argument("--terms", type=int, default=600,
+                        help="most AND terms kept when a cell of two terms is searched")
+    parser.add_argument("--resubstitution-depth", type=int, default=3,
+                        help="logic depth around an endpoint from which those nets come")
     parser.add_argument("--rounds", type=int, default=4,
                         help="patch attempts, each with the counterexamples of the proofs before it")
     parser.add_argument("--diagram-limit", type=int, default=2000000,
@@ -2503,6 +2790,9 @@ def main():
         if not options.keep_dead:
             patcher.sweep()
             patcher.rebuild()
+            if patcher.compact():
+                patcher.sweep()
+                patcher.rebuild()
         left = patcher.mismatched()
         lap(f"round {round_number} cones")
 
