@@ -2,17 +2,6 @@
 # ============================================================================
 # eco_patch.py : functional ECO patch of a routed netlist
 # ============================================================================
-"""Computes the functional patch that takes a routed netlist to the function
-of a netlist synthesized from changed RTL, and writes it as odb Tcl, as a
-patched netlist and as a report.
-
-Both netlists are simulated with the same random values on every register,
-input port and macro output, matched by name. Endpoints whose function
-differs are mended by moving existing pins to new nets where that suffices,
-and otherwise by copying the new netlist's gates between cuts at nets whose
-function the routed netlist already has. The patched netlist is checked on
-every endpoint with fresh random values before anything is written.
-"""
 
 import argparse
 import bisect
@@ -20,6 +9,7 @@ import gzip
 import hashlib
 import heapq
 import itertools
+import os
 import re
 import sys
 import time
@@ -39,7 +29,6 @@ class Cell:
         self.latches = []
         self.gate_kind = None
         self.gate_roles = {}
-        self.area = 0.0
         self.kind = None
         self.inputs = []
         self.outputs = []
@@ -97,7 +86,6 @@ def finish_group(record, stack, cells, types):
 
     if group == "cell":
         cell = record["cell"]
-        cell.area = float(attributes.get("area", 0) or 0)
         cell.gate_kind = attributes.get("clock_gating_integrated_cell")
         settle_cell(cell)
         cells[cell.name] = cell
@@ -477,8 +465,8 @@ def signature(name, width, seed):
 
 
 class Vectors:
-    """Random values by name, followed by vectors that set chosen names,
-    such as the counterexamples of a failed proof."""
+    # Counterexamples of a failed proof follow the random vectors, with
+    # random values on the names that they leave free.
 
     def __init__(self, width, seed, chosen=()):
         self.random_width = width
@@ -502,9 +490,8 @@ class Vectors:
 
 
 class Model:
-    """One netlist as nodes in level order, with the sources and endpoints
-    that simulation and patching need. Clock nets carry the enable of their
-    clock, not a data value."""
+    # A clock net carries the enable of its clock, not a data value, so that
+    # a register's next state takes its clock gates into account.
 
     def __init__(self, netlist, cells, constants, width):
         self.netlist = netlist
@@ -565,8 +552,7 @@ class Model:
         self.order_nodes()
 
     def find_clocks(self):
-        """Nets between a clock port and the clock pins, through buffers,
-        inverters and clock gates."""
+        # from clock pins back to the ports
         netlist = self.netlist
         cells = self.cells
         self.supports = {}
@@ -597,8 +583,8 @@ class Model:
                 pending.append(instance.pins[cell.inputs[0]])
 
     def find_tainted(self):
-        """Nets that depend on an input held constant, such as the scan
-        enable. Their function in the held mode is never reused."""
+        # A net behind a held input (the scan enable) is constant only in the
+        # held mode, so it is never reused for logic.
         netlist = self.netlist
         self.tainted = set()
         pending = [netlist.net_index[name] for name in self.constants if name in netlist.net_index]
@@ -621,8 +607,7 @@ class Model:
                             pending.append(instance.pins[pin])
 
     def order_nodes(self):
-        """Logic and clock gates in level order; every other output is a
-        source."""
+        # logic and clock gates by level
         netlist = self.netlist
         cells = self.cells
         self.level = {}
@@ -681,8 +666,7 @@ class Model:
         return driver[0]
 
     def support(self, net):
-        """Names of the random values (registers, ports and macro outputs)
-        that a net depends on."""
+        # registers, ports and macro outputs behind a net
         memo = self.supports
         if net in memo:
             return memo[net]
@@ -707,8 +691,7 @@ class Model:
         return memo[net]
 
     def node_inputs(self, net):
-        """Input nets of the logic or clock gate that drives a net, or None
-        for a source."""
+        # None for a source
         driver = self.driver[net]
         if driver is None or net <= 1 or driver[0] == "port":
             return None
@@ -721,8 +704,7 @@ class Model:
         return [instance.pins[pin] for pin in cell.inputs if pin in instance.pins]
 
     def source_name(self, net):
-        """The name of the random value on a source net, None for a
-        constant."""
+        # None for a constant
         driver = self.driver[net]
         if driver is None or net <= 1:
             return None
@@ -738,8 +720,7 @@ class Model:
         return f"box:{plain_name(instance.name)}/{driver[1]}"
 
     def source_value(self, net, lookup):
-        """The value of a source net, lookup(name) giving each random
-        value."""
+        # lookup(name) gives each random value
         driver = self.driver[net]
         if net == 1:
             return self.mask
@@ -762,33 +743,6 @@ class Model:
             function, variables = self.function_of(cell, driver[1])
             return function(*[states[variable] for variable in variables])
         return lookup(f"box:{plain_name(instance.name)}/{driver[1]}")
-
-    def cone_values(self, nets, lookup):
-        """Values of the given nets alone, from the random values that
-        lookup(name) gives."""
-        values = {}
-        stack = [(net, False) for net in nets]
-        while stack:
-            current, expanded = stack.pop()
-            if current in values:
-                continue
-            inputs = self.node_inputs(current)
-            if inputs is None:
-                values[current] = self.source_value(current, lookup)
-                continue
-            if not expanded:
-                stack.append((current, True))
-                stack.extend((source, False) for source in inputs if source not in values)
-                continue
-            driver = self.driver[current]
-            if driver[0] == "assign":
-                values[current] = values[inputs[0]]
-                continue
-            instance = self.netlist.instances[driver[0]]
-            pins = instance.pins
-            for net, value in self.evaluate(instance, lambda pin: values[pins[pin]]):
-                values[net] = value
-        return values
 
     # ------------------------------------------------------------------------
     def state_value(self, name):
@@ -821,8 +775,7 @@ class Model:
             values[target] = values[source]
 
     def evaluate(self, instance, read):
-        """Output values of one logic cell or clock gate, as (net, value)
-        pairs; read(pin) gives the value at each connected input."""
+        # (net, value) pairs, read(pin) giving each input
         cell = self.cells[instance.cell]
         pins = instance.pins
         result = []
@@ -854,9 +807,7 @@ class Model:
 
     # ------------------------------------------------------------------------
     def endpoints(self):
-        """Endpoint values: the next state of every register (its value
-        when its clock is off), asynchronous controls, macro inputs under
-        their clock's enable, and output ports."""
+        # register next states, controls, macro pins and outputs
         values = self.values
         result = {}
         for instance in self.netlist.instances.values():
@@ -905,39 +856,14 @@ class Model:
                 result[("pin", plain_name(instance.name), pin)] = (enable, value)
         return result
 
-    def endpoint_support(self, key):
-        instance = self.endpoint_owner(key)
-        if instance is None:
-            return self.support(self.netlist.net_index[key[1]])
-        found = set()
-        cell = self.cells[instance.cell]
-        for pin in cell.inputs:
-            if pin in instance.pins:
-                found |= self.support(instance.pins[pin])
-        if cell.kind == "flop":
-            found.add("register:" + plain_name(instance.name))
-        return found
-
     def endpoint_owner(self, key):
         if key[0] == "port":
             return None
         return self.netlist.instances.get("\\" + key[1]) or self.netlist.instances.get(key[1])
 
-    def exact_endpoint(self, key, lookup):
-        """An endpoint's value from the random values that lookup(name)
-        gives, evaluating its cone alone."""
-        instance = self.endpoint_owner(key)
-        if instance is None:
-            net = self.netlist.net_index[key[1]]
-            return (self.mask, self.cone_values([net], lookup)[net])
-        pins = instance.pins
-        values = self.cone_values(list(pins.values()), lookup)
-        return self.instance_endpoints(instance, lambda pin: values[pins[pin]], lookup)[key]
-
     def trial(self, overrides, start=None):
-        """Endpoints that change when input pins, (instance, pin) to value,
-        see other values, and their new values. Only the instances of the
-        pins in start are evaluated first. Nothing is kept."""
+        # Overrides map (instance, pin) to a value. Only the instances of the
+        # pins in start are evaluated first, and nothing is kept.
         netlist = self.netlist
         cells = self.cells
         values = self.values
@@ -1011,9 +937,7 @@ def mismatch(base, new, mask):
 # ============================================================================
 
 class Diagrams:
-    """Reduced ordered binary decision diagrams, to prove an endpoint of
-    both netlists equal over all values of its support. Node 0 is false
-    and node 1 true."""
+    # node 0 is false, node 1 true
 
     def __init__(self, limit):
         self.variable = [1 << 30, 1 << 30]
@@ -1070,7 +994,7 @@ class Diagrams:
         return self.ite(item, 0, 1)
 
     def example(self, item):
-        """Values of the variables on one path to true."""
+        # one path to true
         names = {index: name for name, index in self.order.items()}
         assignment = {}
         while item > 1:
@@ -1104,7 +1028,7 @@ class Diagrams:
 
 
 class Prover:
-    """Endpoint functions of one netlist as decision diagrams."""
+    # endpoints of one netlist
 
     def __init__(self, model, diagrams):
         self.model = model
@@ -1184,7 +1108,7 @@ class Prover:
         return self.diagrams.literal(f"box:{plain_name(instance.name)}/{driver[1]}")
 
     def endpoint(self, key):
-        """(enable, value) of an endpoint, as in Model.instance_endpoints."""
+        # (enable, value), as in simulation
         model = self.model
         diagrams = self.diagrams
         instance = model.endpoint_owner(key)
@@ -1215,8 +1139,7 @@ class Prover:
 
 
 def prove(base_model, new_model, keys, limit):
-    """Endpoints that differ with a counterexample for each, and those
-    whose diagrams outgrow the limit."""
+    # differing endpoints, counterexamples, undecided endpoints
     differ = []
     undecided = []
     examples = []
@@ -1252,7 +1175,7 @@ def prove(base_model, new_model, keys, limit):
 # ============================================================================
 
 def read_locations(path):
-    """Instance origins from the COMPONENTS section of a DEF."""
+    # origins of the COMPONENTS section
     locations = {}
     pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     inside = False
@@ -1419,8 +1342,7 @@ class Patcher:
 
     # ------------------------------------------------------------------------
     def fanout_instances(self, name):
-        """Logic reached from the outputs of one instance, up to the next
-        registers, so that no net of it is reused at its inputs."""
+        # logic up to the next registers, never reused at the instance's inputs
         model = self.base_model
         reached = set()
         pending = [name]
@@ -1443,9 +1365,9 @@ class Patcher:
         return reached
 
     def pick(self, nets, anchor, preferred, forbidden, origin=None):
-        """The best of the patched netlist's nets for a function: within
-        the support of the new net it stands for, never a near-constant
-        function of logic, and nearest to the anchor."""
+        # Random vectors can make two functions look equal. A net must
+        # therefore lie within the support of the net it stands for, and a
+        # near-constant one must have exactly that support.
         model = self.base_model
         choices = []
         here = self.location_of(anchor) if anchor else None
@@ -1487,8 +1409,7 @@ class Patcher:
         return self.new_model.driver[net]
 
     def copy_cost(self, net, budget=6, seen=None):
-        """Gates that a copy of the new net's cone takes, cut at nets whose
-        function the patched netlist has, up to a budget."""
+        # gates of a copy, up to a budget
         seen = set() if seen is None else seen
         if net in seen or self.available(net, False):
             return 0
@@ -1509,8 +1430,7 @@ class Patcher:
         return total
 
     def plan(self, net, invert, seen):
-        """Gates that resolve() would add for a net of the new netlist,
-        counting those already planned as free."""
+        # gates that resolve() would add, planned ones free
         key = (net, invert)
         value = self.new_model.values[net] ^ (self.mask if invert else 0)
         if key in self.planned or key in seen or self.available(net, invert):
@@ -1535,8 +1455,7 @@ class Patcher:
         return total
 
     def resolve(self, net, invert, anchor, users, forbidden=frozenset()):
-        """A net of the patched netlist with the function of a net of the
-        new netlist, or of its complement."""
+        # a patched net for a new net or its complement
         key = (net, invert)
         if key in self.memo:
             found = self.memo[key]
@@ -1650,7 +1569,7 @@ class Patcher:
         return output
 
     def scan_enable_net(self, anchor):
-        """The scan enable net of the register nearest to the anchor."""
+        # scan enable of the nearest register
         port = self.options.scan_enable
         if port not in self.base.net_index:
             raise SystemExit(f"patch: the netlist has no port {port}")
@@ -1664,8 +1583,7 @@ class Patcher:
         return self.pick(sorted(nets), anchor, None, frozenset()) or self.base.net_index[port]
 
     def copy_register(self, instance, pin, anchor, users):
-        """A register of the new netlist that the base lacks, under its own
-        name, with its inputs resolved in turn."""
+        # new register under its own name
         name = instance.name
         if name in self.base.instances:
             raise SystemExit(f"patch: register {name} exists in both netlists but its output differs")
@@ -1713,8 +1631,7 @@ class Patcher:
 
     # ------------------------------------------------------------------------
     def endpoint_sources(self, model, netlist, key):
-        """Nets that an endpoint reads, with the enables of the clock
-        gates on its clock path."""
+        # inputs and clock gate enables
         if key[0] == "port":
             return [netlist.net_index[key[1]]]
         name = key[1] if ("\\" + key[1]) not in netlist.instances else "\\" + key[1]
@@ -1770,7 +1687,7 @@ class Patcher:
         return None
 
     def cone(self, model, netlist, nets, depth):
-        """Nets of the logic cone behind the given nets, to a depth."""
+        # cone to a depth
         reached = {}
         frontier = [net for net in nets if net is not None]
         for level in range(depth + 1):
@@ -1792,8 +1709,8 @@ class Patcher:
 
     # ------------------------------------------------------------------------
     def rewire(self):
-        """Moves existing input pins to nets of new functions where that
-        mends endpoints, choosing the move that mends the most each time."""
+        # A new function close to an old one (write grant against write
+        # request) stands in for it at the pins where that mends endpoints.
         model = self.base_model
         new_values = self.new_model.values
         mask = self.mask
@@ -1831,8 +1748,7 @@ class Patcher:
                 elif width - distance <= limit:
                     partners[old].append((net, True))
 
-        # single moves, then moves of every such pin of one cell and of one
-        # endpoint's cone together
+        # single moves, by cell and by endpoint cone
         singles = {}
         for old, targets in partners.items():
             for polarity in (False, True):
@@ -1866,8 +1782,8 @@ class Patcher:
                     moves.append((tuple(sorted(sinks)), target, invert))
         moves = list(dict.fromkeys(moves))
 
-        # greedy choice: the most mended bits for each gate that the move
-        # needs, where a gate that an earlier move builds is free
+        # Each step takes the move that mends the most vector bits for each
+        # gate it needs. A gate that an earlier move builds is free.
         self.committed = {}
         self.planned = set()
         self.current = {key: self.mismatched_one(key) for key in self.new_endpoints}
@@ -1913,7 +1829,7 @@ class Patcher:
                 for key in scores[other][1]:
                     watchers[key].add(other)
 
-        # the moved pins on real nets
+        # moved pins on real nets
         self.planned = set()
         self.availability = {}
         self.index = defaultdict(list)
@@ -1983,28 +1899,16 @@ class Patcher:
         return netlist.instances.get("\\" + name) or netlist.instances.get(name)
 
     def nearest_instance(self, name):
-        """The base instance whose name shares the longest start with a
-        name, to place what has no location yet."""
-        names = self.sorted_names if hasattr(self, "sorted_names") else None
-        if names is None:
-            names = self.sorted_names = sorted(plain_name(key) for key in self.original)
-        position = bisect.bisect_left(names, plain_name(name))
-        best = None
-        best_length = -1
-        for candidate in names[max(0, position - 2):position + 2]:
-            length = 0
-            for left, right in zip(candidate, plain_name(name)):
-                if left != right:
-                    break
-                length += 1
-            if length > best_length:
-                best, best_length = candidate, length
-        return best if best is None or best in self.base.instances else "\\" + best
+        # base instance of the longest common name
+        names = sorted(plain_name(key) for key in self.original)
+        wanted = plain_name(name)
+        position = bisect.bisect_left(names, wanted)
+        best = max(names[max(0, position - 2):position + 2],
+                   key=lambda candidate: len(os.path.commonprefix([candidate, wanted])))
+        return best if best in self.base.instances else "\\" + best
 
     def small_gates(self):
-        """One cell for each function of two to four inputs that the new
-        netlist uses, keyed by truth table, with its pins in the order of
-        the table's variables."""
+        # cells of two to four inputs by truth table
         tables = {2: (0b1100, 0b1010),
                   3: (0b11110000, 0b11001100, 0b10101010),
                   4: (0xFF00, 0xF0F0, 0xCCCC, 0xAAAA)}
@@ -2029,11 +1933,9 @@ class Patcher:
         return chosen
 
     def resubstitute(self, target, care, pool):
-        """One cell over nets of the pool that gives the target wherever
-        care is set, as (cell, pins, nets), or None. Each form is searched
-        as an AND of literals, or the OR of two such terms, of the target
-        or of its complement, after the candidates that cannot fit are
-        left out."""
+        # Each form is an AND of literals, or an OR of two terms, of the
+        # target or of its complement. Candidates that cannot fit are left
+        # out before pairs are tried.
         mask = self.mask
         entries = list(pool.items())
 
@@ -2044,7 +1946,7 @@ class Patcher:
             return [(value, net) for value, net in entries if goal & ~literal(value, positive) & care & mask == 0]
 
         def conjunctions(goal, polarities):
-            """Nets whose literals AND to the goal."""
+            # AND of literals
             lists = [covering(goal, positive) for positive in polarities]
             if len(polarities) == 2:
                 for first_value, first in lists[0]:
@@ -2069,7 +1971,7 @@ class Patcher:
             return None
 
         def two_terms(goal, positive):
-            """Four nets whose two AND terms of literals OR to the goal."""
+            # OR of two AND terms
             terms = []
             for first in range(len(entries)):
                 for second in range(first + 1, len(entries)):
@@ -2087,7 +1989,7 @@ class Patcher:
             return None
 
         def and_or(goal):
-            """(a & b) | c."""
+            # (a & b) | c
             for third_value, third in entries:
                 if third_value & ~goal & care & mask:
                     continue
@@ -2142,9 +2044,7 @@ class Patcher:
         return None
 
     def resubstitution_pool(self, base_net, new_net, anchor, forbidden):
-        """Nets near an endpoint that the patched netlist has: its old
-        cone, the nets of the new cone that need no copy, and the nets
-        that the patch made."""
+        # old cone, free nets of the new cone, patch nets
         model = self.base_model
         pool = {}
         if base_net is not None:
@@ -2175,8 +2075,7 @@ class Patcher:
         return kept
 
     def mend(self):
-        """Endpoints that the moves left wrong get the new netlist's cone,
-        cut at nets that the patched netlist has."""
+        # endpoints that the moves left wrong
         wrong = self.mismatched()
         for key in sorted(wrong, key=str):
             users = {self.group_of(key)}
@@ -2217,7 +2116,7 @@ class Patcher:
                 self.moves.append((base_instance.name, pin, base_net, net, users))
 
     def rectify(self, new_net, target, care, base_net, anchor, users, forbidden=frozenset()):
-        """A single new cell over nearby nets in place of a copied cone."""
+        # single cell in place of a copied cone
         pool = self.resubstitution_pool(base_net, new_net, anchor, forbidden)
         found = self.resubstitute(target, care, pool)
         if found is None:
@@ -2271,8 +2170,7 @@ class Patcher:
 
     # ------------------------------------------------------------------------
     def compact(self):
-        """Each input pin fed by new logic that only it uses gets a single
-        cell in place of that logic where one fits."""
+        # new logic of one load as a single cell
         model = self.base_model
         saved = 0
         sinks = []
@@ -2313,7 +2211,7 @@ class Patcher:
         return saved
 
     def owned_cone(self, net, sink):
-        """New instances whose outputs reach only the given sink."""
+        # new instances that only the sink uses
         model = self.base_model
         owned = set()
         pending = [net]
@@ -2348,8 +2246,7 @@ class Patcher:
         return dead
 
     def sweep(self):
-        """Logic that the patch left without loads, and the logic that fed
-        only it."""
+        # logic that the patch left without loads
         removed = []
         while True:
             dead = [name for name in self.dead_instances() if name not in self.originally_dead]
@@ -2368,7 +2265,7 @@ class Patcher:
 
     # ------------------------------------------------------------------------
     def touched(self):
-        """Endpoints that read a net the patch made or a pin it moved."""
+        # endpoints behind new nets and moved pins
         added, _, moved = difference(self)
         model = self.base_model
         nets = set()
@@ -2410,7 +2307,7 @@ class Patcher:
         return {key for key in keys if key in self.new_endpoints}
 
     def verify(self, seed, width):
-        """Every endpoint of both netlists under fresh random values."""
+        # every endpoint on fresh vectors
         vectors = Vectors(width, seed)
         base_model = Model(self.base, self.cells, self.constants, width)
         new_model = Model(self.new, self.cells, self.constants, width)
@@ -2682,9 +2579,32 @@ def write_report(patcher, path, facts):
 # Main
 # ============================================================================
 
+HELP = """\
+Computes the functional patch that takes a routed netlist to the function of
+a netlist synthesized from changed RTL, and writes it as odb Tcl for the
+routed database, as a patched netlist and as a report.
+
+Both netlists are simulated with the same random values on every register,
+input port and macro output, matched by name (registers keep their names).
+Endpoints are register next states (with the enables of their clock gates),
+macro input pins and output ports. Where an endpoint differs, existing input
+pins are first moved to nets of new functions, choosing each time the move
+that mends the most per gate it needs. What is left gets a single cell over
+nearby nets, or the new netlist's cone copied between cuts at nets whose
+function the routed netlist already has (within the same support). The
+endpoints that the patch touches are then proved equal by decision
+diagrams; a counterexample is added to the vectors and the patch is made
+again. All endpoints are compared once more on fresh vectors.
+
+The Tcl uses odb commands only. New instances and nets are named with the
+prefix and left unplaced; new registers keep the new netlist's names. The
+exit status is 1 when an endpoint still differs.
+"""
+
+
 def arguments():
     parser = argparse.ArgumentParser(
-        description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+        description=HELP, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--base", required=True, help="routed netlist of the base revision")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", action="extend", required=True,
