@@ -36,6 +36,7 @@ the kit's typical-only macro views and is an estimate.
    12  2026-12-20 521e81d clock tree     n/a    n/a   n/a          n/a      n/a   n/a       n/a
    13  2026-12-20 521e81d views          n/a    n/a   n/a          n/a      0     n/a       52%
    14  2026-12-20 148326d views          +27.9  0     19.1 / 9.7   19       0     35,088    52%
+   15  2026-12-20 c44a122 sign-off       +33.3  0     21.1 / 10.3  19       0     35,088    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -123,3 +124,8 @@ commit given, from synthesis on.
   violation. This is the layout
   that the flow at commit 148326d builds. Its worst paths are in
   2026-12-20_worst_paths.rst.
+- Run 15 ran `make signoff` with --record in a clean clone at commit
+  c44a122, from synthesis on, and rebuilt the layout of run 14. The
+  sign-off gave SIGNOFF PASS (27 passed, lock not applicable in a clone
+  without the locked limits beside it, and passed on its own there).
+  Its slack is the sign-off's. See 2026-12-20_signoff_closure.rst.
