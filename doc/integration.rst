@@ -266,25 +266,27 @@ The sign-off check feeds each rail at the block's M9 supply pins as
 ideal sources, since signoff/lenc.toml gives no [power] sources. These
 are the 15 straps of each net of section 2, which flow/pdn.tcl makes the
 block pins (define_pdn_grid -pins M9). The power is that of the
-sign-off workload on the routed netlist at TT, 126 mW, with 3 mW for
+sign-off workload on the routed netlist at TT, 127.7 mW, with 3 mW for
 each tone bank and 1 mW for each codeword-buffer macro. The results are
-listed below. They come from signoff run signoff/lenc.toml --only ir on
-the routed base layout of commit b64a32d.
+listed below. They come from the ir check of the whole sign-off of run
+15 (`make signoff` at commit c44a122), and the worst standard cells from
+the voltage files that the check wrote.
 
-.. table:: Static IR drop of the base revision (sign-off ir check, commit b64a32d)
+.. table:: Static IR drop of the base revision (sign-off run 15)
 
-   ====== ============== ================================ ======================
+   ====== ============== ================================ ==============================
    rail   worst drop     worst instance                   worst standard cell
-   ====== ============== ================================ ======================
-   VDD    19.9 mV, 2.84% u_cwbuf.u_sram.u_macro_low       7.9 mV, 1.13%
-   VSS    17.5 mV, 2.50% u_cwbuf.u_sram.u_macro_low       8.5 mV, 1.22%
-   ====== ============== ================================ ======================
+   ====== ============== ================================ ==============================
+   VDD    19.9 mV, 2.84% u_cwbuf.u_sram.u_macro_low       7.7 mV, clkbuf_6_0__f_clk_core
+   VSS    17.5 mV, 2.51% u_cwbuf.u_sram.u_macro_low       8.0 mV, a cell at (78.2, 98.3) um
+   ====== ============== ================================ ==============================
 
 The drop is largest at the supply pins of the two codeword-buffer
-macros, u_macro_low at (77.4, 113.3) um and, next, u_macro_high at
-(69.1, 113.3) um with 15.8 mV on VDD. The worst standard cells stand in
-the row just south of the pair (clkbuf_leaf_72_clk_core at (72.8, 98.0)
-um). The block keeps 0.16% of the 3% on VDD.
+macros, u_macro_low at (77.4, 113.3) um and, next, u_macro_high beside
+it. The worst standard cells stand in the rows around the pair, at
+(78.6, 128.8) um on VDD and just south of it on VSS, and 257 of 83,234
+cell supply pins drop more than 6 mV on VDD. The block keeps 0.16% of
+the 3% on VDD.
 
 10. Test
 ========

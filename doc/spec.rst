@@ -481,8 +481,8 @@ run or by the project's own scripts.
    SRAM clock lead              35 to 65 ps  the banks' 50 ps of hold less the 8 ps hold
                                              uncertainty, so that few SRAM inputs need
                                              hold buffers
-   port registers               30 ps        off the mean clock arrival, the kit's bound for
-                                             a block with macros
+   port registers               30 ps        off the mean clock arrival, a margin under the
+                                             sign-off's bound of 5% of the period (50 ps)
    clock ports                  20 ps        largest difference in arrival between clk_core
                                              and clk_reg, added to the uncertainty of the
                                              paths between the two clocks
