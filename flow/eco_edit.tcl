@@ -37,10 +37,11 @@ puts "eco: [dict size $start_cells] cells in the base without fill"
 # Patch
 # ============================================================================
 # The router follows every edit from here on and routes the touched nets
-# again at the end of the session.
+# again at the end of the session. The patch runs in a scope of its own,
+# so that its variables leave the stage's alone.
 global_route -start_incremental
 
-source $patch_file
+apply {{file} {source $file}} $patch_file
 
 note_changes
 set new_cells [lmap name [dict keys $eco_cells] {$block findInst $name}]

@@ -27,9 +27,11 @@ proc center {inst} {
 # Change record
 # ============================================================================
 # Each line holds a kind (cell, net or held) and a name.
-set eco_cells [dict create]
-set eco_nets  [dict create]
-set held_nets [dict create]
+set eco_cells    [dict create]
+set eco_nets     [dict create]
+set held_nets    [dict create]
+set record_cells [dict create]
+set record_nets  [dict create]
 
 proc read_record {} {
     set source [open $::record_file]
@@ -37,9 +39,9 @@ proc read_record {} {
         if {$line eq ""} continue
         lassign $line kind name
         switch $kind {
-            cell { dict set ::eco_cells $name 1 }
-            net  { dict set ::eco_nets  $name 1 }
-            held { dict set ::held_nets $name 1 }
+            cell { dict set ::record_cells $name 1 }
+            net  { dict set ::record_nets  $name 1 }
+            held { dict set ::held_nets    $name 1 }
             default { error "eco: unknown line '$line' in $::record_file" }
         }
     }
@@ -79,9 +81,12 @@ proc take_snapshot {} {
     }
 }
 
-# Cells added since the snapshot join the change, with their nets and the
-# nets of every pin that was moved to another net.
+# The change is what the record of the stage before holds, the cells added
+# since the snapshot with their nets, and the nets of every pin that was
+# moved to another net or whose cell was removed.
 proc note_changes {} {
+    set ::eco_cells $::record_cells
+    set ::eco_nets  $::record_nets
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $::start_cells $name] || [dict exists $::eco_cells $name]} {
@@ -102,6 +107,14 @@ proc note_changes {} {
                 if {$changed ne ""} {
                     dict set ::eco_nets $changed 1
                 }
+            }
+        }
+    }
+    dict for {name record} $::start_cells {
+        if {[$::block findInst $name] ne "NULL"} continue
+        foreach {pin net} [lindex $record 3] {
+            if {$net ne ""} {
+                dict set ::eco_nets $net 1
             }
         }
     }
