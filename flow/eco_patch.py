@@ -459,6 +459,9 @@ def plain_name(name):
 # Simulation model
 # ============================================================================
 
+SOURCES = {}
+
+
 def signature(name, width, seed):
     digest = hashlib.shake_256(f"{seed}:{name}".encode()).digest(width // 8)
     return int.from_bytes(digest, "little")
@@ -666,11 +669,13 @@ class Model:
         return driver[0]
 
     def support(self, net):
-        # registers, ports and macro outputs behind a net
+        # Registers, ports and macro outputs behind a net, as a bit set
+        # over SOURCES, which both netlists share.
         memo = self.supports
         if net in memo:
             return memo[net]
         stack = [(net, False)]
+        open_nets = set()
         while stack:
             current, expanded = stack.pop()
             if current in memo:
@@ -678,16 +683,19 @@ class Model:
             inputs = self.node_inputs(current)
             if inputs is None:
                 name = self.source_name(current)
-                memo[current] = frozenset([name] if name else [])
+                memo[current] = 1 << SOURCES.setdefault(name, len(SOURCES)) if name else 0
                 continue
             if not expanded:
+                if current in open_nets:
+                    raise SystemExit(f"model: combinational loop through {self.netlist.net_names[current]}")
+                open_nets.add(current)
                 stack.append((current, True))
                 stack.extend((source, False) for source in inputs if source not in memo)
                 continue
-            found = set()
+            found = 0
             for source in inputs:
                 found |= memo[source]
-            memo[current] = frozenset(found)
+            memo[current] = found
         return memo[net]
 
     def node_inputs(self, net):
@@ -1222,7 +1230,7 @@ class Patcher:
         self.anchor = {}
         self.users = defaultdict(set)
         self.moves = []
-        self.log = []
+        self.origin = {}
 
         self.new_model = Model(new, cells, self.constants, self.width)
         self.new_model.simulate(self.vectors)
@@ -1376,9 +1384,9 @@ class Patcher:
             driver = model.driver[net]
             if driver is None:
                 continue
-            if support is not None:
+            if origin is not None:
                 own = model.support(net)
-                if not own <= support:
+                if own & ~support:
                     continue
                 count = ones(model.values[net])
                 if min(count, self.width - count) < self.options.rare and own != support:
@@ -1514,6 +1522,12 @@ class Patcher:
         for pin in cell.inputs:
             if pin in instance.pins:
                 pins[pin] = self.resolve(instance.pins[pin], False, anchor, users, forbidden)
+
+        # A loop through a new register can build this net while its own
+        # inputs are resolved, and the copy made then serves.
+        built = self.memo.get((net, False))
+        if built is not None and self.base_model.driver[built][0] not in forbidden:
+            return built
         output = self.add_net()
         pins[new_driver[1]] = output
         for pin in cell.outputs:
@@ -1523,7 +1537,7 @@ class Patcher:
         self.add_instance(name, instance.cell, pins, anchor, users)
         self.base_model.values[output] = value
         self.index[value].append(output)
-        self.log.append(("copy", name, instance.name))
+        self.origin[name] = f"copy of {plain_name(instance.name)}"
         return output
 
     def invert(self, source, value, anchor, users):
@@ -1533,7 +1547,7 @@ class Patcher:
         self.add_instance(name, self.inverter, {cell.inputs[0]: source, cell.outputs[0]: output}, anchor, users)
         self.base_model.values[output] = value
         self.index[value].append(output)
-        self.log.append(("invert", name, self.base.net_names[source]))
+        self.origin[name] = f"inverter of {plain_name(self.base.net_names[source])}"
         return output
 
     def resolve_clock(self, net, anchor, users):
@@ -1565,7 +1579,7 @@ class Patcher:
         self.base_model.values[output] = value
         self.base_model.clock_nets.add(output)
         self.clock_index[value].append(output)
-        self.log.append(("copy", name, instance.name))
+        self.origin[name] = f"copy of {plain_name(instance.name)}"
         return output
 
     def scan_enable_net(self, anchor):
@@ -1605,7 +1619,7 @@ class Patcher:
             value = function(*[states[variable] for variable in variables])
             self.base_model.values[net] = value
             self.index[value].append(net)
-        self.log.append(("register", name, cell_name if twin is None else f"{cell_name} as {twin}"))
+        self.origin[name] = "new register" if twin is None else f"new register, scan twin of {cell_name}"
         for input_pin in cell.inputs:
             source = instance.pins.get(input_pin)
             if source is None:
@@ -2130,7 +2144,7 @@ class Patcher:
         self.add_instance(name, cell_name, pins, anchor, users)
         value = self.base_model.values[output] = self.gate_value(cell, pins)
         self.index[value].append(output)
-        self.log.append(("rectify", name, self.new.net_names[new_net]))
+        self.origin[name] = f"single cell for {plain_name(self.new.net_names[new_net])}"
         return output
 
     def gate_value(self, cell, pins):
@@ -2204,6 +2218,7 @@ class Patcher:
             pins[cell.outputs[0]] = output
             gate = self.fresh_name("")
             self.add_instance(gate, cell_name, pins, name, users or {"other"})
+            self.origin[gate] = f"single cell for the {len(owned)} new cells before {plain_name(name)}/{pin}"
             model.values[output] = model.values[net]
             self.connect(name, pin, output)
             self.moves.append((name, pin, net, output, users))
@@ -2556,6 +2571,7 @@ def write_report(patcher, path, facts):
     for name in added:
         instance = base.instances[name]
         lines.append(f"{plain_name(name):<60} {instance.cell:<26} {group_label(patcher.users.get(name) or {'other'})}")
+        lines.append(f"{'':<60} {patcher.origin.get(name, '')}")
     lines += ["", "Removed instances", ""]
     for name in removed:
         lines.append(f"{plain_name(name):<60} {patcher.original[name][0]}")
