@@ -2225,6 +2225,76 @@ class Patcher:
             saved += len(owned) - 1
         return saved
 
+    def share_terms(self):
+        """A pair of nets that several new AND cells read becomes one AND2,
+        so that a far signal (the read-ahead level of a lane, say) is
+        carried to its loads once."""
+        model = self.base_model
+        and_cells = {}
+        for (arity, table), (cell_name, order) in self.gates.items():
+            if table == 1 << ((1 << arity) - 1):
+                and_cells[arity] = (cell_name, order)
+        readers = defaultdict(list)
+        for name, instance in self.base.instances.items():
+            if name in self.original:
+                continue
+            cell = self.cells[instance.cell]
+            arity = len(cell.inputs)
+            if cell.kind != "logic" or arity < 3 or arity - 1 not in and_cells or 2 not in and_cells:
+                continue
+            if self.gate_table(cell) != 1 << ((1 << arity) - 1):
+                continue
+            nets = sorted(instance.pins[pin] for pin in cell.inputs)
+            for pair in itertools.combinations(nets, 2):
+                readers[pair].append(name)
+        added = 0
+        used = set()
+        for pair, names in sorted(readers.items(), key=lambda item: -len(item[1])):
+            names = [name for name in names if name not in used]
+            if len(names) < self.options.share:
+                continue
+            first, second = pair
+            cell_name, order = and_cells[2]
+            output = self.add_net()
+            anchor = model.driver[first][0] if model.driver[first][0] != "port" else names[0]
+            users = set()
+            for name in names:
+                users |= self.users.get(name, set())
+            gate = self.fresh_name("")
+            self.add_instance(gate, cell_name, {order[0]: first, order[1]: second,
+                                                self.cells[cell_name].outputs[0]: output}, anchor, users)
+            self.origin[gate] = f"AND of {plain_name(self.base.net_names[first])} and " \
+                                f"{plain_name(self.base.net_names[second])} for {len(names)} cells"
+            model.values[output] = model.values[first] & model.values[second]
+            for name in names:
+                instance = self.base.instances[name]
+                cell = self.cells[instance.cell]
+                rest = [instance.pins[pin] for pin in cell.inputs if instance.pins[pin] not in pair]
+                smaller, smaller_order = and_cells[len(cell.inputs) - 1]
+                out = instance.pins[cell.outputs[0]]
+                for pin, net in list(instance.pins.items()):
+                    sinks = model.sinks[net]
+                    if (name, pin) in sinks:
+                        sinks.remove((name, pin))
+                instance.cell = smaller
+                instance.pins = dict(zip(smaller_order, rest + [output]))
+                instance.pins[self.cells[smaller].outputs[0]] = out
+                for pin, net in instance.pins.items():
+                    if pin in self.cells[smaller].inputs:
+                        model.sinks[net].append((name, pin))
+                used.add(name)
+            added += 1
+        return added
+
+    def gate_table(self, cell):
+        arity = len(cell.inputs)
+        patterns = {2: (0b1100, 0b1010), 3: (0b11110000, 0b11001100, 0b10101010),
+                    4: (0xFF00, 0xF0F0, 0xCCCC, 0xAAAA)}.get(arity)
+        if patterns is None or len(cell.outputs) != 1:
+            return None
+        function = compile_function(cell.functions[cell.outputs[0]], cell.inputs, (1 << (1 << arity)) - 1)
+        return function(*patterns)
+
     def owned_cone(self, net, sink):
         # new instances that only the sink uses
         model = self.base_model
@@ -2519,7 +2589,9 @@ def write_netlist(patcher, path):
 def group_label(users):
     if len(users) == 1:
         return next(iter(users))
-    return "shared by " + ", ".join(sorted(users))
+    common = os.path.commonprefix(sorted(users))
+    common = common[:common.rfind(".")] if "." in common else common
+    return f"{common or 'several'} ({len(users)} groups)"
 
 
 def write_report(patcher, path, facts):
@@ -2659,6 +2731,9 @@ def arguments():
                         help="most AND terms kept when a cell of two terms is searched")
     parser.add_argument("--resubstitution-depth", type=int, default=3,
                         help="logic depth around an endpoint from which those nets come")
+    parser.add_argument("--share", type=int, default=3,
+                        help="fewest new AND cells reading one pair of nets for the pair to get an AND2 "
+                             "of its own (0 never)")
     parser.add_argument("--rounds", type=int, default=4,
                         help="patch attempts, each with the counterexamples of the proofs before it")
     parser.add_argument("--diagram-limit", type=int, default=2000000,
@@ -2728,6 +2803,8 @@ def main():
             patcher.rebuild()
             if patcher.compact():
                 patcher.sweep()
+                patcher.rebuild()
+            if options.share and patcher.share_terms():
                 patcher.rebuild()
         left = patcher.mismatched()
         lap(f"round {round_number} cones")
