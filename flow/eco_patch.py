@@ -2852,6 +2852,9 @@ def main():
     if left or wrong or differ:
         print("eco_patch: the patched netlist does not match the new one", file=sys.stderr)
         return 1
+    if undecided:
+        print("eco_patch: the proof of some endpoints was not decided", file=sys.stderr)
+        return 1
     return 0
 
 
