@@ -45,6 +45,8 @@ LIBERTY_TOKEN = re.compile(
 
 
 def read_liberty(path, cells, types):
+    # Lines with neither a brace nor a colon hold only table values, and
+    # dropping them first makes the reading several times faster.
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as stream:
         text = "".join(line for line in stream if "{" in line or "}" in line or ":" in line)
@@ -58,8 +60,6 @@ def read_liberty(path, cells, types):
             stack.append(record)
             if group == "cell":
                 record["cell"] = Cell(argument)
-            elif group in ("pin", "bus"):
-                record["pins"] = {}
             continue
         if close:
             if not stack:
