@@ -10,8 +10,11 @@ source [file dirname [info script]]/eco_setup.tcl
 set rounds            4
 
 # The base repairs hold to 15 ps. The change aims at 5 ps, because every
-# delay cell counts against its limit of added instances.
+# delay cell counts against its limit of added instances. Setup repair
+# aims past zero, since it may only size the new cells and buffer the
+# touched nets, and what it leaves stays.
 set hold_margin       5
+set setup_margin      20
 
 # Endpoints that the repair left short of hold get a delay cell, the
 # smallest whose delay at the fast corner covers the miss.
@@ -106,7 +109,7 @@ for {set round 1} {1} {incr round} {
     set held [hold_base]
     if {$round == 1} {
         repair_design
-        repair_timing -setup -hold -hold_margin $hold_margin \
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
             -skip_cell_moves -skip_placing_again -skip_last_gasp
     } else {
         foreach miss $hold_misses {
@@ -122,7 +125,7 @@ for {set round 1} {1} {incr round} {
                       $round [get_full_name $pin] [expr {-$slack}] $cell]
         }
         if {$setup < 0} {
-            repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp
+            repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
         }
     }
     release_base $held
