@@ -58,11 +58,21 @@ SIM_FOUR_STATE = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) 
 # The reference of the RTL, then the job and the proof. The scan outputs
 # are tied low in the RTL and driven by the chains in the layout, so both
 # sides leave them out, and shift is held off. Callers set EQUIV_DIR,
-# EQUIV_NETLIST, EQUIV_LIBS and EQUIV_PARAMETERS.
+# EQUIV_NETLIST, EQUIV_LIBS and EQUIV_PARAMETERS, and may set EQUIV_WALL,
+# the proof's budget in seconds.
+EQUIV_WALL     ?= 1200
+EQUIV_SETTINGS  = --clock clk_core --clock clk_reg --constant scan_en=0 --remove-port scan_out \
+                  --wall $(EQUIV_WALL) --threads $(THREADS)
 EQUIV_REFERENCE = $(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(EQUIV_PARAMETERS)) \
                   --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 EQUIV_JOB       = python3 tools/eqcheck_job.py --job $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
                   --hints $(SYNTH_DIR)/hints --findings $(EQUIV_DIR)/in/findings.txt $(addprefix --lib ,$(EQUIV_LIBS)) \
-                  --clock clk_core --clock clk_reg --constant scan_en=0 --remove-port scan_out --threads $(THREADS)
+                  $(EQUIV_SETTINGS)
 EQUIV_RUN       = $(EQUIV) --config job.yaml
 EQUIV_STAMP     = tools/eqcheck_job.py
+
+# A layout netlist against the synthesized netlist it was built from,
+# which takes the place of the reference. Callers set EQUIV_DIR,
+# EQUIV_GOLDEN, EQUIV_NETLIST and EQUIV_LIBS.
+EQUIV_NETLIST_JOB = python3 tools/eqcheck_job.py --job $(EQUIV_DIR) --top $(TOP) --golden $(EQUIV_GOLDEN) \
+                    --netlist $(EQUIV_NETLIST) $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_SETTINGS)
