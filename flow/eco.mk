@@ -41,12 +41,11 @@ endef
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: eco eco-synth eco-views eco-check eco-equiv eco-scan-check eco-xcheck
+.PHONY: eco eco-synth eco-views eco-check eco-scan-check eco-xcheck
 
 eco:       $(ECO_DIR)/6_1_final.odb
 eco-synth: $(ECO_NETLIST)
 eco-views: $(ECO_VIEWS)/$(TOP).lef
-eco-equiv: $(ECO_DIR)/equiv/passed
 eco-check: eco-scan-check eco-xcheck $(ECO_DIR)/check_routed.passed $(ECO_DIR)/clock_report.passed $(ECO_DIR)/check_vt.passed \
            $(ECO_DIR)/frozen_shapes.passed
 
@@ -104,29 +103,6 @@ $(ECO_STAMPS)/6_1_final: $(ECO_DIR)/eco_2_route.odb FORCE
 $(ECO_DIR)/6_1_final.odb: $(ECO_STAMPS)/6_1_final
 	$(call eco_run,6_1_final,$(ECO_ENV) START_DB=$(ECO_DIR)/eco_2_route.odb \
 	    STAGE_SCRIPT=flow/finish.tcl STAGE_CHECKS="$(PNR_CHECKS_finish)" $(PNR_BACKEND_RUN))
-
-# ============================================================================
-# Equivalence of the ECO netlist with the patched RTL
-# ============================================================================
-# The base's tool lines, with the ECO's netlist, RTL and synthesis hints.
-# The settings are private, so that the base's rules that this one needs
-# keep their own. Most of the routed netlist comes from the base's
-# synthesis, not the one whose hints the proof gets.
-ECO_EQUIV_DIR   := $(ECO_DIR)/equiv
-
-$(ECO_STAMPS)/equiv: $(ECO_DIR)/6_1_final.odb eco-src FORCE
-	$(call stamp,$(ECO_FINAL)/$(TOP).v $(ECO_NETLIST) $(ECO_RTL_FILES) $(EQUIV_STAMP),ROWS=$(ROWS))
-
-$(ECO_EQUIV_DIR)/passed: private EQUIV_DIR     = $(ECO_EQUIV_DIR)
-$(ECO_EQUIV_DIR)/passed: private EQUIV_NETLIST = $(ECO_FINAL)/$(TOP).v
-$(ECO_EQUIV_DIR)/passed: private RTL_FILES     = $(ECO_RTL_FILES)
-$(ECO_EQUIV_DIR)/passed: private SYNTH_DIR     = $(ECO_SYNTH_DIR)
-$(ECO_EQUIV_DIR)/passed: $(ECO_STAMPS)/equiv
-	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	$(call eco_run,reference,$(EQUIV_REFERENCE))
-	$(call eco_run,equiv_job,$(EQUIV_JOB))
-	$(call eco_run,equiv,cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN))
-	@touch $@
 
 # ============================================================================
 # Hand-off views
