@@ -157,14 +157,31 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Everything from a clean checkout to the GDS and the views, the project's
-# own checks of the layout and the netlists, then the whole sign-off.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# Both revisions from a clean checkout to the GDS and the hand-off, the
+# project's own checks of each layout and netlist, then the whole
+# sign-off of each. The two sign-off runs go side by side, each with its
+# log. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
+# SIGNOFF_ARGS=--release judges the release bars.
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml
 
-signoff: backend equiv check-routed port-paths
+.PHONY: signoff-base-checks signoff-eco-checks
+
+signoff-base-checks: backend equiv check-routed port-paths
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
-	signoff run signoff/lenc.toml $(SIGNOFF_ARGS)
+
+signoff-eco-checks: eco eco-check eco-equiv
+
+signoff: signoff-base-checks signoff-eco-checks handoff pin-order
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$(basename $$config .toml).log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(LOGS)/signoff_$$(basename $$config .toml).log; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Picture
@@ -176,4 +193,6 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include eco/eco.mk
+include flow/eco.mk
+include flow/eco_equiv.mk
 include flow/handoff.mk
