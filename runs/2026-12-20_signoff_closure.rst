@@ -87,7 +87,22 @@ placement's tree is less even than run 9's, and stay within the
 sign-off's 50 ps for registers on port paths and the project's own 50
 ps for a clock's registers.
 
-4. Not checked
+4. Release bars
+===============
+
+Run 16 ran `signoff run signoff/lenc.toml --release` in the clone of run
+15, on its layout, with the locked limits beside it. It took 66
+minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS lenc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of runs/signoff.csv came out within 2% of run 15's (the
+record check, 17 items), and the lock check passed. The ECO revision
+was not part of this run.
+
+5. Not checked
 ==============
 
 Setup and hold figures of paths through an SRAM rest on the kit's

@@ -37,6 +37,7 @@ the kit's typical-only macro views and is an estimate.
    13  2026-12-20 521e81d views          n/a    n/a   n/a          n/a      0     n/a       52%
    14  2026-12-20 148326d views          +27.9  0     19.1 / 9.7   19       0     35,088    52%
    15  2026-12-20 c44a122 sign-off       +33.3  0     21.1 / 10.3  19       0     35,088    52%
+   16  2026-12-20 c44a122 release bars   +33.3  0     21.1 / 10.3  19       0     35,088    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -129,3 +130,6 @@ commit given, from synthesis on.
   sign-off gave SIGNOFF PASS (27 passed, lock not applicable in a clone
   without the locked limits beside it, and passed on its own there).
   Its slack is the sign-off's. See 2026-12-20_signoff_closure.rst.
+- Run 16 ran `signoff run --release` on the layout of run 15 in the same
+  clone and gave SIGNOFF PASS (29 passed, every recorded figure within
+  2%). See 2026-12-20_signoff_closure.rst, section 4.
