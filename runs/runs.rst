@@ -38,6 +38,8 @@ the kit's typical-only macro views and is an estimate.
    14  2026-12-20 148326d views          +27.9  0     19.1 / 9.7   19       0     35,088    52%
    15  2026-12-20 c44a122 sign-off       +33.3  0     21.1 / 10.3  19       0     35,088    52%
    16  2026-12-20 c44a122 release bars   +33.3  0     21.1 / 10.3  19       0     35,088    52%
+   17  2026-12-20 1874e9e ECO views      +17.4  0     19.1 / 9.5   n/a      0     n/a       52%
+   18  2026-12-20 1874e9e ECO sign-off   +32.7  0     21.1 / 10.5  n/a      0     n/a       52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -133,3 +135,9 @@ commit given, from synthesis on.
 - Run 16 ran `signoff run --release` on the layout of run 15 in the same
   clone and gave SIGNOFF PASS (29 passed, every recorded figure within
   2%). See 2026-12-20_signoff_closure.rst, section 4.
+- Run 17 made the ECO revision on the routed base of run 14 with `make
+  eco eco-check eco-equiv eco-views` (215 cells added, none moved). Its
+  slack is the ECO route stage's. The own clock report failed by 1 ps
+  of skew, every other own check passed. Run 18 was the whole sign-off
+  of signoff/lenc_eco.toml on it: 29 checks passed and record failed for
+  want of recorded figures. See 2026-12-20_eco.rst.
