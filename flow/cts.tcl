@@ -403,6 +403,122 @@ puts [format "cts: %d branches moved, clk_core registers at %.1f to %.1f ps at S
           [llength $moved] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 
 # ============================================================================
+# Early clock gates
+# ============================================================================
+# A clock gate with a few registers is too small a branch for the step
+# above. In the layout of run 14 the earliest registers of clk_core sat
+# under gates whose clock input came from a net 10 ps earlier than that
+# of their neighbours, up to 30 ps before the clock's mean. The ECO
+# revision (doc/spec.rst, section 12) puts a register straight on the
+# output of each bank slice's arbiter gate, ahead of the gates below it,
+# and that register may not be early either: for those gates the output
+# counts as one of their registers. A gate whose earliest group lies more
+# than half the skew limit before the mean gets buffers of the tree's
+# kind ahead of its clock input, as many as bring that group nearest
+# gate_settle before the mean without taking the gate's registers more
+# than gate_settle after it. Feeding such a gate from another tree net
+# was tried first and slowed the nets it joined (run 19).
+set gate_early        25
+set gate_settle       12
+set eco_leaf_gates    {*.u_arbiter.u_gate_arbiter.u_icg}
+
+# Register clock pins under a clock gate, through the gates below it
+proc gate_registers {inst} {
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+                lappend found {*}[gate_registers $load]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$load getMaster] isBlock]} {
+                lappend found [string map {\\ ""} [iterm_name $iterm]]
+            }
+        }
+    }
+    return $found
+}
+
+# Gates whose clock input is on the tree itself, not behind another gate
+set tree_driver [dict create]
+foreach entry [tree_nets clk_core] {
+    dict set tree_driver [lindex $entry 0] 1
+}
+set top_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm CLK]
+    if {[$input getNet] ne "NULL" && [dict exists $tree_driver [$input getNet]]} {
+        lappend top_gates $inst
+    }
+}
+
+set arrival_at [dict create]
+foreach pin [register_clock_pins clk_core] {
+    set time [arrival_of $pin SS]
+    if {$time ne ""} {
+        dict set arrival_at [get_full_name $pin] $time
+    }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}[dict values $arrival_at]] / [dict size $arrival_at]}]
+
+# Gates to delay, with the buffers each takes, before any is changed
+set delayed {}
+foreach inst $top_gates {
+    set name  [$inst getName]
+    set plain [string map {\\ ""} $name]
+    set times {}
+    foreach pin [gate_registers $inst] {
+        if {[dict exists $arrival_at $pin]} {
+            lappend times [dict get $arrival_at $pin]
+        }
+    }
+    if {![llength $times]} continue
+    set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set first $mean
+    foreach pattern $eco_leaf_gates {
+        if {[string match $pattern $plain]} {
+            set first [expr {min($mean, [arrival_of [get_pins "$name/GCLK"] SS])}]
+        }
+    }
+    set lead [expr {$clock_mean - $first}]
+    if {$lead <= $gate_early} continue
+    set shift [expr {min($lead - $gate_settle, $clock_mean + $gate_settle - $mean)}]
+    set count [expr {int(floor($shift / $chain_step + 0.5))}]
+    if {$count < 1} continue
+    lappend delayed [list $inst $plain $count $lead $mean [llength $times]]
+}
+
+foreach entry $delayed {
+    lassign $entry inst plain count lead mean registers
+    set name   [$inst getName]
+    set before [arrival_of [get_pins "$name/CLK"] SS]
+    set box    [$inst getBBox]
+    set x      [expr {double([$box xMin]) / $dbu}]
+    set y      [expr {double([$box yMin]) / $dbu}]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins "$name/CLK"] \
+            -location [list [expr {$x - 1.0 - $step}] $y] \
+            -buffer_name gate_delay -net_name gate_delayed
+    }
+    estimate_parasitics -placement
+    puts [format "cts: gate %-60s %3d registers at %+6.1f, first %+6.1f ps off, %d buffers, clock input %6.1f to %6.1f ps" \
+              $plain $registers [expr {$mean - $clock_mean}] [expr {-$lead}] $count \
+              $before [arrival_of [get_pins "$name/CLK"] SS]]
+}
+estimate_parasitics -placement
+set after {}
+foreach pin [register_clock_pins clk_core] {
+    set time [arrival_of $pin SS]
+    if {$time ne ""} {
+        lappend after $time
+    }
+}
+puts [format "cts: %d of %d clock gates delayed, clk_core registers at %.1f to %.1f ps at SS" \
+          [llength $delayed] [llength $top_gates] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 # Port budgets follow the tree, so the constraints are read again before
