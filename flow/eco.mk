@@ -47,7 +47,7 @@ eco:       $(ECO_DIR)/6_1_final.odb
 eco-synth: $(ECO_NETLIST)
 eco-views: $(ECO_VIEWS)/$(TOP).lef
 eco-check: eco-scan-check eco-xcheck $(ECO_DIR)/check_routed.passed $(ECO_DIR)/clock_report.passed $(ECO_DIR)/check_vt.passed \
-           $(ECO_DIR)/frozen_shapes.passed
+           $(ECO_DIR)/frozen_shapes.passed $(ECO_DIR)/port_paths.passed
 
 # ============================================================================
 # Synthesis of the patched RTL
@@ -155,6 +155,16 @@ $(ECO_STAMPS)/clock_report: $(ECO_VIEWS)/$(TOP).lef FORCE
 $(ECO_DIR)/clock_report.passed: $(ECO_STAMPS)/clock_report
 	$(call eco_run,clock_report,$(ECO_ENV) START_DB=$(ECO_DIR)/6_1_final.odb SPEF=$(ECO_VIEWS)/$(TOP).spef \
 	    STAGE_SCRIPT=scripts/clock_report.tcl STAGE_CHECKS= $(PNR_BACKEND_RUN))
+	@touch $@
+
+# Input-to-output paths of the extracted ECO layout in functional mode
+$(ECO_STAMPS)/port_paths: $(ECO_VIEWS)/$(TOP).lef FORCE
+	$(call stamp,$(ECO_DIR)/6_1_final.def $(ECO_VIEWS)/$(TOP).spef scripts/port_paths.tcl $(BACKEND_FILES))
+
+$(ECO_DIR)/port_paths.passed: $(ECO_STAMPS)/port_paths
+	$(call eco_run,port_paths,$(ECO_ENV) CORNERS=SS START_DB=$(ECO_DIR)/6_1_final.odb SPEF=$(ECO_VIEWS)/$(TOP).spef \
+	    STAGE_SCRIPT=scripts/port_paths.tcl STAGE_CHECKS= $(PNR_BACKEND_RUN))
+	@grep '^port_paths:' $(ECO_LOGS)/port_paths.log
 	@touch $@
 
 # SLVT share of the ECO netlist
