@@ -40,6 +40,9 @@ the kit's typical-only macro views and is an estimate.
    16  2026-12-20 c44a122 release bars   +33.3  0     21.1 / 10.3  19       0     35,088    52%
    17  2026-12-20 1874e9e ECO views      +17.4  0     19.1 / 9.5   n/a      0     n/a       52%
    18  2026-12-20 1874e9e ECO sign-off   +32.7  0     21.1 / 10.5  n/a      0     n/a       52%
+   19  2026-12-20 cf57088 clock tree     n/a    n/a   n/a          n/a      n/a   n/a       n/a
+   20  2026-12-20 e8659f5 views          +21.3  0     27.5 / 4.3   1        0     35,064    52%
+   21  2026-12-20 e8659f5 ECO views      +20.4  0     27.1 / 4.0   n/a      0     n/a       52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -141,3 +144,25 @@ commit given, from synthesis on.
   of skew, every other own check passed. Run 18 was the whole sign-off
   of signoff/lenc_eco.toml on it: 29 checks passed and record failed for
   want of recorded figures. See 2026-12-20_eco.rst.
+- Run 19 tried to move the clock gates whose registers arrive early in
+  the tree stage alone, at commit cf57088 with a change
+  to flow/cts.tcl that was not committed: each of the 58 gates whose
+  earliest registers lay over 20 ps before clk_core's mean was fed from
+  another tree net, as the late-branch step does for buffers. The nets
+  that took them slowed, and clk_core's registers spread from 308.4 to
+  380.9 ps at SS against 308.4 to 357.4 before. The change was dropped
+  at the tree stage.
+- Run 20 put one buffer of the tree's kind ahead of the clock input of
+  each clock gate whose earliest registers lie over 25 ps (half the own
+  skew limit) before the mean, counting the output of each arbiter gate
+  that the ECO revision loads (31 gates, 308.4 to 357.4 ps becoming
+  313.0 to 357.4 ps at the tree stage), and ran `make THREADS=8 backend
+  signoff-base-checks` in the working copy from the placed database on
+  (the build of run 14 up to placement). The own clock report
+  passed with skew 41.3 ps (277.7 to 318.9 ps at SS), port registers
+  20.8 ps off the mean and the crossing 6.5 ps; every other own check
+  passed.
+- Run 21 made the ECO revision on run 20 with `make THREADS=8 eco
+  eco-check eco-equiv`: 212 cells added, none moved and 43 removed
+  (`signoff run --only frozen`), every own check passing, the clock
+  report with skew 41.3 ps, and both equivalence proofs passing.
