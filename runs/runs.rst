@@ -158,7 +158,7 @@ commit given, from synthesis on.
   that the ECO revision loads (31 gates, 308.4 to 357.4 ps becoming
   313.0 to 357.4 ps at the tree stage), and ran `make THREADS=8 backend
   signoff-base-checks` in the working copy from the placed database on
-  (the build of run 14 up to placement). The own clock report
+  (found up to date by the stamps of the committed flow). The own clock report
   passed with skew 41.3 ps (277.7 to 318.9 ps at SS), port registers
   20.8 ps off the mean and the crossing 6.5 ps; every other own check
   passed.
