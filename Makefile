@@ -159,8 +159,9 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # ============================================================================
 # Both revisions from a clean checkout to the GDS and the hand-off, the
 # project's own checks of each layout and netlist, then the whole
-# sign-off of each. The two sign-off runs go side by side, each with its
-# log. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
+# sign-off of each, one after the other, each with its log. Side by side
+# the two runs took more than the machine's 47 GB and one was stopped
+# (run 22). SIGNOFF_ARGS=--record renews runs/signoff.csv, and
 # SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_ARGS    ?=
 SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml
@@ -175,10 +176,8 @@ signoff-eco-checks: eco eco-check eco-equiv
 signoff: signoff-base-checks signoff-eco-checks handoff pin-order
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run $$config $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$(basename $$config .toml).log 2>&1 & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "signoff run $$config $(SIGNOFF_ARGS)"; \
+	    signoff run $$config $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$(basename $$config .toml).log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(LOGS)/signoff_$$(basename $$config .toml).log; \
 	done; \
 	exit $$status
