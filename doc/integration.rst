@@ -239,20 +239,25 @@ make handoff checks the three models against each other. Every
 clock-to-output and clock insertion arc and the minimum period must be
 longer at SS than at TT and longer at TT than at FF, and each model must
 carry its own corner's name and supply. The figures below come from
-make handoff on the routed base layout of commit b64a32d, where 2,374
-arcs and periods were compared and all were in order. Delays are read
-at the smallest input transition and load of each table.
+make handoff in run 22 (`make signoff` in a clean clone at commit
+78ab9b6), where 2,374 arcs and periods of each revision were compared
+and all were in order. Delays are read at the smallest input transition
+and load of each table.
 
-.. table:: Timing model figures of the base revision (make handoff, commit b64a32d)
+.. table:: Timing model figures (make handoff, run 22)
 
-   ======================================= ========= ========= =========
-   figure                                  SS (ps)   TT (ps)   FF (ps)
-   ======================================= ========= ========= =========
-   clk_core to stream0_data[0], late rise  480.87    347.11    273.42
-   clk_core insertion, rise, min to max    206 - 322 159 - 245 133 - 204
-   clk_reg insertion, rise, min to max     280 - 292 211 - 220 173 - 180
-   clk_core minimum period                 961.82    675.41    521.57
-   ======================================= ========= ========= =========
+   ======================================= ========= ========= ========= ========= ========= =========
+   figure                                  base SS   base TT   base FF   ECO SS    ECO TT    ECO FF
+   ======================================= ========= ========= ========= ========= ========= =========
+   clk_core to stream0_data[0], late rise  438.52    315.40    247.36    438.65    315.50    247.44
+   clk_core insertion, rise, min to max    200 - 310 156 - 233 131 - 193 200 - 310 156 - 233 131 - 193
+   clk_reg insertion, rise, min to max     264 - 276 200 - 208 164 - 170 264 - 276 199 - 208 163 - 170
+   clk_core minimum period                 978.66    698.55    546.85    979.64    698.55    546.85
+   ======================================= ========= ========= ========= ========= ========= =========
+
+All figures are in ps. The FF model's clock-to-output is the fast
+corner's (247 ps against 439 ps at SS), since each model is written in
+a session with its own corner alone.
 
 9. Static IR drop
 =================
@@ -266,27 +271,29 @@ The sign-off check feeds each rail at the block's M9 supply pins as
 ideal sources, since signoff/lenc.toml gives no [power] sources. These
 are the 15 straps of each net of section 2, which flow/pdn.tcl makes the
 block pins (define_pdn_grid -pins M9). The power is that of the
-sign-off workload on the routed netlist at TT, 127.7 mW, with 3 mW for
+sign-off workload on the routed netlist at TT, 128.0 mW, with 3 mW for
 each tone bank and 1 mW for each codeword-buffer macro. The results are
-listed below. They come from the ir check of the whole sign-off of run
-15 (`make signoff` at commit c44a122), and the worst standard cells from
-the voltage files that the check wrote.
+listed below. They come from the ir check of the base's sign-off in run
+23 (on the layout that `make signoff` built at commit 78ab9b6 in run
+22), and the worst standard cells from the voltage files that the check
+wrote, filler cells left out. The ECO revision's sign-off (run 22) gave
+the same worst drops on both rails.
 
-.. table:: Static IR drop of the base revision (sign-off run 15)
+.. table:: Static IR drop of the base revision (sign-off run 23)
 
-   ====== ============== ================================ ==============================
+   ====== ============== ================================ ===================================
    rail   worst drop     worst instance                   worst standard cell
-   ====== ============== ================================ ==============================
+   ====== ============== ================================ ===================================
    VDD    19.9 mV, 2.84% u_cwbuf.u_sram.u_macro_low       7.7 mV, clkbuf_6_0__f_clk_core
-   VSS    17.5 mV, 2.51% u_cwbuf.u_sram.u_macro_low       8.0 mV, a cell at (78.2, 98.3) um
-   ====== ============== ================================ ==============================
+   VSS    17.5 mV, 2.51% u_cwbuf.u_sram.u_macro_low       8.1 mV, a tap cell at (77.1, 98.3) um
+   ====== ============== ================================ ===================================
 
 The drop is largest at the supply pins of the two codeword-buffer
 macros, u_macro_low at (77.4, 113.3) um and, next, u_macro_high beside
 it. The worst standard cells stand in the rows around the pair, at
-(78.6, 128.8) um on VDD and just south of it on VSS, and 257 of 83,234
-cell supply pins drop more than 6 mV on VDD. The block keeps 0.16% of
-the 3% on VDD.
+(78.6, 128.8) um on VDD and just south of it on VSS, and 269 of 85,422
+supply pins of standard and tap cells drop more than 6 mV on VDD. The
+block keeps 0.16% of the 3% on VDD.
 
 10. Test
 ========
