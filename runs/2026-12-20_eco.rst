@@ -11,8 +11,9 @@ Run 17 ran `make THREADS=8 eco eco-check eco-equiv eco-views` at commit
 1874e9e on the routed base of run 14, which equals the layout of
 sign-off runs 15 and 16. Run 18 ran `signoff run
 signoff/lenc_eco.toml` on its result. Neither is the release run: the
-ECO revision is not signed off, because one of the project's own
-checks misses by 1 ps (section 4).
+ECO revision was not signed off from them, because one of the
+project's own checks missed by 1 ps (section 4), which a change of the
+base's clock tree mended (runs 20 to 23).
 
 1. The change
 =============
@@ -136,6 +137,15 @@ ECO. The fix lies in the base's tree: the clock gates of the arbiter
 leaves are to be held near each other's arrival, so that the ECO's
 flops land inside the base's spread, and both revisions are then
 signed off again in one run.
+
+The fix went into flow/cts.tcl (run 20, runs/runs.rst): a clock gate
+whose earliest registers lie over 25 ps, half the own skew limit,
+before clk_core's mean gets one buffer of the tree's kind ahead of its
+clock input, and each arbiter gate's output counts as one of its
+registers. The arbiter gate of stream 0, slice 0 and 30 small gates got
+a buffer. On that base, the ECO of run 21 had a clk_core skew of
+41.3 ps at SS in the own report (277.7 to 319.0 ps), and both revisions
+were signed off in runs 22 and 23 (2026-12-20_release.rst).
 
 5. Trials before run 17
 =======================

@@ -42,7 +42,10 @@ the kit's typical-only macro views and is an estimate.
    18  2026-12-20 1874e9e ECO sign-off   +32.7  0     21.1 / 10.5  n/a      0     n/a       52%
    19  2026-12-20 cf57088 clock tree     n/a    n/a   n/a          n/a      n/a   n/a       n/a
    20  2026-12-20 e8659f5 views          +21.3  0     27.5 / 4.3   1        0     35,064    52%
-   21  2026-12-20 e8659f5 ECO views      +20.4  0     27.1 / 4.0   n/a      0     n/a       52%
+   21  2026-12-20 e8659f5 ECO views      +20.4  0     27.1 / 4.0   n/a      0     35,082    52%
+   22  2026-12-20 78ab9b6 ECO sign-off   +28.2  0     31.8 / 12.5  n/a      0     35,082    52%
+   23  2026-12-20 78ab9b6 sign-off       +28.2  0     30.9 / 4.1   1        0     35,064    52%
+   24  2026-12-20 1b6ebf5 release bars   +28.2  0     30.9 / 4.1   1        0     35,064    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -166,3 +169,15 @@ commit given, from synthesis on.
   eco-check eco-equiv`: 212 cells added, none moved and 43 removed
   (`signoff run --only frozen`), every own check passing, the clock
   report with skew 41.3 ps, and both equivalence proofs passing.
+- Run 22 ran `make signoff SIGNOFF_ARGS=--record` in a clean clone at
+  commit 78ab9b6. The builds and own checks of both revisions passed;
+  of the two sign-off runs side by side, the base's was stopped by the
+  out-of-memory killer, and the ECO's gave SIGNOFF PASS (29 passed) and
+  recorded its figures. Run 23 was the base's sign-off with --record
+  alone in the same clone: SIGNOFF PASS (28 passed). See
+  2026-12-20_release.rst.
+- Run 24 ran `make signoff SIGNOFF_ARGS=--release` in a clean clone at
+  commit 1b6ebf5, the release commit, in 124 minutes: SIGNOFF PASS for
+  lenc (29 passed) and lenc_eco (30 passed) with the release bars. Its
+  row gives the base; the ECO's figures equal run 22's. See
+  2026-12-20_release.rst.
