@@ -42,6 +42,7 @@ PNR_CHECKS_taps         := clocked timed
 PNR_CHECKS_pdn          := clocked timed power_grid
 PNR_CHECKS_scan_swap    := clocked power_grid
 PNR_CHECKS_global_place := clocked
+PNR_CHECKS_spares       := clocked
 PNR_CHECKS_scan_stitch  := clocked timed
 PNR_CHECKS_place        := clocked timed placement power_grid
 
