@@ -42,8 +42,8 @@ EQUIV_NETLIST  = $(PLACED).v
 EQUIV_LIBS     = $(SS_LIBS)
 EQUIV_PARAMETERS = ROWS=$(ROWS)
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
-PLACED        := $(BUILD)/3_3_place
-FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FUNC) tools/pnr_stage.tcl
+PLACED        := $(BUILD)/3_4_place
+FLOW_COMMON   := flow/settings.tcl flow/setup.tcl flow/spare_list.tcl $(SDC_FUNC) tools/pnr_stage.tcl
 
 # ============================================================================
 # Targets
@@ -113,8 +113,9 @@ $(eval $(call pnr,2_4_taps,taps,2_3_pins))
 $(eval $(call pnr,2_5_pdn,pdn,2_4_taps))
 $(eval $(call pnr,2_6_scan,scan_swap,2_5_pdn))
 $(eval $(call pnr,3_1_global,global_place,2_6_scan))
-$(eval $(call pnr,3_2_stitch,scan_stitch,3_1_global))
-$(eval $(call pnr,3_3_place,place,3_2_stitch))
+$(eval $(call pnr,3_2_spares,spares,3_1_global))
+$(eval $(call pnr,3_3_stitch,scan_stitch,3_2_spares))
+$(eval $(call pnr,3_4_place,place,3_3_stitch))
 
 # ============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -168,7 +169,7 @@ SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml
 
 .PHONY: signoff-base-checks signoff-eco-checks
 
-signoff-base-checks: backend equiv check-routed port-paths
+signoff-base-checks: backend equiv check-routed port-paths check-spares
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 
 signoff-eco-checks: eco eco-check eco-equiv

@@ -139,7 +139,10 @@ proc buffer_bare_ports {} {
 # ============================================================================
 # Saving a stage
 # ============================================================================
+source [file dirname [info script]]/spare_list.tcl
+
 proc save_stage {name} {
+    check_spare_flops $name
     write_db  $::build/$name.odb
     write_def $::build/$name.def
 }

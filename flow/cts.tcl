@@ -58,6 +58,25 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the ports"
 
 # ============================================================================
+# Spare flops off the tree
+# ============================================================================
+# Spare flops stand in clusters all over the core. As sinks of the tree
+# builder they reshaped the whole tree and made it later and wider, so
+# they are taken off here and put on the nearest ungated leaf after it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || ![dict exists $port_nets $net]} {
+        error "cts: spare flop [$inst getName] is not clocked from a clock port"
+    }
+    lappend spare_flops [list $inst [dict get $port_nets $net]]
+    $clock disconnect
+}
+puts "cts: [llength $spare_flops] spare flops taken off the ports"
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 clock_tree_synthesis \
@@ -422,6 +441,13 @@ set gate_early        25
 set gate_settle       12
 set eco_leaf_gates    {*.u_arbiter.u_gate_arbiter.u_icg}
 
+# An arbiter gate's own registers sit behind the gates below it, some
+# 30 ps after its output, where the ECO's flop sits. Its registers may
+# then go as far after the mean as the latest registers of the tree
+# already lie, so that the flop is not left early (run 28: 30.6 ps
+# before the mean, 54.7 ps of skew).
+set eco_gate_late     22
+
 # Register clock pins under a clock gate, through the gates below it
 proc gate_registers {inst} {
     set found {}
@@ -477,14 +503,16 @@ foreach inst $top_gates {
     if {![llength $times]} continue
     set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set first $mean
+    set late  $gate_settle
     foreach pattern $eco_leaf_gates {
         if {[string match $pattern $plain]} {
             set first [expr {min($mean, [arrival_of [get_pins "$name/GCLK"] SS])}]
+            set late  $eco_gate_late
         }
     }
     set lead [expr {$clock_mean - $first}]
     if {$lead <= $gate_early} continue
-    set shift [expr {min($lead - $gate_settle, $clock_mean + $gate_settle - $mean)}]
+    set shift [expr {min($lead - $gate_settle, $clock_mean + $late - $mean)}]
     set count [expr {int(floor($shift / $chain_step + 0.5))}]
     if {$count < 1} continue
     lappend delayed [list $inst $plain $count $lead $mean [llength $times]]
@@ -517,6 +545,46 @@ foreach pin [register_clock_pins clk_core] {
 }
 puts [format "cts: %d of %d clock gates delayed, clk_core registers at %.1f to %.1f ps at SS" \
           [llength $delayed] [llength $top_gates] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+# ============================================================================
+# Spare flops on ungated leaves
+# ============================================================================
+# A leaf is a net of the tree that clocks registers directly. Each spare
+# flop joins the leaf of its own clock whose buffer stands nearest.
+foreach port $clock_ports {
+    set leaves($port) {}
+    foreach entry [tree_nets $port] {
+        lassign $entry net output
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves($port) $entry
+                break
+            }
+        }
+    }
+}
+foreach entry $spare_flops {
+    lassign $entry inst port
+    lassign [iterm_location [$inst findITerm CLK]] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves($port) {
+        lassign $leaf net output
+        lassign [iterm_location $output] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $port for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    puts [format "cts: %-24s on %-28s %5.1f um from its buffer" [$inst getName] [$best getName] \
+              [expr {double($best_distance) / $dbu}]]
+}
+estimate_parasitics -placement
 
 # ============================================================================
 # Timing repair

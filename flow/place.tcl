@@ -22,6 +22,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+write_spare_flops
 
 # New buffers join the supply nets like every other cell.
 global_connect
@@ -38,23 +39,23 @@ foreach inst [$block getInsts] {
 # Constraints
 # ============================================================================
 check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
-    > $build/3_3_check_setup.rpt
-set report [open $build/3_3_check_setup.rpt]
+    > $build/3_4_check_setup.rpt
+set report [open $build/3_4_check_setup.rpt]
 set findings [string trim [read $report]]
 close $report
 if {$findings ne ""} {
-    error "place: the constraints leave paths open, see $build/3_3_check_setup.rpt"
+    error "place: the constraints leave paths open, see $build/3_4_check_setup.rpt"
 }
 
 # ============================================================================
 # Reports
 # ============================================================================
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/3_3_setup.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/3_4_setup.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_3_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_4_electrical.rpt
 report_design_area
 
-write_verilog -remove_cells [list $tap_master] $build/3_3_place.v
-save_stage 3_3_place
+write_verilog -remove_cells [list $tap_master] $build/3_4_place.v
+save_stage 3_4_place

@@ -137,4 +137,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-save_stage 3_2_stitch
+save_stage 3_3_stitch

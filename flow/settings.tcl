@@ -109,6 +109,18 @@ set place_density         0.62
 set port_buffer           BUFx2_ASAP7_75t_L
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Half the diagonal of a 35 um grid square is 24.7 um, so every point of
+# the standard-cell area lies within about 25 um of a cluster. Grid points
+# that land closer than the merge distance after moving off a macro are
+# one cluster. Bus clusters stand about every 50 um along the middle band.
+set spare_pitch           35.0
+set spare_reach           25.0
+set spare_merge           12.0
+set bus_spacing           50.0
+
+# ============================================================================
 # Scan
 # ============================================================================
 # Synchronizer flops are not scanned. Chains 0 to 14 run on clk_core, chain

@@ -69,6 +69,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 # ============================================================================
 # Saving a stage
 # ============================================================================
+source [file dirname [info script]]/spare_list.tcl
+
 proc save_stage {name} {
     write_db  $::build/$name.odb
     write_def $::build/$name.def

@@ -1,12 +1,12 @@
 # ============================================================================
-# checks.mk : scan shift and unknown-output simulations
+# checks.mk : scan, unknown-output and spare-cell checks
 # ============================================================================
 # Included at the end of the Makefile, whose stamps, logs and variables
 # these rules share. SCAN_NETLIST and XCHECK_NETLIST may name another
 # netlist with the same chains, such as the routed one.
 
 SCAN_NETLIST   ?= $(PLACED).v
-SCAN_STITCH    ?= $(LOGS)/3_2_stitch.log
+SCAN_STITCH    ?= $(LOGS)/3_3_stitch.log
 XCHECK_NETLIST ?= $(PLACED).v
 XCHECK_CASE    ?= tests/cases/small
 CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
@@ -21,12 +21,14 @@ netlist_source  = $(if $(filter $(PLACED).v,$(1)),$(PLACED).odb)
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: scan-check xcheck xcheck-rtl xcheck-netlist
+.PHONY: scan-check xcheck xcheck-rtl xcheck-netlist check-spares metal-changes
 
 scan-check:     $(BUILD)/scan_check.passed
 xcheck:         xcheck-rtl xcheck-netlist
 xcheck-rtl:     $(BUILD)/xcheck_rtl.passed
 xcheck-netlist: $(BUILD)/xcheck_netlist.passed
+check-spares:   $(BUILD)/check_spares.passed
+metal-changes:  $(BUILD)/metal_changes.passed
 
 # ============================================================================
 # Scan shift
@@ -63,4 +65,39 @@ $(BUILD)/xcheck_netlist.passed: $(STAMPS)/xcheck_netlist
 	$(call run,xcheck_netlist,python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --case $(XCHECK_CASE) \
 	    $(SIM_SETTINGS) --work $(CHECKS_DIR)/xcheck_netlist)
 	@cat $(LOGS)/xcheck_netlist.log
+	@touch $@
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The routed base by default. SPARES_DEF may name the ECO or metal-only
+# layout, with SPARES_USED=1 to list the spares that a change connected
+# and SPARES_START naming the layout whose spare places must hold.
+SPARES_DEF     ?= $(BUILD)/final/$(TOP).def
+SPARES_USED    ?= 0
+SPARES_START   ?=
+
+$(STAMPS)/check_spares: $(if $(filter $(BUILD)/final/$(TOP).def,$(SPARES_DEF)),$(BUILD)/6_1_final.odb) FORCE
+	$(call stamp,$(SPARES_DEF) $(SPARES_START) flow/settings.tcl scripts/check_spares.tcl,USED=$(SPARES_USED))
+
+$(BUILD)/check_spares.passed: $(STAMPS)/check_spares
+	$(call run,check_spares,DEF=$(SPARES_DEF) USED_SPARES=$(SPARES_USED) START_DEF=$(SPARES_START) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl)
+	@grep -E '^(PASS|FAIL|INFO) |^check_spares:' $(LOGS)/check_spares.log
+	@touch $@
+
+# ============================================================================
+# Metal-only change list
+# ============================================================================
+# Both routed DEFs come from their own rules, in flow/eco.mk and
+# flow/metal.mk, which are read after this file.
+METAL_BEFORE   ?= $(ECO_FINAL)/$(TOP).def
+METAL_AFTER    ?= $(METAL_FINAL)/$(TOP).def
+
+$(STAMPS)/metal_changes: FORCE
+	$(call stamp,$(METAL_BEFORE) $(METAL_AFTER) scripts/metal_changes.py)
+
+$(BUILD)/metal_changes.passed: $(STAMPS)/metal_changes
+	$(call run,metal_changes,python3 scripts/metal_changes.py --before $(METAL_BEFORE) --after $(METAL_AFTER))
+	@grep -E '^(PASS|FAIL|INFO) |^metal_changes:' $(LOGS)/metal_changes.log
 	@touch $@

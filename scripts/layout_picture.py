@@ -35,11 +35,15 @@ OUTLINE       = "#000000"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 BANK_NAME = re.compile(r"g_stream\[(\d)\]\.u_lane\.g_slice\[(\d)\]")
+SPARE_NAME = re.compile(r"^spare_(.+)_(inv|nand2|nor2|and2|or2|aoi21|oai21|ao21|oa21|aoi22|xor2|tie|flop|"
+                        r"oa21_drive|ao21_drive|aoi21_drive)$")
+SPARE_COLOUR  = "#000000"
+SPARE_MARK    = 4.0
 BUFFER_NAME = re.compile(r"u_cwbuf\..*u_macro_(low|high)$")
 
 # Lengths in um
 TEXT_HEIGHT   = 5.0
-LEGEND_HEIGHT = 34.0
+LEGEND_ROW    = 9.0
 
 
 def lef_sizes(paths):
@@ -97,6 +101,7 @@ def main():
     macro_layer = layout.layer(21, 0)
     text_layer = layout.layer(22, 0)
     outline_layer = layout.layer(23, 0)
+    spare_layer = layout.layer(24, 0)
 
     def box(x0, y0, x1, y1):
         return db.DBox(x0, y0, x1, y1)
@@ -115,6 +120,7 @@ def main():
 
     missing = set()
     drawn = 0
+    clusters = {}
     for name, master, x, y, orient in components:
         if PHYSICAL.match(master):
             continue
@@ -125,6 +131,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         shape = box(x, y, x + width, y + height)
+        spare = SPARE_NAME.match(name)
+        if spare:
+            clusters.setdefault(spare.group(1), []).append(shape)
         bank = BANK_NAME.search(name)
         buffer = BUFFER_NAME.search(name)
         if master.startswith("fakeram") and bank:
@@ -143,6 +152,15 @@ def main():
     if missing:
         sys.exit(f"layout_picture: no LEF size for {' '.join(sorted(missing))}")
 
+    # Each spare-cell cluster is marked by a square frame around its cells.
+    for shapes in clusters.values():
+        centre_x = sum(shape.center().x for shape in shapes) / len(shapes)
+        centre_y = sum(shape.center().y for shape in shapes) / len(shapes)
+        corners = [(centre_x - SPARE_MARK, centre_y - SPARE_MARK), (centre_x + SPARE_MARK, centre_y - SPARE_MARK),
+                   (centre_x + SPARE_MARK, centre_y + SPARE_MARK), (centre_x - SPARE_MARK, centre_y + SPARE_MARK),
+                   (centre_x - SPARE_MARK, centre_y - SPARE_MARK)]
+        top.shapes(spare_layer).insert(db.DPath([db.DPoint(*corner) for corner in corners], 0.8))
+
     die_x0, die_y0, die_x1, die_y1 = die
     top.shapes(outline_layer).insert(db.DPath([db.DPoint(die_x0, die_y0), db.DPoint(die_x1, die_y0),
                                               db.DPoint(die_x1, die_y1), db.DPoint(die_x0, die_y1),
@@ -154,12 +172,14 @@ def main():
     entries = [(label, group_layers[index]) for index, (label, _, _) in enumerate(GROUPS)]
     entries += [("clock tree and other", other_layer), ("CW: codeword buffer", macro_layer),
                 ("S0 SB1: stream 0, subblock 1", macro_layer)]
+    if clusters:
+        entries.append((f"spare-cell cluster ({len(clusters)})", spare_layer))
     columns = 3
     column_width = (die_x1 - die_x0) / columns
     for index, (label, layer) in enumerate(entries):
         row, column = divmod(index, columns)
         x = die_x0 + column * column_width
-        y = die_y0 - 8.0 - row * 9.0
+        y = die_y0 - 8.0 - row * LEGEND_ROW
         top.shapes(layer).insert(box(x, y - 2.5, x + 5.0, y + 2.5))
         text(label, x + 7.0, y, 0.9 * TEXT_HEIGHT, anchor="left")
 
@@ -187,10 +207,12 @@ def main():
     style(other_layer, OTHER_COLOUR, OTHER_COLOUR)
     style(macro_layer, MACRO_COLOUR, OUTLINE, 1)
     style(outline_layer, OUTLINE, OUTLINE)
+    style(spare_layer, SPARE_COLOUR, SPARE_COLOUR)
     style(text_layer, TEXT_COLOUR, TEXT_COLOUR)
 
     margin = 3.0
-    area = db.DBox(die_x0 - margin, die_y0 - LEGEND_HEIGHT, die_x1 + margin, die_y1 + margin)
+    legend_height = 7.0 + LEGEND_ROW * ((len(entries) + columns - 1) // columns)
+    area = db.DBox(die_x0 - margin, die_y0 - legend_height, die_x1 + margin, die_y1 + margin)
     height = round(args.width * area.height() / area.width())
     view.save_image_with_options(args.out, args.width, height, 0, 2, 0, area, False)
     print(f"layout_picture: {drawn} instances drawn into {args.out} ({args.width} x {height})")

@@ -189,7 +189,7 @@ def best_match(value, unknown, patterns, cycles, limit):
 # ============================================================================
 def main():
     parser = argparse.ArgumentParser(description="shift a pattern through every scan chain of a netlist")
-    parser.add_argument("--netlist", type=pathlib.Path, default=pathlib.Path("build/flow/3_3_place.v"))
+    parser.add_argument("--netlist", type=pathlib.Path, default=pathlib.Path("build/flow/3_4_place.v"))
     parser.add_argument("--stitch-log", type=pathlib.Path, help="report of the stitch step with chain lengths")
     parser.add_argument("--simulator", required=True, help="four-state simulator command line")
     parser.add_argument("--cells", type=pathlib.Path, required=True, help="folder of the kit's cell models")
