@@ -42,11 +42,12 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	    STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(PNR_CHECKS_$(2))" $(BACKEND_RUN))
 endef
 
-$(eval $(call backend,4_1_cts,cts,3_3_place,,))
+$(eval $(call backend,4_1_cts,cts,3_4_place,,))
 $(eval $(call backend,5_1_grt,route,4_1_cts,ROUTE_STEP=global,))
 $(eval $(call backend,5_2_route,route,5_1_grt,ROUTE_STEP=detailed,))
 $(eval $(call backend,5_3_trim,clock_trim,5_2_route,,))
-$(eval $(call backend,6_1_final,finish,5_3_trim,,flow/merge_gds.py))
+$(eval $(call backend,5_4_hold,hold_fix,5_3_trim,,))
+$(eval $(call backend,6_1_final,finish,5_4_hold,,flow/merge_gds.py))
 
 # ============================================================================
 # Hand-off views
