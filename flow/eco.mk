@@ -23,7 +23,8 @@ ECO_STAGE_FILES := $(BACKEND_FILES) flow/eco_setup.tcl
 
 # Routing runs take eight threads, so that they repeat.
 ECO_THREADS     := 8
-ECO_ENV         = BUILD=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC=$(SDC_FUNC) ECO_RECORD=$(ECO_RECORD)
+ECO_ENV         = BUILD=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC=$(SDC_FUNC) ECO_RECORD=$(ECO_RECORD) \
+                  SPARE_LIST=$(abspath $(ECO_BASE))/spare_flops.txt
 
 # RTL files of the patched copy, which its design file names from the
 # project's root
@@ -41,13 +42,13 @@ endef
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: eco eco-synth eco-views eco-check eco-scan-check eco-xcheck
+.PHONY: eco eco-synth eco-views eco-check eco-scan-check eco-xcheck eco-spares
 
 eco:       $(ECO_DIR)/6_1_final.odb
 eco-synth: $(ECO_NETLIST)
 eco-views: $(ECO_VIEWS)/$(TOP).lef
-eco-check: eco-scan-check eco-xcheck $(ECO_DIR)/check_routed.passed $(ECO_DIR)/clock_report.passed $(ECO_DIR)/check_vt.passed \
-           $(ECO_DIR)/frozen_shapes.passed $(ECO_DIR)/port_paths.passed
+eco-check: eco-scan-check eco-xcheck eco-spares $(ECO_DIR)/check_routed.passed $(ECO_DIR)/clock_report.passed \
+           $(ECO_DIR)/check_vt.passed $(ECO_DIR)/frozen_shapes.passed $(ECO_DIR)/port_paths.passed
 
 # ============================================================================
 # Synthesis of the patched RTL
@@ -137,6 +138,11 @@ eco-scan-check: $(ECO_DIR)/6_1_final.odb
 
 eco-xcheck: $(ECO_DIR)/6_1_final.odb eco-src
 	@$(ECO_SIM_CHECKS) RTL_FILES="$(ECO_RTL_FILES)" xcheck
+
+# Every spare cell of the base unused and in its place
+eco-spares: $(ECO_DIR)/6_1_final.odb
+	@$(MAKE) --no-print-directory BUILD=$(ECO_DIR)/checks SPARES_DEF=$(ECO_FINAL)/$(TOP).def \
+	    SPARES_START=$(ECO_BASE)/final/$(TOP).def check-spares
 
 # Floorplan, scan and layer targets of the routed ECO layout
 $(ECO_STAMPS)/check_routed: $(ECO_DIR)/6_1_final.odb FORCE

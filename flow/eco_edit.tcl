@@ -57,6 +57,28 @@ if {![llength $new_cells]} {
 puts "eco: the patch adds [llength $new_cells] cells, removes $removed and touches [dict size $eco_nets] nets"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# The patch may take no spare cell away. A dont_touch cell whose pins the
+# patch moved to other nets is cleared of dont_touch, and no other.
+dict for {name record} $start_cells {
+    if {[string match spare_* $name] && [$block findInst $name] eq "NULL"} {
+        error "eco: the patch removed the spare cell $name"
+    }
+}
+set cleared 0
+dict for {name record} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isDoNotTouch]} continue
+    if {[pin_nets $inst] ne [lindex $record 3]} {
+        $inst setDoNotTouch 0
+        puts "eco: [$inst getName] reconnected, dont_touch cleared"
+        incr cleared
+    }
+}
+puts "eco: dont_touch cleared on $cleared reconnected cells"
+
+# ============================================================================
 # New flops as scan flops
 # ============================================================================
 # A flop of the patch that is not yet a scan flop becomes its scan twin

@@ -11,10 +11,13 @@ set rounds            4
 
 # The base repairs hold to 15 ps. The change aims at 5 ps, because every
 # delay cell counts against its limit of added instances. Setup repair
-# aims past zero, since it may only size the new cells and buffer the
-# touched nets, and what it leaves stays.
+# may only size the new cells and buffer the touched nets, and what it
+# leaves stays. It aims at 60 ps, because every path through a lane's
+# starved bit must keep 50 ps at SS for a later metal-only change, which
+# can neither size nor buffer.
 set hold_margin       5
-set setup_margin      20
+set setup_margin      60
+set starved_goal      50
 
 # Endpoints that the repair left short of hold get a delay cell, the
 # smallest whose delay at the fast corner covers the miss.
@@ -92,9 +95,15 @@ for {set round 1} {1} {incr round} {
     set setup [worst_slack setup]
     set hold  [worst_slack hold]
     set hold_misses [hold_misses]
+    if {$round == 1} {
+        mark_starved_cone
+    }
+    set starved [starved_slack [starved_gates] max]
     puts "eco: round $round, worst setup $setup ps, worst hold $hold ps, [llength $hold_misses] touched endpoints miss hold"
-    if {$setup >= 0 && $hold >= 0} break
-    if {$setup >= 0 && ![llength $hold_misses]} {
+    puts "eco: round $round, worst setup through the starved bits $starved ps"
+    set starved_met [expr {$starved >= $starved_goal}]
+    if {$setup >= 0 && $hold >= 0 && $starved_met} break
+    if {$setup >= 0 && $starved_met && ![llength $hold_misses]} {
         puts "eco: the hold misses lie outside the change"
         break
     }
@@ -110,7 +119,7 @@ for {set round 1} {1} {incr round} {
     if {$round == 1} {
         repair_design
         repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-            -skip_cell_moves -skip_placing_again -skip_last_gasp
+            -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_gate_cloning
     } else {
         foreach miss $hold_misses {
             lassign $miss iterm pin slack
@@ -124,8 +133,9 @@ for {set round 1} {1} {incr round} {
             puts [format "eco: round %d, %s misses hold by %.1f ps and gets %s" \
                       $round [get_full_name $pin] [expr {-$slack}] $cell]
         }
-        if {$setup < 0} {
-            repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+        if {$setup < 0 || !$starved_met} {
+            repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp \
+                -skip_gate_cloning
         }
     }
     release_base $held
@@ -144,6 +154,9 @@ if {[llength $moved]} {
     error "eco: cells outside the change moved, first [lindex $moved 0]"
 }
 puts "eco: [dict size $eco_cells] cells in the change, [dict size $eco_nets] nets touched"
+foreach {lane gate} [starved_gates] {
+    puts "eco: lane $lane starved bit from $gate"
+}
 check_supplies eco
 check_placement -verbose
 

@@ -7,12 +7,14 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/starved.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-set record_file $::env(ECO_RECORD)
+# The metal-only stage keeps no record.
+set record_file [expr {[info exists ::env(ECO_RECORD)] ? $::env(ECO_RECORD) : ""}]
 
 proc um {value} {
     expr {double($value) / $::dbu}
@@ -135,7 +137,7 @@ proc note_changes {} {
 proc moved_cells {} {
     set moved {}
     dict for {name record} $::start_cells {
-        if {[dict exists $::eco_cells $name]} continue
+        if {[dict exists $::eco_cells $name] || [dict exists $::cone_cells $name]} continue
         set inst [$::block findInst $name]
         if {$inst eq "NULL"} continue
         lassign $record origin orient master
@@ -155,7 +157,10 @@ proc moved_cells {} {
 proc legalize {} {
     set locked {}
     foreach inst [$::block getInsts] {
-        if {![dict exists $::eco_cells [$inst getName]] && [dict exists $::start_cells [$inst getName]] &&
+        set name [$inst getName]
+        if {[dict exists $::cone_cells $name] &&
+            [[$inst getMaster] getName] ne [lindex [dict get $::start_cells $name] 2]} continue
+        if {![dict exists $::eco_cells $name] && [dict exists $::start_cells $name] &&
             [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -177,7 +182,8 @@ proc legalize {} {
 proc hold_base {} {
     set held {}
     foreach inst [$::block getInsts] {
-        if {![dict exists $::eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        set name [$inst getName]
+        if {![dict exists $::eco_cells $name] && ![dict exists $::cone_cells $name] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -185,7 +191,7 @@ proc hold_base {} {
     set free 0
     foreach net [$::block getNets] {
         set name [$net getName]
-        if {[dict exists $::eco_nets $name] && ![dict exists $::held_nets $name]} {
+        if {([dict exists $::eco_nets $name] || [dict exists $::cone_nets $name]) && ![dict exists $::held_nets $name]} {
             incr free
         } elseif {![$net isSpecial] && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
@@ -200,6 +206,54 @@ proc release_base {held} {
     foreach object $held {
         $object setDoNotTouch 0
     }
+}
+
+# ============================================================================
+# Cone of the starved bits
+# ============================================================================
+# The level registers, the gates on their way to each lane's starved bit
+# and the logic that the bit reaches up to registers, clock gates and
+# macros. Repair may size these cells and buffer their nets as well,
+# because the metal-only change needs slack on every path through the bit
+# and the change's own cells alone could not give it.
+set cone_cells [dict create]
+set cone_nets  [dict create]
+
+proc mark_starved_cone {} {
+    set ::cone_cells [dict create]
+    set ::cone_nets  [dict create]
+    foreach {lane gate} [starved_gates] {
+        set insts {}
+        foreach iterm [[$::block findInst $gate] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                lappend insts [$driver getInst]
+                if {![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        foreach cell [get_fanout -from [get_pins [string map {\\ {}} $gate]/Y] -flat -only_cells] {
+            if {[get_full_name $cell] ne ""} {
+                lappend insts [$::block findInst [get_full_name $cell]]
+            }
+        }
+        foreach inst $insts {
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+            if {[string match SDFH* $master] && ![string match *u_read_ahead.level* [$inst getName]]} continue
+            dict set ::cone_cells [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set ::cone_nets [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    puts "eco: [dict size $::cone_cells] cells and [dict size $::cone_nets] nets on the paths through the starved bits"
 }
 
 # Data pins of flops and macros on the touched nets, by name
@@ -230,3 +284,4 @@ proc check_supplies {stage} {
         }
     }
 }
+
