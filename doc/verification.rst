@@ -682,9 +682,11 @@ through the hierarchy: the ports of lenc_bank_arbiter, the pins of
 lenc_sram_tone, the slice's tone return and hold request, and the
 lane's level register. It reads no signal that the ECO patch adds, so
 it also runs on the base RTL. ``make eco-monitor`` runs every run of the
-copy's design.json inside the wrapper in the four-state simulator. A
-run passes with the bench's pass line, no failure line and a clean exit
-within 900 seconds.
+copy's design.json inside the wrapper in the four-state simulator, and
+``make metal-monitor`` does the same on the copy of section 12. A run
+passes with the bench's pass line, no failure line and a clean exit
+within 900 seconds. The starved threshold is the wrapper's parameter
+STARVED_BELOW, 8 tones unless a patch sets it.
 
 In every cycle out of reset the monitor checks the items below.
 
@@ -693,9 +695,9 @@ In every cycle out of reset the monitor checks the items below.
    ============ ===================================================================
    check        rule
    ============ ===================================================================
-   grant        the table of specification section 12.1, from the requests, the
-                level in that cycle and the monitor's own record of a write that
-                lost in the cycle before
+   grant        the table of specification section 12.1 with the threshold
+                STARVED_BELOW, from the requests, the level in that cycle and the
+                monitor's own record of a write that lost in the cycle before
    lost write   a write that lost is requested again in the next cycle
    macro port   enable, write enable, address and write data are those of the
                 grant, in the cycle of the request
@@ -706,7 +708,8 @@ In every cycle out of reset the monitor checks the items below.
 
 The run with ``+eco`` must also reach the events below, or the monitor
 fails it. The counts are those of ``make eco-monitor`` at commit
-9c4d639.
+9c4d639, and the run of section 12.2 gave the same figures. The levels
+8 to 12 are judged in section 12.1.
 
 .. table:: Events of the run with +eco
 
@@ -722,7 +725,6 @@ fails it. The counts are those of ``make eco-monitor`` at commit
    the starved bit while all four banks of a lane request writes  all 4 lanes
    a meeting at level 4 (one word), won by the read               669 of 1,311
    a meeting at level 7, won by the read                          93 of 193
-   a meeting at level 8 (two words), won by the read              0 of 39
    a slice's hold request (cycles), with paired groups            2,139, 3
    the parser held with a chunk that is not a user's last         2,101 cycles
    a core reset while a write waits                               4 of 6 resets
@@ -808,4 +810,129 @@ patched tree in the build folder.
                                             eco-monitor: 12 of 12 runs fail
    a line of tb/lenc_tb.sv inside the       make eco-src stops at the failed hunk and leaves
    context of a bench hunk changed          no design.json in the copy
+   ======================================== ==================================================
+
+12. Metal-only revision
+=======================
+
+The metal-only revision (specification, section 12.6) is verified on a
+third copy of the tree. ``make metal-src`` builds it in build/metal/src
+in the same way as the ECO copy, with eco/metal.patch applied after
+eco/rtl.patch and eco/bench.patch, and signoff/lenc_metal.toml reads
+its design.json. The patch changes the compare in lenc_lane from a
+level below 8 tones to a level below 12, sets the monitor's
+STARVED_BELOW to 12 and rewords the bench's comment on the word-gap
+bound. Both bounds of section 11.2 hold for either threshold, because a
+starved read is still granted at least every second cycle and no write
+waits more than one cycle.
+
+12.1 Levels 8 to 12
+-------------------
+
+Both revisions deliver the same words, and the bounds at the ports are
+met by both, so the sign-off bench cannot tell the two thresholds
+apart. The monitor does, in the run with ``+eco`` on either copy. No
+case was added for it. In PPDU 2 of case eco the outputs are ready a
+quarter of the time while the four banks of each lane are written, and
+the level then passes every value from 8 to 12 while writes meet reads.
+
+The monitor requires the events below at every level from 7 to 12, in
+addition to those of section 11.3. Its grant check compares every
+meeting with STARVED_BELOW in every cycle of every run.
+
+* At a level below STARVED_BELOW, a read wins at least one meeting.
+* At a level of STARVED_BELOW or more, a write wins at least one
+  meeting in which no write was waiting from the cycle before.
+* A write that lost meets a read in the next cycle at a level from 8 to
+  11 at least once, and is granted.
+
+The counts of the run test=reset_reg,eco of section 12.2 are given
+below. A meeting here is a cycle in which a bank's write and read are
+both requested and no write is waiting from the cycle before.
+
+.. table:: Meetings at levels 7 to 12 (make eco-monitor metal-monitor)
+
+   ===== ============================ ============================
+   level ECO copy                     metal-only copy
+   ===== ============================ ============================
+   7     93, all won by the read      93, all won by the read
+   8     23, all won by the write     23, all won by the read
+   9     21, all won by the write     21, all won by the read
+   10    18, all won by the write     18, all won by the read
+   11    16, all won by the write     16, all won by the read
+   12    11, all won by the write     11, all won by the write
+   ===== ============================ ============================
+
+A waiting write met a read at a level from 8 to 11 in 16 cycles of the
+ECO copy, all at level 8, and in 75 cycles of the metal-only copy. It
+was granted each time. In the metal-only copy 2,748 writes lost
+(2,670 in the ECO copy), and reads won over writes in 123 to 455 cycles
+per bank (123 to 435).
+
+12.2 Results
+------------
+
+The checks were run on the sources of commit c7ad512 with the patches
+of section 12 in eco/, at 4 threads, with the commands below.
+
+::
+
+   make eco-src metal-src
+   signoff run signoff/lenc_eco.toml --only lock,design,bench --out DIR
+   signoff run signoff/lenc_metal.toml --only lock,design,bench --out DIR
+   make eco-monitor metal-monitor
+
+Their results are listed below, with the wall time of each command.
+
+.. table:: Results of both copies
+
+   ===================== ================================ ================================
+   check                 ECO copy                         metal-only copy
+   ===================== ================================ ================================
+   copies                made in 1 s together             (the same command)
+   lock, design, bench   pass, 12 of 12 runs, 88 s        pass, 12 of 12 runs, 49 s
+   throughput figures    16.98 and 16.39 bits per cycle   16.98 and 16.39 bits per cycle
+   ECO bounds            15 of 24 cycles, 159 of 200      15 of 24 cycles, 159 of 200
+   arbiter monitor       12 of 12 runs pass               12 of 12 runs pass, 52 s for
+                                                          both monitors
+   ===================== ================================ ================================
+
+Continuous integration runs ``make metal-src`` and the lock, design and
+bench checks of signoff/lenc_metal.toml beside the ECO revision's job,
+with a log and a verdict line of their own. That job took 49 s alone
+and 48 s beside the ECO revision's job.
+
+The coverage and mutant checks of signoff/lenc_metal.toml were not run.
+Gate-level runs, the equivalence proof and the sign-off of the layout
+come with the metal-only layout.
+
+12.3 Checks seen to fail
+------------------------
+
+Each monitor was run once on the other revision's RTL. The copy was
+made by ``make eco-src`` or ``make metal-src`` in a scratch folder, and
+its rtl/lenc_lane.v was then taken from the other copy. The results
+are listed below with those of two other bad inputs.
+
+.. table:: Bad inputs of the metal-only checks
+
+   ======================================== ==================================================
+   bad input                                outcome
+   ======================================== ==================================================
+   ECO monitor (STARVED_BELOW 8) on the     3 of 12 runs fail. Run test=reset_reg,eco has
+   metal-only RTL                           82 failures, from ``bank 0.0: write request 1,
+                                            read request 1, level 8, write waiting 0: grants
+                                            write 0 read 1, expected 1 0``, and a write
+                                            winning with no write waiting never happened at
+                                            levels 8 to 11. Runs backpressure and stalls
+                                            fail on 2 grants each at levels 8 to 10
+   metal-only monitor (STARVED_BELOW 12)    the same 3 runs fail. Run test=reset_reg,eco has
+   on the ECO RTL                           82 failures, from ``grants write 1 read 0,
+                                            expected 0 1`` at level 8, and a read winning
+                                            never happened at levels 8 to 11
+   ECO copy with the outputs of PPDU 2 of   run test=reset_reg,eco fails on the six
+   case eco always ready                    requirements of section 12.1, because no write
+                                            meets a read at a level of 8 or more
+   eco/metal.patch with a context line of   make metal-src stops at the failed hunk and
+   its lenc_lane hunk changed               leaves no design.json in the copy
    ======================================== ==================================================

@@ -16,21 +16,28 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 --- /dev/null
 +++ b/tb/lenc_eco_monitor.sv
-@@ -0,0 +1,262 @@
+@@ -0,0 +1,282 @@
 +// ============================================================================
 +// lenc_eco_monitor.sv : bank port assertions of the ECO revision
 +// ============================================================================
 +
-+module lenc_eco_monitor;
++module lenc_eco_monitor #(
++  parameter int STARVED_BELOW = 8
++);
 +
 +  // ==========================================================================
 +  // Limits
 +  // ==========================================================================
 +
-+  localparam int STARVED_BELOW = 8;
 +  localparam int READ_CYCLES   = 4;
 +  localparam int LEVELS        = 17;
 +  localparam int MAX_FAILURES  = 20;
++
++  // The run with +eco must meet a write at every level from the ECO
++  // revision's threshold to the metal-only revision's, so that each
++  // revision's monitor fails on the other revision's RTL.
++  localparam int THRESHOLD_LOW  = 8;
++  localparam int THRESHOLD_HIGH = 12;
 +
 +  // ==========================================================================
 +  // Bench
@@ -63,6 +70,7 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +  int lost_starved;
 +  int lost_starved_read;
 +  int conflicts_at       [LEVELS];
++  int waited_at          [LEVELS];
 +  int reads_won_at       [LEVELS];
 +  int starved_wins       [4][4];
 +  int all_banks_starved  [4];
@@ -146,6 +154,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +          // events
 +          if (write_request && read_request)
 +            conflicts_at[level]++;
++          if (write_request && read_request && waiting)
++            waited_at[level]++;
 +          if (read_grant && write_request) begin
 +            reads_won_at[level]++;
 +            starved_wins[s][b]++;
@@ -227,9 +237,11 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +    int total_holds;
 +    int lanes_all;
 +    int banks_won;
-+    total_holds = 0;
-+    lanes_all   = 0;
-+    banks_won   = 0;
++    int waited_between;
++    total_holds    = 0;
++    lanes_all      = 0;
++    banks_won      = 0;
++    waited_between = 0;
 +    for (int s = 0; s < 4; s++) begin
 +      if (all_banks_starved[s] > 0)
 +        lanes_all++;
@@ -239,6 +251,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +          banks_won++;
 +      end
 +    end
++    for (int l = THRESHOLD_LOW; l < THRESHOLD_HIGH; l++)
++      waited_between += waited_at[l];
 +    $display("MONITOR %s: %0d writes lost, %0d with no group for the bank, %0d waited while starved, %0d of them against a read",
 +             run_name, lost_writes, lost_idle, lost_starved, lost_starved_read);
 +    $display("MONITOR %s: reads won in %0d banks, all four writes with the starved bit in %0d lanes",
@@ -249,8 +263,8 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +               holds[s][0], holds[s][1], holds[s][2], holds[s][3]);
 +    for (int l = 0; l < LEVELS; l++)
 +      if (conflicts_at[l] > 0)
-+        $display("MONITOR %s: level %2d, %0d conflicts, %0d won by the read", run_name, l, conflicts_at[l],
-+                 reads_won_at[l]);
++        $display("MONITOR %s: level %2d, %0d conflicts, %0d with a write waiting, %0d won by the read", run_name,
++                 l, conflicts_at[l], waited_at[l], reads_won_at[l]);
 +    $display("MONITOR %s: %0d hold cycles, %0d of them with paired groups, %0d parser cycles held mid-user",
 +             run_name, total_holds, paired_holds, parser_held);
 +    $display("MONITOR %s: resets with a write waiting: core %0d, registers %0d", run_name, core_reset_waiting,
@@ -264,8 +278,14 @@ diff -ruN a/tb/lenc_eco_monitor.sv b/tb/lenc_eco_monitor.sv
 +      require(lost_starved > 0, "a waiting write while its stream stays starved");
 +      require(lost_starved_read > 0, "a waiting write meeting the stream's next starved read");
 +      require(reads_won_at[4] > 0, "a read winning at one word");
-+      require(reads_won_at[STARVED_BELOW - 1] > 0, "a read winning at one tone below two words");
-+      require(conflicts_at[STARVED_BELOW] > reads_won_at[STARVED_BELOW], "a write winning at two words");
++      for (int l = THRESHOLD_LOW - 1; l <= THRESHOLD_HIGH; l++)
++        if (l < STARVED_BELOW)
++          require(reads_won_at[l] > 0, $sformatf("a read winning at level %0d", l));
++        else
++          require(conflicts_at[l] > waited_at[l] + reads_won_at[l],
++                  $sformatf("a write winning with no write waiting at level %0d", l));
++      require(waited_between > 0, $sformatf("a waiting write meeting a read at a level from %0d to %0d",
++                                            THRESHOLD_LOW, THRESHOLD_HIGH - 1));
 +      require(banks_won == 16, "a read winning in every bank");
 +      require(lanes_all == 4, "the starved bit with writes in all four banks of every lane");
 +      require(total_holds > 0, "a bank slice's hold");
