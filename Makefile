@@ -158,23 +158,25 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both revisions from a clean checkout to the GDS and the hand-off, the
-# project's own checks of each layout and netlist, then the whole
+# The three revisions from a clean checkout to the GDS and the hand-off,
+# the project's own checks of each layout and netlist, then the whole
 # sign-off of each, one after the other, each with its log. Side by side
-# the two runs took more than the machine's 47 GB and one was stopped
-# (run 22). SIGNOFF_ARGS=--record renews runs/signoff.csv, and
+# two runs took more than the machine's 47 GB and one was stopped (run
+# 22). SIGNOFF_ARGS=--record renews runs/signoff.csv, and
 # SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_ARGS    ?=
-SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml
+SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml signoff/lenc_metal.toml
 
-.PHONY: signoff-base-checks signoff-eco-checks
+.PHONY: signoff-base-checks signoff-eco-checks signoff-metal-checks
 
 signoff-base-checks: backend equiv check-routed port-paths check-spares
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 
 signoff-eco-checks: eco eco-check eco-equiv
 
-signoff: signoff-base-checks signoff-eco-checks handoff pin-order
+signoff-metal-checks: metal metal-check metal-equiv
+
+signoff: signoff-base-checks signoff-eco-checks signoff-metal-checks handoff pin-order
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "signoff run $$config $(SIGNOFF_ARGS)"; \
@@ -195,4 +197,5 @@ include scripts/reports.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/eco_equiv.mk
+include flow/metal.mk
 include flow/handoff.mk

@@ -14,12 +14,15 @@ file mkdir $final
 # ============================================================================
 # Every gap in the rows gets a filler, so that wells and rails run through.
 # The placer matches each filler's threshold implant to its neighbours, so
-# all three are offered.
+# all three are offered. A metal-only change (KEEP_FILL) keeps the fill of
+# its start and places none.
 set fillers {}
 foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fillers
+if {![info exists ::env(KEEP_FILL)]} {
+    filler_placement $fillers
+}
 global_connect
 check_placement -verbose
 

@@ -1,10 +1,10 @@
 # ============================================================================
 # handoff.mk : hand-off folder and pin order of each revision
 # ============================================================================
-# Included after flow/backend.mk and flow/eco.mk, whose variables these
-# rules share. Each revision gets one folder under build/handoff/ with its
-# routed database, GDS, netlist, abstract, timing models, parasitics,
-# constraints and pin table.
+# Included after flow/backend.mk, flow/eco.mk and flow/metal.mk, whose
+# variables these rules share. Each revision gets one folder under
+# build/handoff/ with its routed database, GDS, netlist, abstract, timing
+# models, parasitics, constraints and pin table.
 
 HANDOFF       := $(patsubst %/,%,$(dir $(BUILD)))/handoff
 PIN_ORDER     := doc/pin_order.csv
@@ -159,6 +159,7 @@ endif
 
 $(eval $(call handoff,base,$(FINAL),$(BUILD)/6_1_final.odb))
 $(if $(ECO_FINAL),$(eval $(call handoff,eco,$(ECO_FINAL),$(ECO_DIR)/6_1_final.odb)))
+$(if $(METAL_FINAL),$(eval $(call handoff,metal,$(METAL_FINAL),$(METAL_DIR)/6_1_final.odb)))
 
 # The committed table comes from the base revision. It is written only
 # on request, so that a revision whose pins moved fails the comparison.
