@@ -14,9 +14,11 @@ The plan was reviewed twice before design work, each time by reviewers
 who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through the plan and reported the faults they
 could show. The late change was reviewed in the same way before its ECO
-script was written (section 4). The tables below keep each failing case, its severity, the
-fix that the specification now carries, and the bench run or flow run
-that covers it. A run named here is defined in doc/verification.rst.
+script was written (section 4), and the change of release 1.1, spare
+cells and a metal-only revision, before its layouts were built (section
+5). The tables below keep each failing case, its severity, the fix
+that the specification now carries, and the bench run or flow run that
+covers it. A bench run named here is defined in doc/verification.rst.
 
 2. First review
 ===============
@@ -123,4 +125,74 @@ the interface specification now carry each fix.
                   Read R1 beats write A at a level of 5 tones,     reads in flight (interface section 9).           starved
                   and in the next cycle R2 meets A at 6 tones,
                   below 8, while A is also due.
+   ==== ========= ================================================ ================================================ ================================================
+
+5. Review of release 1.1
+========================
+
+Release 1.1 adds spare cells to the base layout and a third revision
+that is made in the metal layers alone. One reviewer was given the
+requirements, the plan's section on this change and the design of
+release 1.0 (specification sections 6 and 10 to 12, the ECO patches,
+the scan, clock tree, ECO, route and finish stages, the sign-off
+configurations and the run records), and backed some cases with small
+placement tests on the kit's cells. The plan was then corrected, and
+the specification's sections 10 to 12 now carry each fix.
+
+.. table:: Review of release 1.1
+
+   ==== ========= ================================================ ================================================ ================================================
+   id   severity  failing case                                     fix                                              cover
+   ==== ========= ================================================ ================================================ ================================================
+   F1   serious   Spare flops made dont_touch at insertion stop    Only spare gates and tie cells are dont_touch.   the base flow through the clock tree and hold
+                  three stages. The tree builder must move each    Spare flops stay free through the clock tree and repair with spares in, the spare-cell check on
+                  spare flop's clock pin onto a leaf. A scan       hold repair, and each later stage checks them    the routed base (count and places unchanged),
+                  connection into a dont_touch spare that misses   against a list of spare names and places. The    and the ECO stage on the base with spares
+                  hold at FF (-40.7 ps in a placement test of the  ECO and metal-only stages clear dont_touch on
+                  review) stops hold repair on a failed buffer     exactly the cells whose pins they reconnect
+                  insertion, where the same case without           (specification section 11).
+                  dont_touch met hold with four buffers. The ECO
+                  stage's scan rewiring beside an arbiter
+                  cluster's spare flop stops on disconnecting a
+                  pin of a dont_touch instance, and the metal-only
+                  change would stop in the same way at every spare
+                  it connects.
+   F2   serious   Level below 12 is not level[4] and not both      An AND-OR spare at the compare's drive in each   the worst paths through read_starved on the ECO
+                  level[3] and level[2]. An OR2 spare ahead of the level-register cluster (OA21, AO21 or AOI21)     and metal-only layouts (setup at SS, hold at
+                  ECO's AND2 compare adds a stage of 25 to 40 ps   takes the place of the compare's gate, so no     FF), and the metal-only sign-off
+                  at SS before wiring. The starved bit runs 12 to  stage is added. The ECO revision of release 1.1
+                  118 um to the four arbiters and through the      is closed with at least 50 ps of setup slack at
+                  write grant to the macro's enable and address    SS on every path through read_starved, which is
+                  pins, whose clock arrives 35 to 65 ps early, and stated before the metal-only change is designed
+                  the ECO revision closed this logic by repair     (specification sections 12.6 and 12.7).
+                  alone (run 17: -515.6 ps after the first round,
+                  +17.4 ps after the second; run 21: +20.4 ps). If
+                  the ECO's worst path runs through read_starved,
+                  the metal-only revision misses setup at SS, and
+                  no cell may be sized or buffered to mend it.
+   F3   minor     Two spares of each gate per cluster exceed the   One gate of each kind per cluster, about 1% of   the share figure of the spare-cell check
+                  2% limit. A 35 um grid gives about 49 clusters   the placed cells (specification section 10.2).
+                  and some 25 more stand where changes are likely.
+                  Two of each of ten gates and a tie cell in 74
+                  clusters, with 32 spare flops, make 1,586 cells,
+                  2.06% of the 76,863 cells placed in release 1.0.
+   F4   minor     The ECO bench's arbiter monitor holds the        The threshold is a parameter of the bench that   the metal-only bench cases, and the arbiter
+                  starved threshold at 8 tones. On a metal-only    eco/metal.patch sets, and bench cases are added  monitor on both patched copies
+                  copy of the sources it reports every read that   in which a write and a starved read meet at
+                  wins at a level of 8 to 11 as an error, while    levels of 8 to 12 tones.
+                  the sign-off bench cannot tell 8 from 12 at the
+                  ports, so equivalence alone would guard the
+                  change.
+   F5   minor     The ECO edit stage removes the fillers and the   The metal-only stage keeps every filler in place the frozen check (base_layers) of the metal-only
+                  finish stage places them again. Reused for the   and changes connections only (specification      sign-off
+                  metal-only revision, these stages fail the       section 12.6).
+                  frozen check of its base layers, which compares
+                  fill too.
+   F6   minor     The plan put each lane's four arbiters in two    The plan now follows the routed layout, and      the cluster list of the spare-cell check
+                  groups 136 um apart, as finding E2 did, so spare spare clusters stand beside each lane's arbiters
+                  clusters placed by it would miss them. In the    and beside its level register (specification
+                  routed layout the four arbiters of a lane stand  section 10.2).
+                  within 27 um of each other in the middle band,
+                  12 to 118 um from the level register
+                  (specification section 12.3).
    ==== ========= ================================================ ================================================ ================================================

@@ -298,15 +298,16 @@ symbol only into a bank half that every stream in use has read (section
 others after at most one further symbol and the words that they have
 already read ahead.
 
-6.4 Timing of the two revisions
--------------------------------
+6.4 Timing of the revisions
+---------------------------
 
-The block is delivered in a base revision and an ECO revision. Both
-deliver the same words in the same order on every stream and take the
-same requests and words on din_req and din, and they differ only in
-timing. The difference comes from the single port of each tone bank,
-which the reader of a stream shares with the writer of the next symbol
-(section 9).
+The block is delivered in a base revision and an ECO revision, and
+release 1.1 adds a metal-only revision, which is made from the ECO
+revision. All of them deliver the same words in the same order on
+every stream and take the same requests and words on din_req and din,
+and they differ only in timing. The difference comes from the single
+port of each tone bank, which the reader of a stream shares with the
+writer of the next symbol (section 9).
 
 In the base revision every write wins. A writer that fills one bank at
 one word per cycle, as for a user with bpt = 1 on one stream and one
@@ -316,18 +317,48 @@ The stream then gets no tone from that bank for those cycles and the
 three cycles of read latency after them, and sends on only the tones,
 at most 16, that it holds read ahead.
 
-In the ECO revision a stream that holds fewer than 8 tones read ahead,
-counting the reads it has requested and not yet received, wins its
-bank's port, and a write that lost is granted in the next cycle. A
-starved stream is therefore granted at least every second cycle of its
+In the ECO and metal-only revisions a stream that holds fewer tones
+read ahead than a threshold, counting the reads it has requested and
+not yet received, wins its bank's port, and a write that lost is
+granted in the next cycle whatever the level. The threshold is 8 tones
+(two output words) in the ECO revision and 12 tones (three words) in
+the metal-only revision. The grant of one bank in a cycle is given
+below for the metal-only revision. The ECO revision's grant is the same
+with 8 in place of 12. Write waited is 1 in the cycle after a write
+lost, in which that write is requested again.
+
+.. table:: Port grant of one bank, metal-only revision
+
+   ============= ============ ============== ============ =========== ==========
+   write request read request level below 12 write waited write grant read grant
+   ============= ============ ============== ============ =========== ==========
+   0             0            any            any          0           0
+   1             0            any            any          1           0
+   0             1            any            any          0           1
+   1             1            any            1            1           0
+   1             1            1              0            0           1
+   1             1            0              0            1           0
+   ============= ============ ============== ============ =========== ==========
+
+A starved stream is therefore granted at least every second cycle of its
 bank, one tone per two cycles, and a stream that is taken more slowly
 than that does not run out of complete words (section 6.5). A bank
-write can wait
-one cycle. When a bank's second word buffer fills while the first
-still waits, its lane holds the parser bus, which stops the writes of
-every lane, the parser, the codeword buffer and the ingress in turn, so
-din_ready and din_req_valid can be low in cycles in which the base
-revision has them high.
+write can wait one cycle. When a bank's second word buffer fills while
+the first still waits, its lane holds the parser bus, which stops the
+writes of every lane, the parser, the codeword buffer and the ingress in
+turn, so din_ready and din_req_valid can be low in cycles in which the
+base revision has them high.
+
+The metal-only revision counts a stream as starved from three words
+down, one word earlier than the ECO revision, so a starved stream's
+reads win in more cycles. A bank write then waits one cycle more often,
+and the stalls that reach din_ready and din_req_valid come in more
+cycles than in the ECO revision. While a stream reads a bank half,
+its words are ready no later than in the ECO revision. A half that is
+being written can be completed some cycles later, because its writes
+wait more often, so where the writer sets the pace the next symbol's
+words can start later. No transfer is lost or reordered in any
+revision.
 
 6.5 Input FIFO of the transmit front end
 ----------------------------------------
@@ -355,6 +386,9 @@ arbitration adds nothing to the FIFO. This holds for a front end that
 takes at most one word per 10 cycles. The FIFO then needs only the two
 words that a registered ready leaves in flight.
 
+A stream of the metal-only revision is starved from three words down,
+so the argument and the depth of the ECO revision hold for it.
+
 .. table:: Input FIFO of the front end per stream
 
    ============ ============ ===================================================
@@ -363,6 +397,7 @@ words that a registered ready leaves in flight.
    base         8 words      126 write cycles on the bank being read
    ECO          2 words      the front end's own ready register, for a front
                              end that takes at most one word per 10 cycles
+   metal-only   2 words      as the ECO revision
    ============ ============ ===================================================
 
 7. Pass-through
@@ -450,13 +485,14 @@ given below.
    flight
    din word with a wrong din_user     the word is used, ERROR.DIN_USER is set
    read and write on one tone bank    base revision: the write is granted and the read
-   port in the same cycle             waits. ECO revision: a write that lost in the
-                                      previous cycle is granted whatever the level.
-                                      Otherwise the read is granted when its stream holds
-                                      fewer than 8 tones read ahead, counting the reads
+   port in the same cycle             waits. ECO and metal-only revisions: a write that
+                                      lost in the previous cycle is granted whatever the
+                                      level. Otherwise the read is granted when its
+                                      stream holds fewer than 8 tones (ECO) or 12 tones
+                                      (metal-only) read ahead, counting the reads
                                       requested and not yet received, and the write is
-                                      granted in the next cycle. At 8 tones or more the
-                                      write is granted
+                                      granted in the next cycle. At the threshold or
+                                      more the write is granted (section 6.4)
    bank half at handover              the writer starts a half only after every stream
                                       in use has read the whole half, and the reader
                                       starts a half only after the writer has completed

@@ -490,6 +490,67 @@ run or by the project's own scripts.
    registers                                 registers that it exchanges data with
    ============================ ============ ==================================================
 
+10.2 Spare cells
+----------------
+
+From release 1.1 the base layout carries spare cells, so that a logic
+change found after the masks are made can be done in the metal layers
+alone. The ECO revision is made on the base's routed database and
+inherits them. The spares stand in clusters. Every cluster holds one
+gate of each kind below and one tie-low cell, which holds every spare
+input low, and the spare outputs are left open. The clusters beside the
+level registers also hold three AND-OR cells at the drive of the gate
+that carries the starved bit in the ECO revision, so that the level
+compare can be changed without a slower gate (section 12.6). The gates
+and the tie cell that every cluster holds are LVT cells (masters with
+the suffix _ASAP7_75t_L). The three further cells of the level-register
+clusters are SLVT, the fastest, and the spare flops are SDFHx1 in RVT,
+as are the other flops.
+
+.. table:: Cells of a spare cluster
+
+   ========= ========== ==============================
+   kind      master     clusters
+   ========= ========== ==============================
+   INV       INVx1      every cluster
+   NAND2     NAND2xp5   every cluster
+   NOR2      NOR2xp33   every cluster
+   AND2      AND2x2     every cluster
+   OR2       OR2x2      every cluster
+   AOI21     AOI21xp5   every cluster
+   OAI21     OAI21xp5   every cluster
+   AO21      AO21x1     every cluster
+   OA21      OA21x2     every cluster
+   AOI22     AOI22xp5   every cluster
+   XOR2      XOR2xp5    every cluster
+   tie-low   TIELOx1    every cluster
+   OA21      OA21x2     level-register clusters, a
+                        second one
+   AO21      AO21x2     level-register clusters
+   AOI21     AOI21x1    level-register clusters
+   ========= ========== ==============================
+
+Some clusters also hold a spare scan flop (section 11). Every spare is
+named spare_<cluster>_<kind>.
+
+The clusters stand on a grid of at most 35 um pitch over the
+standard-cell area. No point of a 35 um square lies farther than half
+its diagonal, 24.7 um, from its nearest corner, so every point of the
+area lies within about 25 um of a cluster. A grid point that falls on a
+macro moves to the nearest free standard-cell site, and a cluster is
+added wherever a point of the area is then still farther than that from
+every cluster. Further clusters stand where late changes are most
+likely: beside each lane's four arbiters and beside its level register
+in the middle band, along the parser bus, and in the register file.
+
+The spares come to about 1% of the placed cells, and their share must
+not exceed 2%. About 50 grid clusters and 25 further ones of 12 cells,
+the three more cells of each level-register cluster and about 30 spare
+flops make about 940 cells, 1.2% of the 76,863 cells placed in release
+1.0 (run 23). They take about 80 um2, or 0.1% of the core of 67,957
+um2, so utilization stays at 52% (51.6% in release 1.0, run 22) and
+the outline stays as frozen.
+
 11. Clock tree, power grid and scan
 ===================================
 
@@ -508,6 +569,27 @@ Scan replaces every flop but the synchronizers with a scan flop after
 the floorplan and stitches 16 chains by location after the first global
 placement: 15 on clk_core of equal length and one on clk_reg.
 
+The spare cells of section 10.2 are inserted after the first global
+placement, before the scan stitch and the clock tree. A spare scan flop
+stands in about one grid cluster in three, in every arbiter and
+level-register cluster, and in the register-file cluster. Its data
+input is tied low, and its clock comes from an ungated leaf of its
+area, on clk_core or, in the register file, on clk_reg. It is stitched
+into the nearest chain of its clock like any other flop, and the 15
+clk_core chains stay within one flop of each other. A later change can
+then make a spare flop functional without touching the clock tree or
+the order of the chains.
+
+Spare gates and tie cells are fixed and dont_touch from their insertion
+on, so that no stage sizes, buffers or removes them. Spare flops stay
+free of dont_touch through the clock tree and hold repair, because the
+tree builder must connect their clock pins and hold repair must buffer
+their scan inputs, and both stop on a dont_touch instance. They are
+protected instead by a list of their names, masters and places, written
+when they are fixed after legalization, which each later stage checks
+(the same count, master and place). The ECO and metal-only stages
+clear dont_touch on exactly the cells whose pins they reconnect.
+
 12. Late change
 ===============
 
@@ -516,7 +598,9 @@ revision keeps the RTL in rtl/ unchanged, so that make rebuilds its
 database. The ECO revision's RTL change is the patch eco/rtl.patch,
 which make applies to a copy of the tree, and its layout is an ECO
 script on the routed base database. Both revisions ship, and each has
-its own sign-off configuration.
+its own sign-off configuration. Release 1.1 adds a third revision, made
+from the ECO revision in the metal layers alone (section 12.6), with a
+sign-off configuration of its own.
 
 12.1 Arbitration
 ----------------
@@ -682,3 +766,68 @@ clk_core chains are again within one flop of each other. The macros,
 pins, power grid and clock tree stay as in the base. The ECO database
 must be proved equivalent to the patched RTL and meet the targets of
 the base revision.
+
+12.6 Metal-only revision
+------------------------
+
+The metal-only revision moves the threshold of the ECO arbitration. A
+read wins its bank's port while its stream holds fewer than 12 tones
+(three output words) read ahead, in place of 8. The rest of section
+12.1 holds unchanged, so a write that lost is granted in the next
+cycle whatever the level.
+
+Its RTL change is a second patch, eco/metal.patch, which make applies
+after eco/rtl.patch to a copy of the tree. In the RTL it changes only
+the compare in lenc_lane.
+
+Its layout is made by a stage on the ECO revision's routed database
+that uses spare cells and existing cells only. Connections are remade
+on M1 to M7, and no cell is added, moved, removed or resized. Fill
+stays in place, so the ECO revision's edit stage, which removes the
+fillers, is not reused, and the finish stage, which places them again
+after the ECO, runs with the fill kept and places none. A cell that is
+taken out of the logic keeps its place, and every one of its inputs is
+tied.
+
+The level has 5 bits, so a level below 12 is not level[4] and either
+not level[3] or not level[2]. The compare is made once per lane beside
+the level register (section 12.3), and the change takes one gate per
+lane, as given below.
+
+.. table:: Level compare of one lane
+
+   ============ ============= ====================================================
+   revision     read_starved  gate
+   ============ ============= ====================================================
+   ECO          level < 8     AND2 of not level[4] and not level[3]
+   metal-only   level < 12    OA21 spare of the level-register cluster, not
+                              level[4] and (not level[3] or not level[2])
+   ============ ============= ====================================================
+
+The OA21 takes the place of the AND2, which is taken out of the logic,
+so the starved bit passes through no more stages than in the ECO
+revision.
+
+The metal-only revision has its own sign-off configuration,
+signoff/lenc_metal.toml. Its frozen table keeps the base layers, ports,
+pins, pin order, outline and clock tree of the ECO revision's routed
+layout, and the revision must meet every target of the base revision.
+
+12.7 Setup margin of the starved bit
+------------------------------------
+
+The starved bit runs from the level register through the compare and
+its repeaters, 12 to 118 um to the four arbiters, and through the write
+grant to the macro's enable and address pins, whose clock arrives 35
+to 65 ps early (section 10.1). In release 1.0 the ECO revision closed
+these paths by repair alone. In the metal-only revision no cell may be
+sized or buffered, so a path that the change slows could not be mended
+there. The ECO revision of release 1.1 is therefore closed with at
+least 50 ps of setup slack at SS on every path through read_starved.
+That is the margin of one more small two-input stage, which adds 25 to
+40 ps at SS before wiring (design review, section 5), so it also covers
+the OA21's own delay and new wires in place of the AND2. The worst
+setup slack at SS through read_starved on the routed ECO layout is
+stated before the metal-only change is designed, and the worst paths
+through read_starved (setup at SS, hold at FF) are reported again on
+the metal-only layout.
