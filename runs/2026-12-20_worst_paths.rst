@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   2026-12-20_worst_paths.rst : worst paths and port paths of the base layout
+   2026-12-20_worst_paths.rst : worst paths and port paths of the layouts
    ===========================================================================
 
 =================================================
@@ -160,7 +160,47 @@ The table below compares the worst endpoints of the three layouts.
    shift hold, FF   as func                    as func                     as func
    ================ ========================== =========================== ===========================
 
-7. Not checked
+7. Release 1.1 layouts
+======================
+
+The same sessions ran on the three layouts of run 29 (spare cells in
+the base, the ECO revision closed with room on the starved bits, and
+the metal-only revision): `make worst-paths` on the base, and
+scripts/worst_paths.tcl by hand with each revision's final database
+and parasitics for the ECO and metal-only revisions, functional mode
+only. Times in ps, names without the register suffix.
+
+.. table:: Worst endpoints of the release 1.1 layouts, func
+
+   ======= ========== ====== ====== ===== ======= ============================================= ===========================================
+   layout  check      slack  logic  wire  skew    start                                         end
+   ======= ========== ====== ====== ===== ======= ============================================= ===========================================
+   base    setup, SS  35.5   864.8  4.0   -28.4   u_cwbuf.u_setup.offset[6]/QN                  u_cwbuf.u_setup.u_divide_info.rest[9]/D
+   base    setup, SS  43.8   461.8  2.3   -40.0   desc_data[86]                                 u_desc.u_check.field_fault[34]/D
+   base    hold, FF   11.7   34.9   0.1   9.7     stream 2 slice 1 tone_raw[9]/QN               stream 2 slice 1 tone_raw[3]/SI
+   ECO     setup, SS  35.5   864.8  4.0   -28.4   u_cwbuf.u_setup.offset[6]/QN                  u_cwbuf.u_setup.u_divide_info.rest[9]/D
+   ECO     setup, SS  46.4   799.4  27.1  -45.0   stream 1 slice 0 write_pointer/QN             clockgate$_592/ENA
+   ECO     hold, FF   11.6   41.8   0.1   18.2    stream 1 slice 0 head_tag[5]/QN               stream 1 slice 0 u_arbiter.granted_tag[5]/D
+   metal   setup, SS  34.6   842.1  40.1  -24.8   stream 0 u_read_ahead.level[4]/QN             stream 0 slice 0 hold_request/D
+   metal   setup, SS  35.5   864.8  4.0   -28.4   u_cwbuf.u_setup.offset[6]/QN                  u_cwbuf.u_setup.u_divide_info.rest[9]/D
+   metal   setup, SS  38.2   725.9  44.9  -111.0  stream 0 u_read_ahead.level[4]/QN             stream 0 slice 3 u_macro/addr_in[1]
+   metal   hold, FF   11.6   41.8   0.1   18.2    stream 1 slice 0 head_tag[5]/QN               stream 1 slice 0 u_arbiter.granted_tag[5]/D
+   ======= ========== ====== ====== ===== ======= ============================================= ===========================================
+
+The groups of section 3 remain. The carry chain of the codeword
+buffer's set-up (offset division) is now the base's worst path at 865
+ps of logic. The descriptor checks lose about 40 ps to skew against 62
+in run 14, because their branch now arrives later, and sit at 44 to 49
+ps. The ingress index chain no longer appears in the ten worst. In the
+ECO revision the next paths are the slices' write pointer through the
+new write grant into the arbiter clock gates' enables, at 46 to 48 ps.
+In the metal-only revision lane 0's starved bit through the OA21 spare
+is the worst path, to a slice's hold_request (34.6 ps) and to a bank's
+address pins, whose clock arrives 111 ps before the level register's
+(38.2 ps). The hold figures after the hold stage lie at 11.6 to 13 ps,
+on scan connections and on the arbiter's tag register.
+
+8. Not checked
 ==============
 
 TT was not timed. The SPEF is the one that the SS session of the views

@@ -46,6 +46,13 @@ the kit's typical-only macro views and is an estimate.
    22  2026-12-20 78ab9b6 ECO sign-off   +28.2  0     31.8 / 12.5  n/a      0     35,082    52%
    23  2026-12-20 78ab9b6 sign-off       +28.2  0     30.9 / 4.1   1        0     35,064    52%
    24  2026-12-20 1b6ebf5 release bars   +28.2  0     30.9 / 4.1   1        0     35,064    52%
+   25  2026-12-20 c7ad512 views          +46.8  0     25.6 / 10.3  n/a      n/a   n/a       52%
+   26  2026-12-20 c7ad512 views          +43.4  0     23.7 / 1.7   0        0     35,209    52%
+   27  2026-12-20 c7ad512 ECO final      +4.0   0     30.8 / 5.4   n/a      0     n/a       52%
+   28  2026-12-20 c7ad512 ECO final      +43.5  0     30.8 / 5.4   n/a      0     n/a       52%
+   29  2026-12-20 f60458a views          +35.5  0     25.1 / 11.6  0        0     35,185    52%
+   29  2026-12-20 f60458a ECO views      +35.5  0     25.0 / 11.7  n/a      0     35,203    52%
+   29  2026-12-20 f60458a metal views    +34.6  0     25.1 / 11.6  n/a      0     35,203    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -181,3 +188,17 @@ commit given, from synthesis on.
   lenc (29 passed) and lenc_eco (30 passed) with the release bars. Its
   row gives the base; the ECO's figures equal run 22's. See
   2026-12-20_release.rst.
+- Runs 25 to 28 ran make at 8 threads in the working copy on commit
+  c7ad512 with the changes of release 1.1 then under way: spare cells
+  (run 25), spare flops off the tree and on the nearest ungated leaves
+  (run 26), the ECO repair at 60 ps held to the change (run 27) and
+  free on the starved cone (run 28). Run 25's own clock report failed
+  with 64.4 ps of skew, runs 26 and 28 passed every own check but the
+  ECO's clock report (54.7 ps in run 28), and run 27 left 6.0 ps on
+  the starved bits against 50. Run 28 was repeated in a scratch build
+  folder with the hold stage and the ECO's flop on the net of its
+  arbiter's registers, which was the gate's own output, so the skew
+  stayed. Run 29 ran the committed flow of
+  f60458a in a scratch build folder, base, ECO and metal-only
+  revision, with every own check passing. Overflow from run 26 on is
+  that of the route kept after repair. See 2026-12-20_spares.rst.
