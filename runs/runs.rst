@@ -53,6 +53,9 @@ the kit's typical-only macro views and is an estimate.
    29  2026-12-20 f60458a views          +35.5  0     25.1 / 11.6  0        0     35,185    52%
    29  2026-12-20 f60458a ECO views      +35.5  0     25.0 / 11.7  n/a      0     35,203    52%
    29  2026-12-20 f60458a metal views    +34.6  0     25.1 / 11.6  n/a      0     35,203    52%
+   30  2026-12-20 32a7ad9 sign-off       +41.0  0     27.1 / 9.6   0        0     35,185    52%
+   30  2026-12-20 32a7ad9 ECO sign-off   +41.0  0     27.1 / 9.1   n/a      0     35,203    52%
+   30  2026-12-20 32a7ad9 metal sign-off +41.0  0     27.0 / 8.6   n/a      0     35,203    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -202,3 +205,9 @@ commit given, from synthesis on.
   f60458a in a scratch build folder, base, ECO and metal-only
   revision, with every own check passing. Overflow from run 26 on is
   that of the route kept after repair. See 2026-12-20_spares.rst.
+- Run 30 ran `make THREADS=8 signoff SIGNOFF_ARGS=--record` in a clean
+  clone at commit 32a7ad9 in 180 minutes: the three layouts of run 29
+  again, every own check passing, and SIGNOFF PASS for lenc (28
+  passed), lenc_eco (29 passed) and lenc_metal (29 passed), whose
+  figures are in runs/signoff.csv. Its rows give the sign-off's slack.
+  See 2026-12-20_release_1_1.rst.
