@@ -176,11 +176,11 @@ the specification's sections 10 to 12 now carry each fix.
                   Two of each of ten gates and a tie cell in 74
                   clusters, with 32 spare flops, make 1,586 cells,
                   2.06% of the 76,863 cells placed in release 1.0.
-   F4   minor     The ECO bench's arbiter monitor holds the        The threshold is a parameter of the bench that   the metal-only bench cases, and the arbiter
-                  starved threshold at 8 tones. On a metal-only    eco/metal.patch sets, and bench cases are added  monitor on both patched copies
-                  copy of the sources it reports every read that   in which a write and a starved read meet at
-                  wins at a level of 8 to 11 as an error, while    levels of 8 to 12 tones.
-                  the sign-off bench cannot tell 8 from 12 at the
+   F4   minor     The ECO bench's arbiter monitor holds the        The threshold is a parameter of the bench that   the level 8 to 12 requirements of the eco run,
+                  starved threshold at 8 tones. On a metal-only    eco/metal.patch sets. The monitor requires, in   and the arbiter monitor on both patched copies
+                  copy of the sources it reports every read that   the bench's eco run, a write and a starved read
+                  wins at a level of 8 to 11 as an error, while    meeting at each level from 8 to 12 tones, each
+                  the sign-off bench cannot tell 8 from 12 at the  won as the threshold gives.
                   ports, so equivalence alone would guard the
                   change.
    F5   minor     The ECO edit stage removes the fillers and the   The metal-only stage keeps every filler in place the frozen check (base_layers) of the metal-only

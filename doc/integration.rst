@@ -12,8 +12,8 @@ Moers-LENC integration notes
 
 One ``lenc`` serves the 6 GHz radio. The block is one flat hard macro of
 312.768 x 224.64 um with its signal pins on M4 to M7 and its supply
-pins on M9. It ships in two revisions, which differ only in how a tone
-bank's port is shared between the parser's writes and the stream
+pins on M9. It ships in three revisions, which differ only in how a
+tone bank's port is shared between the parser's writes and the stream
 readers. The table below lists them.
 
 .. table:: Revisions
@@ -26,19 +26,52 @@ readers. The table below lists them.
              built by a script on the  eight tones (two output words) read ahead,
              routed base database      counting reads in flight, and the losing write
                                        is granted in the next cycle
+   metal-    the ECO's sources with    as the ECO revision, with twelve tones (three
+   only      eco/metal.patch, built    output words) in place of eight
+             by a script on the
+             routed ECO database in
+             the metal layers alone
    ========= ========================= ===============================================
 
-Both revisions have the same pins, in name, width, direction, layer and
-position, and the same power grid and clock tree. They deliver the same
-words in the same order on every stream and take the same requests and
-words on din_req and din, so they differ at the ports only in the
-cycles in which transfers complete. In the ECO revision a stream that
-runs short of read-ahead is read before the parser writes, so its words
-keep coming while a bank is being filled. A bank write can then wait a
-cycle, which can hold the parser and, behind it, the ingress, so
-din_ready and din_req_valid can be low in cycles in which the base
-revision has them high. The two revisions need front-end FIFOs of
-different depth (section 7).
+All three revisions have the same pins, in name, width, direction,
+layer and position, and the same power grid and clock tree, and the
+metal-only revision has the ECO revision's cells in the same places.
+They deliver the same words in the same order on every stream and take
+the same requests and words on din_req and din, so they differ at the
+ports only in the cycles in which transfers complete. In the ECO
+revision a stream that runs short of read-ahead is read before the
+parser writes, so its words keep coming while a bank is being filled.
+A bank write can then wait a cycle, which can hold the parser and,
+behind it, the ingress, so din_ready and din_req_valid can be low in
+cycles in which the base revision has them high. The metal-only
+revision counts a stream as short one word earlier, so such cycles come
+more often. The base and ECO revisions need front-end FIFOs of
+different depth, and the metal-only revision that of the ECO revision
+(section 7).
+
+1.1 Spare cells
+---------------
+
+From release 1.1 the base layout holds 74 clusters of spare cells
+(doc/spec.rst, section 10.2), which the ECO revision keeps unused and
+the metal-only revision uses in four places. They change what chip
+integration sees in these ways:
+
+* The 32 spare scan flops stand in the scan chains, so the 15 clk_core
+  chains of the base hold 1,013 flops each, and chain 15 on clk_reg
+  holds 50. Their data inputs are tied low, so a chain shifts them like
+  any other flop, and after a capture they hold 0.
+* Each spare flop is clocked from the nearest ungated leaf of its
+  clock, so it loads the clock tree and toggles with it.
+* The spares are 932 cells (826 gates, 74 tie cells and 32 flops). The
+  base places 78,433 cells in run 30 against 76,863 in release 1.0,
+  and the rest of the difference is repair and clock buffers. Only the
+  flops and their clock wires add to the switching power, and the
+  gates leak. The sign-off power of the base at TT is 127.6 mW in run
+  30 against 128.0 mW in release 1.0 (run 23): the spares' share is
+  smaller than the difference between the two clock trees.
+* The ECO revision's chains are rebalanced to 1,014 or 1,015 flops
+  with its 16 new flops, and the metal-only revision keeps them.
 
 2. Pins
 =======
@@ -175,13 +208,16 @@ real-time rate of one word per 13.7 cycles.
                       in which the stream gets no tone from that bank
    ECO       2 words  the front end's own ready register, for a front end
                       that takes at most one word per 10 cycles
+   metal-    2 words  as the ECO revision, since a stream is starved from
+   only               three words down
    ========= ======== ======================================================
 
 8. Hand-off views
 =================
 
-make handoff writes one folder for each revision, build/handoff/base/
-and build/handoff/eco/, and fails when a file is missing. The files of
+make handoff writes one folder for each revision, build/handoff/base/,
+build/handoff/eco/ and build/handoff/metal/, and fails when a file is
+missing. The files of
 each folder are listed below.
 
 .. table:: Hand-off folder of one revision
@@ -239,24 +275,38 @@ make handoff checks the three models against each other. Every
 clock-to-output and clock insertion arc and the minimum period must be
 longer at SS than at TT and longer at TT than at FF, and each model must
 carry its own corner's name and supply. The figures below come from
-make handoff in run 22 (`make signoff` in a clean clone at commit
-78ab9b6), where 2,374 arcs and periods of each revision were compared
+make handoff in run 30 (`make signoff` in a clean clone at commit
+32a7ad9), where 2,374 arcs and periods of each revision were compared
 and all were in order. Delays are read at the smallest input transition
 and load of each table.
 
-.. table:: Timing model figures (make handoff, run 22)
+.. table:: Timing model figures (make handoff, run 30)
 
-   ======================================= ========= ========= ========= ========= ========= =========
-   figure                                  base SS   base TT   base FF   ECO SS    ECO TT    ECO FF
-   ======================================= ========= ========= ========= ========= ========= =========
-   clk_core to stream0_data[0], late rise  438.52    315.40    247.36    438.65    315.50    247.44
-   clk_core insertion, rise, min to max    200 - 310 156 - 233 131 - 193 200 - 310 156 - 233 131 - 193
-   clk_reg insertion, rise, min to max     264 - 276 200 - 208 164 - 170 264 - 276 199 - 208 163 - 170
-   clk_core minimum period                 978.66    698.55    546.85    979.64    698.55    546.85
-   ======================================= ========= ========= ========= ========= ========= =========
+   ======================================= ========== ========= ========= =========
+   figure                                  revision   SS        TT        FF
+   ======================================= ========== ========= ========= =========
+   clk_core to stream0_data[0], late rise  base       475.68    345.43    273.97
+                                           ECO        475.98    345.67    274.16
+                                           metal-only 475.96    345.66    274.16
+   clk_core insertion, rise, min to max    base       183 - 336 146 - 251 125 - 209
+                                           ECO        184 - 337 146 - 251 126 - 210
+                                           metal-only 184 - 337 146 - 251 126 - 210
+   clk_reg insertion, rise, min to max     base       303 - 318 228 - 239 187 - 195
+                                           ECO        303 - 318 228 - 239 187 - 195
+                                           metal-only 303 - 318 228 - 239 187 - 195
+   clk_core minimum period                 base       964.49    686.10    536.41
+                                           ECO        964.49    687.38    536.42
+                                           metal-only 965.45    687.37    536.42
+   ======================================= ========== ========= ========= =========
+
+Against release 1.0 (run 22) the clock-to-output is 37 ps longer at SS
+and the clock insertion up to 26 ps longer, because the clock tree of
+release 1.1 reaches its registers later: clk_core's mean arrival at SS
+is 319.3 ps in run 30 against 301.0 ps in run 24, by the own clock
+report.
 
 All figures are in ps. The FF model's clock-to-output is the fast
-corner's (247 ps against 439 ps at SS), since each model is written in
+corner's (274 ps against 476 ps at SS), since each model is written in
 a session with its own corner alone.
 
 9. Static IR drop
@@ -277,7 +327,10 @@ listed below. They come from the ir check of the base's sign-off in run
 23 (on the layout that `make signoff` built at commit 78ab9b6 in run
 22), and the worst standard cells from the voltage files that the check
 wrote, filler cells left out. The ECO revision's sign-off (run 22) gave
-the same worst drops on both rails.
+the same worst drops on both rails. With the spare cells of release 1.1
+the base's sign-off in run 30 read 19.9 mV (2.84%) on VDD and 17.6 mV
+(2.51%) on VSS, at the same macro pins, with 127.6 mW at TT against
+128.0 mW in run 23.
 
 .. table:: Static IR drop of the base revision (sign-off run 23)
 

@@ -544,12 +544,14 @@ likely: beside each lane's four arbiters and beside its level register
 in the middle band, along the parser bus, and in the register file.
 
 The spares come to about 1% of the placed cells, and their share must
-not exceed 2%. About 50 grid clusters and 25 further ones of 12 cells,
-the three more cells of each level-register cluster and about 30 spare
-flops make about 940 cells, 1.2% of the 76,863 cells placed in release
-1.0 (run 23). They take about 80 um2, or 0.1% of the core of 67,957
-um2, so utilization stays at 52% (51.6% in release 1.0, run 22) and
-the outline stays as frozen.
+not exceed 2%. Run 30 (`make signoff` at commit 32a7ad9) placed 74
+clusters: 63 on the grid, none added for reach, 4 beside the lanes'
+arbiters, 4 beside their level registers, 2 along the parser bus and
+1 in the register file. They hold 932 cells (826 gates, 74 tie cells
+and 32 scan flops), 1.19% of the 78,433 cells placed in the base, and
+every point of the standard-cell area lies within 24.8 um of a
+cluster. By the cells' sizes they take 82 um2, so utilization stays at
+52% (51.8% measured) and the outline stays as frozen.
 
 11. Clock tree, power grid and scan
 ===================================
