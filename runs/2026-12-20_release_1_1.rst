@@ -105,11 +105,40 @@ Against release 1.0 (runs 23 and 22) setup at SS gained 12.8 ps and hold
 at FF 5.5 ps in the base, and the sign-off clock skew rose from 40.4 to
 48.0 ps, because the early arbiter gate of lane 0 got a buffer.
 
-4. Not run
+4. Release bars (run 31)
+========================
+
+Run 31 ran `make THREADS=8 signoff SIGNOFF_ARGS=--release` on
+2026-12-21 in a clean clone at commit d0fb11d, the release 1.1 commit,
+with an empty build folder and the locked limits beside the clone. It
+rebuilt the three revisions, passed every own check of each as in run
+30 (the same starved-bit, chain, spare-cell, SLVT and hand-off lines),
+and ran the three sign-offs one after the other. It took 172 minutes:
+23 for the builds and own checks, 47 for the base's sign-off, 49 for the
+ECO's and 52 for the metal-only revision's.
+
+.. code-block:: text
+
+   SIGNOFF PASS lenc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lenc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lenc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three reports mark the run as a release run. The record check
+passed on each (17 figures of lenc and 18 each of lenc_eco and
+lenc_metal, against runs/signoff.csv), lock passed on each, and every
+figure of the three reports other than the run times equals that of
+run 30 (94 figures of lenc, 100 each of lenc_eco and lenc_metal,
+compared by a short Python comparison of the two runs' report.json):
+setup +41.0 ps at SS in
+all three, hold at FF +9.6, +9.1 and +8.6 ps, 78,433 and 78,600 placed
+cells, the ECO's 210 cells added and 2 moved, and no cell of the
+metal-only revision added, moved, removed or resized. The clone's
+working tree was unchanged afterwards.
+
+5. Not run
 ==========
 
-The release bars (SIGNOFF_ARGS=--release) were not run on release 1.1
-in this run. TT timing of the own scripts, and gate-level runs of the
+TT timing of the own scripts, and gate-level runs of the
 ECO and metal-only netlists beyond the sign-off's own, were not run.
 Figures that involve an SRAM rest on the kit's typical-only macro views
 and are estimates.

@@ -56,6 +56,9 @@ the kit's typical-only macro views and is an estimate.
    30  2026-12-20 32a7ad9 sign-off       +41.0  0     27.1 / 9.6   0        0     35,185    52%
    30  2026-12-20 32a7ad9 ECO sign-off   +41.0  0     27.1 / 9.1   n/a      0     35,203    52%
    30  2026-12-20 32a7ad9 metal sign-off +41.0  0     27.0 / 8.6   n/a      0     35,203    52%
+   31  2026-12-21 d0fb11d release bars   +41.0  0     27.1 / 9.6   0        0     35,185    52%
+   31  2026-12-21 d0fb11d ECO release    +41.0  0     27.1 / 9.1   n/a      0     35,203    52%
+   31  2026-12-21 d0fb11d metal release  +41.0  0     27.0 / 8.6   n/a      0     35,203    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -211,3 +214,9 @@ commit given, from synthesis on.
   passed), lenc_eco (29 passed) and lenc_metal (29 passed), whose
   figures are in runs/signoff.csv. Its rows give the sign-off's slack.
   See 2026-12-20_release_1_1.rst.
+- Run 31 ran `make THREADS=8 signoff SIGNOFF_ARGS=--release` in a clean
+  clone at commit d0fb11d, the release 1.1 commit, in 172 minutes: the
+  three layouts again with the figures of run 30, every own check
+  passing, and SIGNOFF PASS with the release bars for lenc (29 passed),
+  lenc_eco (30 passed) and lenc_metal (30 passed). See
+  2026-12-20_release_1_1.rst, section 4.
