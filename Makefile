@@ -169,7 +169,7 @@ SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml signoff/lenc_metal.to
 
 .PHONY: signoff-base-checks signoff-eco-checks signoff-metal-checks
 
-signoff-base-checks: backend equiv check-routed port-paths check-spares
+signoff-base-checks: backend equiv equiv-routed check-routed port-paths check-spares
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 
 signoff-eco-checks: eco eco-check eco-equiv

@@ -71,6 +71,30 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 # ============================================================================
 # Checks of the routed layout
 # ============================================================================
+# Equivalence of the routed netlist: a direct proof against the RTL ends
+# without an answer, so the routed netlist is proved against the placed
+# one, which the equiv target proves against the RTL. Only exit 0 of
+# both passes, and a proof that reaches its budget fails.
+EQUIV_ROUTED_DIR   := $(BUILD)/equiv_routed
+EQUIV_ROUTED_WALL  := 1200
+EQUIV_ROUTED_LIMIT := 1500
+
+.PHONY: equiv-routed
+equiv-routed: $(EQUIV_ROUTED_DIR)/passed
+
+$(STAMPS)/equiv_routed: $(BUILD)/6_1_final.odb FORCE
+	$(call stamp,$(FINAL)/$(TOP).v $(PLACED).v $(EQUIV_STAMP) tools/tools.mk,$(EQUIV_ROUTED_WALL))
+
+$(EQUIV_ROUTED_DIR)/passed: private EQUIV_DIR     = $(EQUIV_ROUTED_DIR)
+$(EQUIV_ROUTED_DIR)/passed: private EQUIV_GOLDEN  = $(PLACED).v
+$(EQUIV_ROUTED_DIR)/passed: private EQUIV_NETLIST = $(FINAL)/$(TOP).v
+$(EQUIV_ROUTED_DIR)/passed: private EQUIV_WALL    = $(EQUIV_ROUTED_WALL)
+$(EQUIV_ROUTED_DIR)/passed: $(STAMPS)/equiv_routed $(EQUIV_DIR)/passed
+	@rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)
+	$(call run,equiv_routed_job,$(EQUIV_NETLIST_JOB))
+	$(call run,equiv_routed,cd $$(realpath $(EQUIV_ROUTED_DIR)) && timeout $(EQUIV_ROUTED_LIMIT) $(EQUIV_RUN))
+	@touch $@
+
 $(STAMPS)/clock_report: $(VIEWS)/$(TOP).lef FORCE
 	$(call stamp,$(BUILD)/6_1_final.def $(VIEWS)/$(TOP).spef scripts/clock_report.tcl $(BACKEND_FILES))
 
