@@ -135,7 +135,21 @@ cells, the ECO's 210 cells added and 2 moved, and no cell of the
 metal-only revision added, moved, removed or resized. The clone's
 working tree was unchanged afterwards.
 
-5. Not run
+5. Routed base netlist against the placed netlist (run 32)
+==========================================================
+
+Run 32 ran `make THREADS=8 equiv-routed` at commit 57b7dfa in the
+clone of run 31, on its layout, after the folder of that proof was
+removed. It proved the routed base netlist equal to the placed netlist
+in 15 s (registers matched by behaviour, scan enable held at 0, scan
+outputs left out, the 18 macros compared at their pins), and the
+placed netlist's own proof against the RTL was the one of run 31.
+The same job on a copy of the routed netlist with one NAND2 (instance
+``_068344_``) made an AND2 failed with exit 1 and named a
+write-data pin of the codeword buffer's upper macro as the first output
+that differs.
+
+6. Not run
 ==========
 
 TT timing of the own scripts, and gate-level runs of the

@@ -59,6 +59,7 @@ the kit's typical-only macro views and is an estimate.
    31  2026-12-21 d0fb11d release bars   +41.0  0     27.1 / 9.6   0        0     35,185    52%
    31  2026-12-21 d0fb11d ECO release    +41.0  0     27.1 / 9.1   n/a      0     35,203    52%
    31  2026-12-21 d0fb11d metal release  +41.0  0     27.0 / 8.6   n/a      0     35,203    52%
+   32  2026-12-21 57b7dfa routed equiv   n/a    n/a   n/a          n/a      n/a   n/a       n/a
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -220,3 +221,6 @@ commit given, from synthesis on.
   passing, and SIGNOFF PASS with the release bars for lenc (29 passed),
   lenc_eco (30 passed) and lenc_metal (30 passed). See
   2026-12-20_release_1_1.rst, section 4.
+- Run 32 ran `make THREADS=8 equiv-routed` at commit 57b7dfa on the
+  layout of run 31: the routed base netlist proved equal to the placed
+  netlist in 15 s. See 2026-12-20_release_1_1.rst, section 5.
