@@ -118,3 +118,12 @@ min = 22939
 figure = "die_area_um2"
 min = 70259
 max = 70261
+
+# power at TT on the testbench's workload run: release 1.1 drew 127.6 mW,
+# 106 mW of it in the macros (50 mW of fixed share above and 54 mW of
+# clock-pin energy on ungated macro clocks); gating each macro clock by
+# its port's requests keeps the total at or below 100 mW even with every
+# tone reader at its full rate
+[[goal]]
+figure = "power_mw"
+max = 100
