@@ -275,13 +275,20 @@ module lenc_bank_slice (
     .macro_data    (macro_data)
   );
 
+  // The macro clock runs when the write or the read is requested, before
+  // arbitration, so every grant (a read that waits included) has its edge;
+  // and during the core reset, as every gate of the block.
+  wire bank_clock_enable = pending[write_pointer] | head_valid | rst;
+
   lenc_sram_tone u_bank (
-    .clk     (clk),
-    .ce_in   (macro_enable),
-    .we_in   (macro_write),
-    .addr_in (macro_address),
-    .wd_in   (macro_data),
-    .rd_out  (read_word)
+    .clk          (clk),
+    .clock_enable (bank_clock_enable),
+    .test_enable  (scan_en),
+    .ce_in        (macro_enable),
+    .we_in        (macro_write),
+    .addr_in      (macro_address),
+    .wd_in        (macro_data),
+    .rd_out       (read_word)
   );
 
   // ==========================================================================

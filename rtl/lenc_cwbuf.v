@@ -108,14 +108,19 @@ module lenc_cwbuf (
     end
   end
 
+  // Each macro clock runs in the cycles of its port's registered enable,
+  // and during the core reset.
   lenc_sram_cw u_sram (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    ({47'd0, write_data})
+    .clk                (clk),
+    .read_clock_enable  (read_enable | rst),
+    .write_clock_enable (write_enable | rst),
+    .test_enable        (scan_en),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (read_data),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .write_data         ({47'd0, write_data})
   );
 
   assign cw_read_data = read_data[80:0];
@@ -205,6 +210,7 @@ module lenc_cwbuf (
   lenc_emitter u_emitter (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .job_valid              (job_valid),
     .job_ready              (job_ready),
     .job_padding            (job_padding),

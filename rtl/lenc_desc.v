@@ -129,6 +129,17 @@ module lenc_desc (
     .gated_clk   (table_clk)
   );
 
+  // The records change only with a descriptor entry, so they have a gate of
+  // their own beside the table's.
+  wire record_clk;
+
+  lenc_clock_gate u_gate_records (
+    .clk         (clk),
+    .enable      (entry_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
   integer u;
 
   always @(*) begin
@@ -146,7 +157,7 @@ module lenc_desc (
       reg [95:0] parameters;
       reg [27:0] progress;
 
-      always @(posedge table_clk) begin
+      always @(posedge record_clk) begin
         if (rst) begin
           record <= 26'd0;
         end else if (entry_select[k]) begin

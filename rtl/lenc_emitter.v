@@ -6,6 +6,7 @@
 module lenc_emitter (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
 
   // prepared job
   input  wire        job_valid,
@@ -264,11 +265,10 @@ module lenc_emitter (
   reg  [3:0] fill;
   wire [3:0] push_index = pop ? (fill - 4'd1) : fill;
 
-  reg [WIDTH-1:0] entry      [0:DEPTH-1];
-  reg [WIDTH-1:0] entry_next [0:DEPTH-1];
-  reg [DEPTH-1:0] entry_load;
-  integer         index;
-  integer         update;
+  wire [WIDTH-1:0] entry      [0:DEPTH-1];
+  reg  [WIDTH-1:0] entry_next [0:DEPTH-1];
+  reg  [DEPTH-1:0] entry_load;
+  integer          index;
 
   always @* begin
     for (index = 0; index < DEPTH; index = index + 1) begin
@@ -282,12 +282,29 @@ module lenc_emitter (
     end
   end
 
-  always @(posedge clk) begin
-    for (update = 0; update < DEPTH; update = update + 1) begin
-      if (entry_load[update])
-        entry[update] <= entry_next[update];
+  // Each entry has its own clock gate, on in the cycles that it loads: the
+  // queue holds in most cycles of a workload.
+  genvar place;
+
+  generate
+    for (place = 0; place < DEPTH; place = place + 1) begin : queue
+      wire            entry_clk;
+      reg [WIDTH-1:0] word;
+
+      lenc_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load[place] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        word <= entry_next[place];
+      end
+
+      assign entry[place] = word;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst)

@@ -5,6 +5,8 @@
 
 module lenc_sram_tone (
   input  wire         clk,
+  input  wire         clock_enable,
+  input  wire         test_enable,
   input  wire         ce_in,
   input  wire         we_in,
   input  wire [7:0]   addr_in,
@@ -12,8 +14,18 @@ module lenc_sram_tone (
   output wire [127:0] rd_out
 );
 
+  wire macro_clk;
+
+  // macro clock, on in the cycles that the port is requested
+  lenc_clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),
