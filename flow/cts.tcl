@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, SRAM clock leaves and timing repair
+# cts.tcl : clock trees, SRAM clock gates and timing repair
 # ============================================================================
 
 source [file dirname [info script]]/corners.tcl
@@ -15,14 +15,33 @@ set tree_buffer       BUFx12f_ASAP7_75t_L
 set tree_max_skew     25
 set tree_max_slew     60
 
-# The SRAM inputs need 50 ps of hold, so each SRAM clock pin gets a buffer
-# of its own, fed from the tree net that brings its clock this much before
-# the registers. Nets within the reach are ranked with an estimated wire
-# delay per um, and the best few are tried.
+# The SRAM inputs need 50 ps of hold, so each SRAM clock gate is fed from
+# the tree net that brings its macro's clock this much before the
+# registers. Nets within the reach are ranked with an estimated wire
+# delay per um and the measured delay of the gate and its buffer, and the
+# best few are tried. With the smallest gate cell of regular threshold,
+# which synthesis maps, the gate and its buffer took 70 to 80 ps at SS,
+# and no net within the reach was early enough for the banks of stream 3
+# (first tree of release 2.0); nets from farther away loaded the trunk
+# and made every register 50 ps later. The 20 gates are therefore the
+# next size up, of low threshold. A tree net takes at most four gates,
+# as many macro clock buffers as one net took in release 1.1, since
+# seven gates with their wires on one net slowed its registers. The gate
+# and its buffer then took 52 to 62 ps at SS (third tree), and a tree net
+# with four gates and some 400 um of wire to them came out 15 to 20 ps
+# late with all its registers (fifth tree). Each gate is therefore fed by
+# a small buffer beside the tree net's driver, which carries the long
+# wire instead of the tree net.
 set sram_hold         50
 set sram_leaf_reach   160
 set sram_wire_delay   0.5
 set sram_trials       5
+set sram_gate_trials  8
+set sram_gate_cell    ICGx2_ASAP7_75t_L
+set sram_net_share    4
+set sram_gate_stage   80
+set sram_feed_buffer  BUFx4f_ASAP7_75t_L
+set sram_tolerance    15
 
 set hold_margin       15
 
@@ -35,27 +54,59 @@ set chain_limit       24
 set_wire_rc -clock -layer M5
 
 # ============================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ============================================================================
-# The tree builder puts macros on a tree of their own, which clocks them
-# far from their registers. Their clock pins are taken off before the
-# tree is built and hung on the register tree after it.
+# Each macro clock pin has a clock gate of its own, enabled by its port's
+# requests. As sinks of the tree builder the gates would put the macros
+# on the far ends of the tree, a gate delay late, and the 2,492 macro
+# inputs would need hold buffers. So the clock input of each gate that
+# drives a macro clock pin is taken off its port's net before the tree is
+# built, and hung on the register tree after it, with a buffer between
+# the gate and its macro pin, since the smallest gate cell is too weak to
+# drive a macro clock pin itself.
+set sram_gate_count   20
+
 set port_nets {}
 foreach port $clock_ports {
     dict set port_nets [[$block findBTerm $port] getNet] $port
 }
 
-set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![dict exists $port_nets $net]} continue
-        lappend sram_pins [list $iterm [dict get $port_nets $net]]
-        $iterm disconnect
+        if {$net eq "NULL"} continue
+        if {[dict exists $port_nets $net]} {
+            error "cts: macro pin [$inst getName]/[[$iterm getMTerm] getName] is on a clock port's net"
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers $other
+            }
+        }
+        if {[llength $drivers] != 1} continue
+        set gate [[lindex $drivers 0] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            error "cts: the clock gate [$gate getName] drives more than its macro pin"
+        }
+        set clock [$gate findITerm CLK]
+        set input [$clock getNet]
+        if {$input eq "NULL" || ![dict exists $port_nets $input]} {
+            error "cts: the clock gate [$gate getName] is not clocked from a clock port"
+        }
+        lappend sram_gates [list $gate $iterm [dict get $port_nets $input]]
+        $clock disconnect
+        replace_cell [get_cells [$gate getName]] $sram_gate_cell
     }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the ports"
+if {[llength $sram_gates] != $sram_gate_count} {
+    error "cts: [llength $sram_gates] SRAM clock gates found, expected $sram_gate_count"
+}
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the ports"
 
 # ============================================================================
 # Spare flops off the tree
@@ -202,6 +253,7 @@ proc iterm_location {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set candidate_time [dict create]
 foreach port $clock_ports {
     set candidates($port) {}
     foreach entry [tree_nets $port] {
@@ -211,20 +263,56 @@ foreach port $clock_ports {
             lappend candidates($port) [list $net [iterm_location $driver] $time]
         }
     }
+    foreach candidate $candidates($port) {
+        dict set candidate_time [lindex $candidate 0] [lindex $candidate 2]
+    }
     set register_mean($port) [mean_arrival [register_clock_pins $port] SS]
     puts [format "cts: mean register clock arrival of %s %.1f ps at SS" $port $register_mean($port)]
 }
 
-# Each pin gets a buffer of its own beside it, whose input takes the tree
-# net that brings the clock nearest the target. The nets are ranked by
-# their driver's arrival and distance, and the best few are tried.
-foreach entry $sram_pins {
-    lassign $entry iterm port
+set gates_on [dict create]
+
+# Gates with the fewest good nets within the reach choose first, so that
+# the nets that suit them are not taken by gates with more choice. A net
+# is good whose estimate, with a typical delay of gate and buffer, comes
+# within the tolerance of the target.
+set ordered {}
+foreach entry $sram_gates {
+    lassign $entry gate iterm port
+    lassign [iterm_location $iterm] pin_x pin_y
+    set target [expr {$register_mean($port) - $sram_hold}]
+    set good 0
+    foreach candidate $candidates($port) {
+        lassign $candidate net location time
+        lassign $location x y
+        set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$reach > $sram_leaf_reach} continue
+        if {abs($time + $sram_wire_delay * $reach + $sram_gate_stage - $target) <= $sram_tolerance} {
+            incr good
+        }
+    }
+    lappend ordered [list $good $entry]
+}
+set sram_gates {}
+foreach entry [lsort -integer -index 0 $ordered] {
+    lappend sram_gates [lindex $entry 1]
+}
+
+# Each gate stands beside its macro pin with a buffer between them, and
+# a feed buffer beside the driver of a tree net takes the clock to the
+# gate, so that the tree net carries one buffer input and no long wire.
+# The feed buffer's input takes the tree net that brings the macro clock
+# nearest the target. The nets are ranked by their driver's arrival and
+# distance, and the best few are tried.
+foreach entry $sram_gates {
+    lassign $entry gate iterm port
     lassign [iterm_location $iterm] pin_x pin_y
     set macro  [[$iterm getInst] getBBox]
     set side   [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
     set buffer_x [expr {double($pin_x) / $dbu + $side * ($macro_halo + 1.0)}]
+    set gate_x   [expr {double($pin_x) / $dbu + $side * ($macro_halo + 3.0)}]
     set buffer_y [expr {double($pin_y) / $dbu}]
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($buffer_y * $dbu)}]
     set pin    [get_pins [iterm_name $iterm]]
     set target [expr {$register_mean($port) - $sram_hold}]
 
@@ -234,33 +322,61 @@ foreach entry $sram_pins {
         lassign $location x y
         set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$reach > $sram_leaf_reach} continue
-        lappend ranked [list [expr {abs($time + $sram_wire_delay * $reach - $target)}] $net $reach]
+        if {[dict exists $gates_on $net] && [dict get $gates_on $net] >= $sram_net_share} continue
+        lappend ranked [list [expr {abs($time + $sram_wire_delay * $reach - $target)}] $net $reach $location]
     }
     if {![llength $ranked]} {
         error "cts: no tree net of $port within $sram_leaf_reach um of [iterm_name $iterm]"
     }
 
-    $iterm connect [lindex [lsort -real -index 0 $ranked] 0 1]
-    set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins $pin \
-                    -location [list $buffer_x $buffer_y] \
-                    -buffer_name sram_clock -net_name sram_clock]
-    set input  [[ord::get_db_block] findITerm "[get_full_name $buffer]/A"]
-    set best   ""
-    foreach trial [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
-        lassign $trial guess net reach
+    set first [lindex [lsort -real -index 0 $ranked] 0]
+    lassign [lindex $first 3] feed_x feed_y
+    set input [$gate findITerm CLK]
+    $input connect [lindex $first 1]
+    insert_buffer -buffer_cell $tree_buffer -load_pins $pin \
+        -location [list $buffer_x $buffer_y] \
+        -buffer_name sram_clock -net_name sram_clock
+    set feed [insert_buffer -buffer_cell $sram_feed_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+                  -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]] \
+                  -buffer_name sram_feed -net_name sram_feed]
+    set feed_inst [$block findInst [get_full_name $feed]]
+    set input [$feed_inst findITerm A]
+
+    # The feed buffer, its wire, the gate and the macro's buffer delay the
+    # clock, so the nets are ranked again with that delay, as measured
+    # here, the wire's estimate apart.
+    estimate_parasitics -placement
+    set stage [expr {[arrival_of $pin SS] - [arrival_of [get_pins "[get_full_name $feed]/A"] SS] -
+                     $sram_wire_delay * [lindex $first 2]}]
+    set reranked {}
+    foreach entry $ranked {
+        lassign $entry guess net reach location
+        set time [dict get $candidate_time $net]
+        lappend reranked [list [expr {abs($time + $sram_wire_delay * $reach + $stage - $target)}] $net $reach $location]
+    }
+    set reranked [lsort -real -index 0 $reranked]
+
+    set best ""
+    foreach trial [lrange $reranked 0 [expr {$sram_gate_trials - 1}]] {
+        lassign $trial guess net reach location
+        lassign $location x y
+        $feed_inst setLocation $x $y
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
         set time [arrival_of $pin SS]
         if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $time $reach]
+            set best [list $net $time $reach $location]
         }
     }
-    lassign $best net time reach
+    lassign $best net time reach location
+    lassign $location x y
+    $feed_inst setLocation $x $y
     $input disconnect
     $input connect $net
-    puts [format "cts: %-56s from %-26s %6.1f ps for %6.1f, %5.1f um" \
-              [iterm_name $iterm] [$net getName] $time $target $reach]
+    dict incr gates_on $net
+    puts [format "cts: %-56s gate %-48s from %-26s %6.1f ps for %6.1f, %5.1f um, feed to pin %4.1f ps" \
+              [iterm_name $iterm] [$gate getName] [$net getName] $time $target $reach $stage]
 }
 
 # ============================================================================
@@ -433,10 +549,13 @@ puts [format "cts: %d branches moved, clk_core registers at %.1f to %.1f ps at S
 # and that register may not be early either: for those gates the output
 # counts as one of their registers. A gate whose earliest group lies more
 # than half the skew limit before the mean gets buffers of the tree's
-# kind ahead of its clock input, as many as bring that group nearest
-# gate_settle before the mean without taking the gate's registers more
-# than gate_settle after it. Feeding such a gate from another tree net
-# was tried first and slowed the nets it joined (run 19).
+# kind ahead of its clock input, as many whole buffers as fit into the
+# shift that brings that group to gate_settle before the mean without
+# taking the gate's registers more than gate_settle after it. Feeding
+# such a gate from another tree net was tried first and slowed the nets
+# it joined (run 19). The count was rounded to the nearest until release
+# 2.0, whose first trees had arbiter gates shifted by two buffers of
+# about 19 ps for 23 ps asked, and their registers 35 ps after the mean.
 set gate_early        25
 set gate_settle       12
 set eco_leaf_gates    {*.u_arbiter.u_gate_arbiter.u_icg}
@@ -513,7 +632,7 @@ foreach inst $top_gates {
     set lead [expr {$clock_mean - $first}]
     if {$lead <= $gate_early} continue
     set shift [expr {min($lead - $gate_settle, $clock_mean + $late - $mean)}]
-    set count [expr {int(floor($shift / $chain_step + 0.5))}]
+    set count [expr {int(floor($shift / $chain_step))}]
     if {$count < 1} continue
     lappend delayed [list $inst $plain $count $lead $mean [llength $times]]
 }

@@ -19,6 +19,15 @@ set port_limit        30
 set crossing_limit    20
 set clocks            {clk_core clk_reg}
 
+# The SRAM inputs need about 50 ps of hold, so each macro clock, its gate
+# and buffer counted, arrives before its registers' mean clock: never
+# after it, and at most 120 ps before it, which paths into a macro lose
+# from their cycle. Each of the 20 macro clock pins has a gate of its own,
+# and a buffer, not the gate, drives the pin.
+set sram_lead_least   0
+set sram_lead_most    120
+set sram_pin_count    20
+
 # ============================================================================
 # Parasitics
 # ============================================================================
@@ -62,6 +71,15 @@ proc spread {times} {
 # Pins
 # ============================================================================
 set failures 0
+proc figure_least {name value limit text} {
+    set passed [expr {$value >= $limit}]
+    puts [format "%-6s %-34s %8.1f ps  %-14s %s" \
+              [expr {$passed ? "PASS" : "FAIL"}] $name $value [format "least %s ps" $limit] $text]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
 proc figure {name value limit text} {
     set passed [expr {$limit eq "" || $value <= $limit}]
     set bound  [expr {$limit eq "" ? "" : [format "limit %s ps" $limit]}]
@@ -85,16 +103,55 @@ foreach clock $clocks {
     }
 }
 
-# SRAM clock pins
+# SRAM clock pins, each behind a clock gate and a buffer
+set block [ord::get_db_block]
+set sram_pins 0
+set hold_buffers 0
 foreach cell [get_cells *] {
     if {![get_property $cell is_macro] && ![get_property $cell is_memory]} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set iterm  [$block findITerm [get_full_name $pin]]
+        set driver ""
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver ne "" && [string match hold* [$driver getName]]} {
+            incr hold_buffers
+        }
         if {![get_property $pin is_clock]} continue
+        incr sram_pins
         foreach clock [get_property $pin clocks] {
             lappend macro_pins([get_name $clock]) $pin
         }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts "FAIL   [get_full_name $pin] is not driven by a buffer"
+            incr failures
+            continue
+        }
+        set gate ""
+        foreach input [$driver getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach other [[$input getNet] getITerms] {
+                if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                    set gate [$other getInst]
+                }
+            }
+        }
+        if {$gate eq ""} {
+            puts "FAIL   [get_full_name $pin] has no clock gate ahead of its buffer"
+            incr failures
+        }
     }
 }
+if {$sram_pins != $sram_pin_count} {
+    puts "FAIL   $sram_pins SRAM clock pins found, expected $sram_pin_count"
+    incr failures
+}
+puts "clock_report: $sram_pins SRAM clock pins; $hold_buffers macro input pins driven by a hold buffer"
 
 # Registers on port paths: those that an input reaches, and those that
 # reach an output. The clock ports are left out, and so are the inputs
@@ -165,9 +222,13 @@ foreach corner $corners {
         if {[info exists macro_pins($clock)]} {
             set macro_times [arrivals $macro_pins($clock) $corner]
             lassign [spread $macro_times] first _ last
-            figure "$clock SRAM clock lead, least" [expr {$mean - $last}] "" \
+            figure_least "$clock SRAM clock lead, least" [expr {$mean - $last}] $sram_lead_least \
                 [format "%d pins, %.1f to %.1f ps" [dict size $macro_times] $first $last]
-            figure "$clock SRAM clock lead, most" [expr {$mean - $first}] "" ""
+            figure "$clock SRAM clock lead, most" [expr {$mean - $first}] $sram_lead_most ""
+            if {[dict size $macro_times] != $sram_pin_count} {
+                puts "FAIL   $clock reaches [dict size $macro_times] SRAM clock pins, expected $sram_pin_count"
+                incr failures
+            }
         }
     }
 
