@@ -106,3 +106,17 @@ endef
 
 $(eval $(call monitor,eco,$(ECO_SRC),$(ECO_WORK)))
 $(eval $(call monitor,metal,$(METAL_SRC),$(METAL_WORK)))
+
+# ============================================================================
+# Macro clock gate monitors
+# ============================================================================
+# The wrapper of scripts/checks.mk on each copy's bench
+ECO_GATES     ?= $(patsubst %/,%,$(dir $(ECO_SRC)))/gate_monitor
+METAL_GATES   ?= $(patsubst %/,%,$(dir $(METAL_SRC)))/gate_monitor
+
+.PHONY: eco-gate-monitor metal-gate-monitor
+eco-gate-monitor:   $(ECO_GATES)/passed
+metal-gate-monitor: $(METAL_GATES)/passed
+
+$(eval $(call gate_monitor,eco,$(ECO_SRC)/design.json,$(STAMPS)/eco_src,$(ECO_GATES)))
+$(eval $(call gate_monitor,metal,$(METAL_SRC)/design.json,$(STAMPS)/metal_src,$(METAL_GATES)))

@@ -101,3 +101,52 @@ $(BUILD)/metal_changes.passed: $(STAMPS)/metal_changes
 	$(call run,metal_changes,python3 scripts/metal_changes.py --before $(METAL_BEFORE) --after $(METAL_AFTER))
 	@grep -E '^(PASS|FAIL|INFO) |^metal_changes:' $(LOGS)/metal_changes.log
 	@touch $@
+
+# ============================================================================
+# Macro clock gates
+# ============================================================================
+# Every run of a bench in the four-state simulator, inside the wrapper
+# tb/lenc_gate_monitor.sv, which checks through the design's hierarchy
+# that each macro clock edge comes with its port's enable or the core
+# reset, and each enable with its edge. A run passes with its pass line,
+# no failure line and a clean exit within the time limit. eco/eco.mk runs
+# it on the patched copies as well.
+GATE_CELLS    = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*SEQ*.v)
+GATE_LIMIT   ?= 300
+GATE_FILES    = import json, sys; design = json.load(open(sys.argv[1])); \
+                print("\n".join(design["files"] + design["bench"]["files"]))
+GATE_RUNS     = import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))
+
+.PHONY: gate-monitor
+gate-monitor: $(CHECKS_DIR)/gate_monitor/passed
+
+# $(call gate_monitor,name,design.json,stamp inputs,work folder)
+define gate_monitor
+$(STAMPS)/$(1)_gate_monitor: $(2) FORCE
+	$$(call stamp,$(3) $(MACRO_MODELS) $$(GATE_CELLS) tb/lenc_gate_monitor.sv tools/tools.mk,$$(SIM_FOUR_STATE) $$(GATE_LIMIT))
+
+$(4)/passed: $(STAMPS)/$(1)_gate_monitor
+	@rm -rf $(4) && mkdir -p $(4)
+	@test -n "$$(GATE_CELLS)" || { echo "$(1)-gate-monitor: no cell models in $$(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@{ printf -- '-v %s\n' $$(GATE_CELLS); printf '%s\n' $(MACRO_MODELS); \
+	   python3 -c '$$(GATE_FILES)' $(2); echo tb/lenc_gate_monitor.sv; } > $(4)/files.f
+	@python3 -c '$$(GATE_RUNS)' $(2) > $(4)/runs.txt
+	@test -s $(4)/runs.txt || { echo "$(1)-gate-monitor: the bench has no runs"; exit 1; }
+	@index=0; failed=0; \
+	while read -r plusargs; do \
+	  index=$$$$((index + 1)); log=$(4)/run$$$$index.log; \
+	  if timeout $$(GATE_LIMIT) $$(SIM_FOUR_STATE) -f $(4)/files.f --top lenc_gate_monitor $$$$plusargs \
+	       > $$$$log 2>&1 < /dev/null && grep -q '^BENCH PASS' $$$$log && ! grep -q '^BENCH FAIL' $$$$log && \
+	       grep -q '^MONITOR .*every macro clock edge' $$$$log; then \
+	    echo "$(1)-gate-monitor $$$$plusargs: pass"; \
+	  else \
+	    failed=$$$$((failed + 1)); echo "$(1)-gate-monitor $$$$plusargs: FAIL, see $$$$log"; \
+	    grep '^BENCH FAIL' $$$$log | head -5 || true; \
+	  fi; \
+	done < $(4)/runs.txt; \
+	echo "$(1)-gate-monitor: $$$$((index - failed)) passed, $$$$failed failed"; \
+	test $$$$failed -eq 0
+	@touch $$@
+endef
+
+$(eval $(call gate_monitor,base,design.json,$(RTL_FILES) design.json tb/lenc_tb.sv $(wildcard tests/cases/*/*),$(CHECKS_DIR)/gate_monitor))
