@@ -338,11 +338,13 @@ foreach cluster $all_clusters {
                 $iterm connect $low
             }
         }
+        # Every spare keeps the place chosen here. Spare flops were left
+        # to the legalizer until release 2.0, whose first layout had one
+        # moved 12.7 um from its cluster along its scan chain (run 34).
+        $inst setPlacementStatus FIRM
         if {$kind eq "flop"} {
-            $inst setPlacementStatus PLACED
             incr flop_count
         } else {
-            $inst setPlacementStatus FIRM
             $inst setDoNotTouch 1
             incr gate_count
         }
