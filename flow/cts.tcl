@@ -22,16 +22,16 @@ set tree_max_slew     60
 # best few are tried. With the smallest gate cell of regular threshold,
 # which synthesis maps, the gate and its buffer took 70 to 80 ps at SS,
 # and no net within the reach was early enough for the banks of stream 3
-# (first tree of release 2.0); nets from farther away loaded the trunk
-# and made every register 50 ps later. The 20 gates are therefore the
-# next size up, of low threshold. A tree net takes at most four gates,
-# as many macro clock buffers as one net took in release 1.1, since
-# seven gates with their wires on one net slowed its registers. The gate
-# and its buffer then took 52 to 62 ps at SS (third tree), and a tree net
-# with four gates and some 400 um of wire to them came out 15 to 20 ps
-# late with all its registers (fifth tree). Each gate is therefore fed by
-# a small buffer beside the tree net's driver, which carries the long
-# wire instead of the tree net.
+# (run 33, tree 2); nets from farther away loaded the trunk and made
+# every register 50 ps later. The 20 gates are therefore the next size
+# up, of low threshold. A tree net takes at most four gates, as many
+# macro clock buffers as one net took in release 1.1, since seven gates
+# with their wires on one net slowed its registers. The gate and its
+# buffer then took 52 to 62 ps at SS (tree 3), and a tree net with four
+# gates and some 400 um of wire to them came out 15 to 20 ps late with
+# all its registers (trees 4 and 5). Each gate is therefore fed by a
+# small buffer beside the tree net's driver, which carries the long wire
+# instead of the tree net (tree 6).
 set sram_hold         50
 set sram_leaf_reach   160
 set sram_wire_delay   0.5
@@ -554,8 +554,9 @@ puts [format "cts: %d branches moved, clk_core registers at %.1f to %.1f ps at S
 # taking the gate's registers more than gate_settle after it. Feeding
 # such a gate from another tree net was tried first and slowed the nets
 # it joined (run 19). The count was rounded to the nearest until release
-# 2.0, whose first trees had arbiter gates shifted by two buffers of
-# about 19 ps for 23 ps asked, and their registers 35 ps after the mean.
+# 2.0, whose fourth tree had arbiter gates shifted by two buffers of
+# about 19 ps for 23 ps asked, and their registers 35 ps after the mean
+# (run 33).
 set gate_early        25
 set gate_settle       12
 set eco_leaf_gates    {*.u_arbiter.u_gate_arbiter.u_icg}
