@@ -196,3 +196,47 @@ the specification's sections 10 to 12 now carry each fix.
                   12 to 118 um from the level register
                   (specification section 12.3).
    ==== ========= ================================================ ================================================ ================================================
+
+6. Review of release 2.0
+========================
+
+Release 2.0 gates the macro clocks to recover power (specification
+section 13). One reviewer was given the requirements, the plan's
+section on power recovery and the landed design of release 1.1, and
+read for failures of the macro clock gates across operation, resets,
+modes and budgets. The reviewer recomputed the power estimate (50 mW of
+fixed macro share, 2.69 mW per macro clock pin, about 9.5% of cycles
+with a request per bank, so about 87 mW after gating) and found that
+the request enables cover every edge that each macro needs in both
+revisions. The findings and what covers each are below.
+
+.. table:: Review of release 2.0
+
+   ==== ========= ================================================ ================================================ ================================================
+   id   severity  failing case                                     fix                                              cover
+   ==== ========= ================================================ ================================================ ================================================
+   P1   serious   With gates in the RTL each macro clock pin sits  The clock tree stage takes each macro gate's     the own clock report on the routed base (each
+                  on a gate output. The tree stage took off only   clock input off before the tree is built, fails  macro clock pin behind a gate and a buffer, the
+                  macro pins on clock-port nets, would find none   unless it finds all 20, and hangs each on a tree lead bound of 0 to 120 ps at every corner, the
+                  and go on, and the tree builder would take the   net after it, so that the macro clock, gate      count of hold-buffered macro inputs against
+                  20 gates as sinks at the bank ends, as it took   included, arrives about 50 ps before its         release 1.1), and the starved-path report of the
+                  the spare flops in release 1.1's first trial     registers (specification section 13.4).          ECO revision on the new tree
+                  (skew 64.4 ps). Each macro clock would arrive a
+                  gate delay late, hold repair would buffer the
+                  2,492 macro inputs, and the starved path into
+                  the macro address would lose its early capture.
+   P2   serious   An ICGx1 cannot drive a macro clock pin: at 25   Each gate drives its macro pin through a buffer  the sign-off's slew check (electrical) and clock
+                  fF it gives about 225 ps of rising slew at TT    of the tree's kind, and the 20 gates are ICGx2   check on the three layouts, and the own clock
+                  and 365 ps at SS, against 60 ps allowed at a     of low threshold, set by the tree stage for      report, which fails unless a buffer drives each
+                  clock pin, and the flow repairs no clock net     these instances alone (specification section     macro clock pin
+                  after the tree.                                  13.4).
+   P3   minor     The specification has every clock gate's enable  Each macro gate's enable includes the core       the reset runs of the bench (reset_core,
+                  include its domain's reset; the 20 new enables   reset (specification section 13.2).              reset_reg), the four-state reset simulation, and
+                  left it out.                                                                                      the gate monitor, which allows an edge without
+                                                                                                                    the port's enable only during the core reset
+   P4   minor     The power goal joins the locked limits, so a     Release 1.1 stays buildable at its commit, and   the README's release section
+                  clean clone of release 1.1 fails the lock check, the README says that its sign-off stands in
+                  and with its limits renewed it fails the goal at runs 30 and 31 under the limits of its time and
+                  127.6 mW.                                        that a sign-off of it against today's limits
+                                                                   fails these two checks.
+   ==== ========= ================================================ ================================================ ================================================

@@ -480,7 +480,8 @@ run or by the project's own scripts.
                                              stream outputs
    SRAM clock lead              35 to 65 ps  the banks' 50 ps of hold less the 8 ps hold
                                              uncertainty, so that few SRAM inputs need
-                                             hold buffers
+                                             hold buffers; the own clock report holds it
+                                             to 0 to 120 ps at every corner (section 13.4)
    port registers               30 ps        off the mean clock arrival, a margin under the
                                              sign-off's bound of 5% of the period (50 ps)
    clock ports                  20 ps        largest difference in arrival between clk_core
@@ -558,9 +559,10 @@ cluster. By the cells' sizes they take 82 um2, so utilization stays at
 
 The clk_core tree starts at the west pin on the middle band, runs a
 trunk east along the band, and branches up and down each lane channel
-and into the west region. The SRAM clock pins hang on the register tree
-on leaves that arrive early by about the SRAMs' hold time. Each bank
-slice has a clock leaf beside the macro pins, enabled by its write
+and into the west region. Each SRAM clock pin has a clock gate of its
+own (section 13.2), which hangs on the register tree so that the macro
+clock arrives early by about the SRAMs' hold time (section 13.4). Each
+bank slice has a clock leaf beside the macro pins, enabled by its write
 request or read request, which clocks the arbiter's registers.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core
@@ -833,3 +835,160 @@ setup slack at SS through read_starved on the routed ECO layout is
 stated before the metal-only change is designed, and the worst paths
 through read_starved (setup at SS, hold at FF) are reported again on
 the metal-only layout.
+
+13. Power
+=========
+
+Power is the sign-off's power_mw: the final netlist with its extracted
+parasitics at TT, in functional mode, with the activity of every pin
+from the testbench's workload run over the whole run, plus a fixed
+share that the limits add to each macro instance (3 mW for a tone
+bank, 1 mW for a codeword-buffer macro). The limit is 100 mW.
+
+13.1 Release 1.1 by unit and kind
+---------------------------------
+
+Release 1.1 drew 127.6 mW. The table below splits it by unit and kind,
+from the base layout's instance power and activity of sign-off run 31
+(scripts/power_table.py). The netlist keeps unit names on registers
+and macros only: synthesis flattens the logic, the tree builder and
+repair add their cells at the top, and the clock gates that synthesis
+inserts are named at the top too, so the logic, the clock tree and its
+gates, and the port and repair buffers stand in one row. "Macro clock
+pins" is the macros' internal power, which the kit's views put
+entirely on the clock pins (1.345 pJ on every clock edge, whether the
+port is used or not); "Registers" is the internal and switching power
+of the flops, their clock pins included.
+
+.. table:: Power of release 1.1 in mW at TT (sign-off run 31, base)
+
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+   unit                                fixed macro macro tree  registers logic cell  total
+                                       share clock other gates                 leak.
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+   tone lanes (4)                      48.00 43.05 2.09  0.01  1.92      0.00  0.00  95.07
+   codeword buffer and emitter         2.00  10.76 0.27  0.01  1.89      0.00  0.00  14.93
+   parity engine                       0     0     0     0.02  0.71      0.00  0.00  0.72
+   descriptor table                    0     0     0     0.00  0.66      0.00  0.00  0.66
+   stream parser                       0     0     0     0.00  0.41      0.00  0.00  0.41
+   ingress                             0     0     0     0.00  0.32      0.00  0.00  0.33
+   stream outputs (4)                  0     0     0     0.00  0.66      0.00  0.00  0.66
+   LLR pass-through                    0     0     0     0.00  1.17      0.00  0.00  1.17
+   register file                       0     0     0     0.00  0.12      0.00  0.00  0.12
+   halves, resets                      0     0     0     0.00  0.04      0.00  0.00  0.04
+   top level: logic, tree, gates,      0     0     0     8.86  0.04      4.54  0.07  13.51
+   port and repair buffers
+   total                               50.00 53.81 2.36  8.91  7.93      4.54  0.07  127.62
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+
+"Macro other" is the switching power of the macro pins and the
+macros' leakage (0.13 mW each). Every tone bank has its enable high in
+8.7% of the workload's cycles, and the codeword buffer's read and
+write enables are high in 83.3% and 56.3% of them; every macro clock
+pin still had an edge in every cycle. The macros' clock pins are
+therefore the one large share that gating can recover: about 39 mW
+from the banks and 3 mW from the codeword buffer at these rates.
+
+Among the registers, 4,641 flops saw a clock edge in every cycle, and
+3,532 of them changed in at most one cycle in ten. By power the groups
+are the emitter's piece queue (9 entries of 98 bits, 882 flops, 855 of
+them holding, 1.08 mW), the LLR pass-through (512 flops, 1.17 mW,
+which has no valid and loads in every cycle), the descriptor table's
+user records (16 records of 26 bits, 416 flops, 0.49 mW, on a gate
+shared with the progress words that change in most cycles), and the
+stream outputs' data and skid registers (512 flops, 0.63 mW in all,
+0.16 mW a stream). Every other group is under 0.25 mW.
+
+13.2 Macro clock gates
+----------------------
+
+Each of the 20 macro clock pins has a clock gate of its own behind
+lenc_clock_gate, with its test enable on scan_en, so that in scan shift
+every macro clock runs as before. No gate is enabled by a grant: in the
+ECO and metal-only revisions the starved bit reaches the grant, and a
+gate enable on that cone would take its required time a gate setup
+earlier and eat the margin that the metal-only change needs (section
+12.7).
+
+.. table:: Macro clock gates
+
+   ======================== ===== ================================== ==========================================
+   gate                     count enable                             why every needed edge is there
+   ======================== ===== ================================== ==========================================
+   lenc_sram_tone           16    the slice's write request          The macro enable is the OR of the two
+   u_gate_macro                   (pending[write_pointer]) or its    grants, which in both revisions equals
+                                  read request (head_valid), both    the OR of the two requests: a write that
+                                  registered, or the core reset      loses to a starved read is requested
+                                                                     again in the next cycle, and a read that
+                                                                     loses to a write stays at the head of
+                                                                     its queue and is requested again, so each
+                                                                     cycle with the macro enable high has its
+                                                                     edge.
+   lenc_sram_cw             2     the registered read enable         The gate's enable is the macro's own
+   u_gate_read_low/high           (read_enable) or the core reset    enable pin, so every read has its edge.
+   lenc_sram_cw             2     the registered write enable        The same for writes.
+   u_gate_write_low/high          (write_enable) or the core reset
+   ======================== ===== ================================== ==========================================
+
+A macro without an edge keeps its outputs. The slot selection of a
+bank slice samples the read word only in the cycle after a granted
+read (return_valid), and the emitter and the parity engine sample the
+codeword buffer only in the cycle after a read, so the ports see the
+same data as with an ungated clock. In the first cycle after each reset
+every request and enable register is 0, so no macro needs an edge; the
+reset term of each enable keeps the rule of section 7 that every gate
+of the block gets edges during its domain's reset. In scan shift
+scan_en opens every gate. In scan capture each gate follows its
+functional enable, which comes from scan flops, so a macro is clocked
+in capture exactly when its enable pin is high.
+
+13.3 Register gates
+-------------------
+
+The register groups of more than 0.4 mW that hold in most cycles get
+gates of their own:
+
+- The emitter's piece queue: one gate per entry (9), enabled by that
+  entry's load (entry_load) or the core reset. The entry's flops load
+  in exactly the cycles that they loaded before under the same enable.
+- The descriptor table's user records: one gate for the 16 records,
+  enabled by a descriptor entry (entry_valid) or the core reset. A
+  record changes only on a reset, on its own selection, which implies
+  entry_valid, or when an open entry clears its member bit, which also
+  comes with entry_valid.
+
+The LLR pass-through has no valid and loads in every cycle, and the
+spare flops stay on ungated leaves (section 11). The stream outputs'
+data and skid registers (0.16 mW a stream) and the smaller groups are
+left on their clocks: each of them is a port register or under 0.25 mW,
+and a gate adds a branch to a tree whose skew is within a few ps of
+its limit (section 13.5).
+
+13.4 Macro clocks on the tree
+-----------------------------
+
+The tree builder would take the 20 gate clock pins as sinks at the far
+ends of the tree, a gate delay late, and the macro inputs would then
+need hold buffers. So the clock tree stage (flow/cts.tcl) finds each
+gate that drives a macro pin, takes its clock input off the port's net
+before the tree is built, and fails unless it finds all 20. After the
+tree is built, each gate stands beside its macro pin, is sized up to
+ICGx2 of low threshold for these 20 instances alone, and drives the
+pin through a buffer of the tree's kind, since an ICGx1 at a macro
+clock pin gives far more slew than the 60 ps that the limits allow.
+The gate's clock input is fed by a small buffer beside the driver of a
+tree net, which carries the wire to the gate, so that the tree net
+sees one buffer input and no long wire. The tree net is the one that
+brings the macro clock, feed buffer, gate and pin buffer counted,
+nearest 50 ps before the registers' mean arrival at SS, out of the
+nets within 160 um; a net takes at most four gates, and the gates with
+the fewest suitable nets choose first.
+
+The own clock report (scripts/clock_report.tcl) checks that each of
+the 20 macro clock pins is driven by a buffer with a gate ahead of it,
+that each macro clock leads its registers' mean by 0 to 120 ps at every
+corner, and it counts the macro inputs that a hold buffer drives. A
+macro clock behind its registers would need hold buffers on most of its
+inputs; a lead takes that much of the cycle from every path into the
+macro, and 120 ps is the largest lead of release 1.1 (111.9 ps at SS in
+run 31's layout) rounded up, with which every such path met its setup.

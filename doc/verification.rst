@@ -473,21 +473,28 @@ starts of sign-off cover R7.
 
 The mutant check of sign-off draws single-bit changes of the RTL. Its
 results from ``signoff run signoff/lenc.toml --only coverage,mutants``
-at commit 5568b89 are listed below.
+at commit 5568b89 (release 1.1's RTL) and on the RTL of commit 0c149ba
+(release 2.0, with the macro clock gates) are listed below.
 
-.. table:: Mutants (signoff --only coverage,mutants at commit 5568b89)
+.. table:: Mutants (signoff --only coverage,mutants)
 
-   ============== ================ ========== ========
-   draw           caught           equivalent required
-   ============== ================ ========== ========
-   all modules    26 of 30 (86.7%) 0          85%
-   control logic  19 of 20 (95%)   2          70%
-   ============== ================ ========== ========
+   ============== ================= ================= ========== ========
+   draw           5568b89           0c149ba           equivalent required
+   ============== ================= ================= ========== ========
+   all modules    26 of 30 (86.7%)  25 of 30 (83.3%)  0          85%
+   control logic  19 of 20 (95%)    19 of 20 (95%)    2          70%
+   ============== ================= ================= ========== ========
 
-The five survivors are the changes below. They alter no output of the
-base revision under any input, so no test can catch them, and every run
-passed on each of them in the check. The two mutants drawn in lenc_regs
-(data ready and read ready inverted) were caught by run reset_reg.
+The draw of 0c149ba has one mutant more in lenc_clock_gate, which took
+the place of one that was caught, so the count over all modules falls
+below the bar of 26. The survivors are the changes below. None alters
+an output of the base revision under any input, so no run of the bench
+can catch them, and every run passed on each of them in the check. The
+two mutants drawn in lenc_regs (data ready and read ready inverted)
+were caught by run reset_reg. The gate's survivor is caught by the
+macro clock gate monitor of section 13, which reaches into the design
+and so runs outside sign-off; sign-off's mutant check stays open for
+it (README, open items).
 
 .. table:: Changes that no output shows
 
@@ -506,6 +513,10 @@ passed on each of them in the check. The two mutants drawn in lenc_regs
    lenc_cwbuf       write enable stuck at 1           The write address and data registers change only with
                                                       a real write, so the extra writes repeat the last word
                                                       with its own data.
+   lenc_clock_gate  the test enable of the codeword   The gate then passes every clock edge to the write
+   (0c149ba only)   buffer's upper write-clock gate   port of u_macro_high, and the extra edges come with
+                    held at 1                         its write enable low, so the macro writes nothing
+                                                      more. Caught by the gate monitor (section 13).
    lenc_bank_slice  a word buffer marked as paired    For tones of one bit the reader takes only the even
                     groups                            group of a slot, so the odd group written with it is
                                                       never read.
@@ -936,3 +947,56 @@ are listed below with those of two other bad inputs.
    eco/metal.patch with a context line of   make metal-src stops at the failed hunk and
    its lenc_lane hunk changed               leaves no design.json in the copy
    ======================================== ==================================================
+
+13. Macro clock gates
+=====================
+
+Release 2.0 gates each macro clock pin (specification section 13.2).
+The bench sees the macros only through the ports, where a gate that
+passes too many edges changes nothing and one that passes too few
+changes data. A wrapper, tb/lenc_gate_monitor.sv, runs the bench as
+sign-off does and watches the 20 macro clock pins through the design's
+hierarchy, which the sign-off bench must not reach, so it runs on its
+own in the four-state simulator. From the first core reset on, while
+scan_en is low, it requires:
+
+* every rising edge at a macro clock pin to come in a core cycle with
+  the pin's port enable (ce_in, ren_in or wen_in) high or the core
+  reset active;
+* every core cycle with a port enable high to have its edge;
+
+and it prints, for each pin, the share of cycles with an edge.
+``make gate-monitor`` runs it on every run of the base bench, and
+``make eco-gate-monitor metal-gate-monitor`` on the patched copies.
+
+13.1 Results
+------------
+
+At commit f5620dc, at 4 threads, each of the three commands passed all
+12 runs, and the base took 14 s for the 12. In the workload run every
+bank clock had an edge in 6,500 of 74,087 cycles (8.8%), the codeword
+buffer's read clocks in 61,741 (83.3%) and its write clocks in 41,711
+(56.3%).
+
+13.2 Checks seen to fail
+------------------------
+
+A copy of the base sources with the test enable of
+u_cwbuf.u_sram.u_gate_write_high tied to 1, the survivor of section 9,
+passed the bench's workload run (BENCH PASS) and failed the monitor
+with 32,374 failures, the first at cycle 45 (``high_wclk: clock edge
+with the enable low outside reset``); that clock had an edge in
+74,085 of 74,087 cycles. The monitor's first version failed every run
+at cycle 1, before the first reset, when the gates' enables are still
+unknown; it now starts at the first core reset.
+
+13.3 Weakness
+-------------
+
+The macro models drive their read data unknown after a clock edge
+without a read. With an ungated clock this made the four-state runs
+show a read word sampled in a cycle after no read. A gated macro sees
+no such edge and keeps its last word, so that stray sample would no
+longer show as unknown. A change that sampled the read word in a cycle
+after no read would now get the last word read, and would be seen only
+where the outputs then differ from the expected data.
