@@ -24,23 +24,37 @@ set tree_max_slew     60
 # and no net within the reach was early enough for the banks of stream 3
 # (run 33, tree 2); nets from farther away loaded the trunk and made
 # every register 50 ps later. The 20 gates are therefore the next size
-# up, of low threshold. A tree net takes at most four gates, as many
-# macro clock buffers as one net took in release 1.1, since seven gates
-# with their wires on one net slowed its registers. The gate and its
-# buffer then took 52 to 62 ps at SS (tree 3), and a tree net with four
-# gates and some 400 um of wire to them came out 15 to 20 ps late with
-# all its registers (trees 4 and 5). Each gate is therefore fed by a
-# small buffer beside the tree net's driver, which carries the long wire
-# instead of the tree net (tree 6).
+# up, of low threshold. Seven gates with their wires on one net slowed
+# its registers (tree 3), and a tree net with four gates and some 400 um
+# of wire to them came out 15 to 20 ps late with all its registers
+# (trees 4 and 5). Each gate is therefore fed by a small buffer beside
+# the tree net's driver, which carries the long wire instead of the tree
+# net (tree 6). With the spare flops held in place the tree came out
+# later near the banks of streams 0, 2 and 3, and seven of their gates
+# found no net early enough within 160 um among the nets that four
+# gates had not yet taken (tree 7, run 35), so the reach is 200 um and a
+# net, which now sees only the feed buffers' inputs, takes eight. The
+# feed buffers of that tree, of size 4, gave 64 to 111 ps of slew at TT
+# at eight of the gates' clock pins, against 60 ps allowed at a clock pin,
+# and two banks of stream 3 still found no net early enough within
+# 200 um (tree 8, run 35). The feed buffer is therefore of size 16, whose
+# input is no larger than that of the tree's buffers, and a gate whose
+# clock is still more than the tolerance late tries the nets within the
+# far reach too. That tree met the slew at every gate whose wire from the
+# feed buffer was at most 135 um long (at most 41 ps at TT), and missed it
+# from 160 um on (63 to 115 ps, tree 9, run 35), so a longer wire gets
+# repeaters, each piece at most the span.
 set sram_hold         50
-set sram_leaf_reach   160
+set sram_leaf_reach   200
 set sram_wire_delay   0.5
 set sram_trials       5
 set sram_gate_trials  8
 set sram_gate_cell    ICGx2_ASAP7_75t_L
-set sram_net_share    4
+set sram_net_share    8
 set sram_gate_stage   80
-set sram_feed_buffer  BUFx4f_ASAP7_75t_L
+set sram_feed_buffer  BUFx16f_ASAP7_75t_L
+set sram_far_reach    320
+set sram_repeat_span  110
 set sram_tolerance    15
 
 set hold_margin       15
@@ -321,15 +335,21 @@ foreach entry $sram_gates {
         lassign $candidate net location time
         lassign $location x y
         set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$reach > $sram_leaf_reach} continue
+        if {$reach > $sram_far_reach} continue
         if {[dict exists $gates_on $net] && [dict get $gates_on $net] >= $sram_net_share} continue
         lappend ranked [list [expr {abs($time + $sram_wire_delay * $reach - $target)}] $net $reach $location]
     }
-    if {![llength $ranked]} {
+    set near {}
+    foreach entry $ranked {
+        if {[lindex $entry 2] <= $sram_leaf_reach} {
+            lappend near $entry
+        }
+    }
+    if {![llength $near]} {
         error "cts: no tree net of $port within $sram_leaf_reach um of [iterm_name $iterm]"
     }
 
-    set first [lindex [lsort -real -index 0 $ranked] 0]
+    set first [lindex [lsort -real -index 0 $near] 0]
     lassign [lindex $first 3] feed_x feed_y
     set input [$gate findITerm CLK]
     $input connect [lindex $first 1]
@@ -356,18 +376,30 @@ foreach entry $sram_gates {
     }
     set reranked [lsort -real -index 0 $reranked]
 
+    # The nets within the reach are tried first. Where none brings the
+    # clock within the tolerance and the clock is late, the best of the
+    # nets within the far reach are tried as well.
     set best ""
-    foreach trial [lrange $reranked 0 [expr {$sram_gate_trials - 1}]] {
-        lassign $trial guess net reach location
-        lassign $location x y
-        $feed_inst setLocation $x $y
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set time [arrival_of $pin SS]
-        if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $time $reach $location]
+    foreach limit [list $sram_leaf_reach $sram_far_reach] {
+        set trials {}
+        foreach entry $reranked {
+            if {[lindex $entry 2] <= $limit && [llength $trials] < $sram_gate_trials} {
+                lappend trials $entry
+            }
         }
+        foreach trial $trials {
+            lassign $trial guess net reach location
+            lassign $location x y
+            $feed_inst setLocation $x $y
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set time [arrival_of $pin SS]
+            if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $net $time $reach $location]
+            }
+        }
+        if {[lindex $best 1] - $target <= $sram_tolerance} break
     }
     lassign $best net time reach location
     lassign $location x y
@@ -375,8 +407,24 @@ foreach entry $sram_gates {
     $input disconnect
     $input connect $net
     dict incr gates_on $net
-    puts [format "cts: %-56s gate %-48s from %-26s %6.1f ps for %6.1f, %5.1f um, feed to pin %4.1f ps" \
-              [iterm_name $iterm] [$gate getName] [$net getName] $time $target $reach $stage]
+
+    # Repeaters split a long wire from the feed buffer to the gate into
+    # pieces of at most the span, evenly along the way.
+    lassign [iterm_location [$gate findITerm CLK]] gate_x gate_y
+    set length [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
+    set count  [expr {max(0, int(ceil($length / $sram_repeat_span)) - 1)}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set part [expr {double($step) / ($count + 1)}]
+        insert_buffer -buffer_cell $sram_feed_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+            -location [list [expr {($x + ($gate_x - $x) * $part) / $dbu}] [expr {($y + ($gate_y - $y) * $part) / $dbu}]] \
+            -buffer_name sram_feed -net_name sram_feed
+    }
+    if {$count} {
+        estimate_parasitics -placement
+        set time [arrival_of $pin SS]
+    }
+    puts [format "cts: %-56s gate %-48s from %-26s %6.1f ps for %6.1f, %5.1f um, feed to pin %4.1f ps, %d repeaters" \
+              [iterm_name $iterm] [$gate getName] [$net getName] $time $target $reach $stage $count]
 }
 
 # ============================================================================
