@@ -976,13 +976,16 @@ tree is built, each gate stands beside its macro pin, is sized up to
 ICGx2 of low threshold for these 20 instances alone, and drives the
 pin through a buffer of the tree's kind, since an ICGx1 at a macro
 clock pin gives far more slew than the 60 ps that the limits allow.
-The gate's clock input is fed by a small buffer beside the driver of a
-tree net, which carries the wire to the gate, so that the tree net
-sees one buffer input and no long wire. The tree net is the one that
-brings the macro clock, feed buffer, gate and pin buffer counted,
-nearest 50 ps before the registers' mean arrival at SS, out of the
-nets within 160 um; a net takes at most four gates, and the gates with
-the fewest suitable nets choose first.
+The gate's clock input is fed by a buffer beside the driver of a tree
+net, which carries the wire to the gate, so that the tree net sees one
+buffer input and no long wire; a wire longer than 110 um gets
+repeaters of the same size, so that the gate's clock pin keeps its slew
+within the 60 ps allowed at TT. The tree net is the one that brings
+the macro clock, feed buffer, gate and pin buffer counted, nearest
+50 ps before the registers' mean arrival at SS, out of the nets within
+200 um, or within 320 um where none of those comes within 15 ps; a net
+feeds at most eight gates, and the gates with the fewest suitable nets
+choose first.
 
 The own clock report (scripts/clock_report.tcl) checks that each of
 the 20 macro clock pins is driven by a buffer with a gate ahead of it,
