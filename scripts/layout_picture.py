@@ -40,6 +40,10 @@ SPARE_NAME = re.compile(r"^spare_(.+)_(inv|nand2|nor2|and2|or2|aoi21|oai21|ao21|
 SPARE_COLOUR  = "#000000"
 SPARE_MARK    = 4.0
 BUFFER_NAME = re.compile(r"u_cwbuf\..*u_macro_(low|high)$")
+# The clock gate of each macro clock pin, marked by a filled square
+GATE_NAME = re.compile(r"(u_bank\.u_gate_macro|u_sram\.u_gate_(read|write)_(low|high))\.u_icg$")
+GATE_COLOUR   = "#ff00ff"
+GATE_MARK     = 2.5
 
 # Lengths in um
 TEXT_HEIGHT   = 5.0
@@ -102,6 +106,7 @@ def main():
     text_layer = layout.layer(22, 0)
     outline_layer = layout.layer(23, 0)
     spare_layer = layout.layer(24, 0)
+    gate_layer = layout.layer(25, 0)
 
     def box(x0, y0, x1, y1):
         return db.DBox(x0, y0, x1, y1)
@@ -121,6 +126,7 @@ def main():
     missing = set()
     drawn = 0
     clusters = {}
+    gates = []
     for name, master, x, y, orient in components:
         if PHYSICAL.match(master):
             continue
@@ -134,6 +140,8 @@ def main():
         spare = SPARE_NAME.match(name)
         if spare:
             clusters.setdefault(spare.group(1), []).append(shape)
+        if GATE_NAME.search(name):
+            gates.append(shape.center())
         bank = BANK_NAME.search(name)
         buffer = BUFFER_NAME.search(name)
         if master.startswith("fakeram") and bank:
@@ -161,6 +169,11 @@ def main():
                    (centre_x - SPARE_MARK, centre_y - SPARE_MARK)]
         top.shapes(spare_layer).insert(db.DPath([db.DPoint(*corner) for corner in corners], 0.8))
 
+    # Each macro clock gate is marked by a filled square over its cell.
+    for centre in gates:
+        top.shapes(gate_layer).insert(box(centre.x - GATE_MARK, centre.y - GATE_MARK,
+                                          centre.x + GATE_MARK, centre.y + GATE_MARK))
+
     die_x0, die_y0, die_x1, die_y1 = die
     top.shapes(outline_layer).insert(db.DPath([db.DPoint(die_x0, die_y0), db.DPoint(die_x1, die_y0),
                                               db.DPoint(die_x1, die_y1), db.DPoint(die_x0, die_y1),
@@ -174,6 +187,8 @@ def main():
                 ("S0 SB1: stream 0, subblock 1", macro_layer)]
     if clusters:
         entries.append((f"spare-cell cluster ({len(clusters)})", spare_layer))
+    if gates:
+        entries.append((f"macro clock gate ({len(gates)})", gate_layer))
     columns = 3
     column_width = (die_x1 - die_x0) / columns
     for index, (label, layer) in enumerate(entries):
@@ -208,6 +223,7 @@ def main():
     style(macro_layer, MACRO_COLOUR, OUTLINE, 1)
     style(outline_layer, OUTLINE, OUTLINE)
     style(spare_layer, SPARE_COLOUR, SPARE_COLOUR)
+    style(gate_layer, GATE_COLOUR, GATE_COLOUR)
     style(text_layer, TEXT_COLOUR, TEXT_COLOUR)
 
     margin = 3.0
