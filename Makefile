@@ -163,26 +163,35 @@ $(BUILD)/check_routed.passed: $(STAMPS)/check_routed
 # sign-off of each, one after the other, each with its log. Side by side
 # two runs took more than the machine's 47 GB and one was stopped (run
 # 22). SIGNOFF_ARGS=--record renews runs/signoff.csv, and
-# SIGNOFF_ARGS=--release judges the release bars.
+# SIGNOFF_ARGS=--release judges the release bars. An own check that fails
+# stops no other check and no sign-off run, and make signoff then fails
+# at its end with the list of what failed.
 SIGNOFF_ARGS    ?=
 SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml signoff/lenc_metal.toml
 
 .PHONY: signoff-base-checks signoff-eco-checks signoff-metal-checks
 
-signoff-base-checks: backend equiv equiv-routed check-routed port-paths check-spares
+signoff-base-checks: backend equiv equiv-routed check-routed port-paths check-spares gate-monitor
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 
-signoff-eco-checks: eco eco-check eco-equiv
+signoff-eco-checks: eco eco-check eco-equiv eco-gate-monitor
 
-signoff-metal-checks: metal metal-check metal-equiv
+signoff-metal-checks: metal metal-check metal-equiv metal-gate-monitor
 
-signoff: signoff-base-checks signoff-eco-checks signoff-metal-checks handoff pin-order
-	@status=0; \
+SIGNOFF_PARTS := signoff-base-checks signoff-eco-checks signoff-metal-checks handoff pin-order
+
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) -k $$part || failed="$$failed $$part"; \
+	done; \
+	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "signoff run $$config $(SIGNOFF_ARGS)"; \
 	    signoff run $$config $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$(basename $$config .toml).log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(LOGS)/signoff_$$(basename $$config .toml).log; \
 	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: own checks failed in:$$failed"; status=1; fi; \
 	exit $$status
 
 # ============================================================================
