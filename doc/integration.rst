@@ -73,6 +73,26 @@ integration sees in these ways:
 * The ECO revision's chains are rebalanced to 1,014 or 1,015 flops
   with its 16 new flops, and the metal-only revision keeps them.
 
+1.2 Macro clock gates
+---------------------
+
+From release 2.0 each of the 20 macro clock pins is behind a clock gate
+of its own, open in the cycles in which its port is requested and
+during the core reset (doc/spec.rst, section 13). Chip integration sees
+this in these ways:
+
+* Power at TT on the testbench's workload falls from 127.6 mW (release
+  1.1, sign-off run 30) to the figure of the README's table, most of it
+  the macros' fixed share of 50 mW that the limits add.
+* scan_en opens every macro clock gate, so in scan shift every macro
+  is clocked in every cycle as before; a capture cycle clocks a macro
+  only where its scan-loaded enable is high.
+* A macro that is not requested keeps its last read word on its
+  outputs. No port shows it, since the block samples a read word only
+  in the cycle after a read.
+* The ports, their budgets and the timing models keep their names and
+  arcs; the models are written from the new layouts.
+
 2. Pins
 =======
 

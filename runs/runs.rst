@@ -60,6 +60,11 @@ the kit's typical-only macro views and is an estimate.
    31  2026-12-21 d0fb11d ECO release    +41.0  0     27.1 / 9.1   n/a      0     35,203    52%
    31  2026-12-21 d0fb11d metal release  +41.0  0     27.0 / 8.6   n/a      0     35,203    52%
    32  2026-12-21 57b7dfa routed equiv   n/a    n/a   n/a          n/a      n/a   n/a       n/a
+   33  2026-12-21 0c149ba clock tree     n/a    n/a   n/a          n/a      n/a   n/a       n/a
+   34  2026-12-21 a64925b finish         +30.2  0     36.3 / 11.0  n/a      0     n/a       52%
+   35  2026-12-21 1e42714 finish         +42.8  0     31.4 / 11.5  1        0     35,105    52%
+   35  2026-12-21 1e42714 ECO finish     +42.7  0     31.5 / 11.5  n/a      0     35,123    52%
+   35  2026-12-21 1e42714 metal finish   +42.4  0     31.3 / 11.5  n/a      0     35,123    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -224,3 +229,24 @@ commit given, from synthesis on.
 - Run 32 ran `make THREADS=8 equiv-routed` at commit 57b7dfa on the
   layout of run 31: the routed base netlist proved equal to the placed
   netlist in 15 s. See 2026-12-20_release_1_1.rst, section 5.
+- Run 33 ran make at 8 threads in the working copy on the RTL of commit
+  0c149ba (the macro clock gates), with five trials of the clock tree
+  stage's macro gate step (trees 1 to 5), each gate fed straight from
+  a tree net, with the smallest gate cell and then ICGx2, and with up
+  to seven and then at most four gates on a tree net. None kept the
+  registers' spread at the tree stage under about 65 ps. See
+  2026-12-21_release_2_0.rst, section 2.
+- Run 34 ran make at 8 threads at commit a64925b (tree 6, feed
+  buffers): base to the final layout with every own check passing but
+  the spare-cell check (a spare flop 11.8 um from its cluster's
+  centre), and the ECO revision on it (37.4 ps through the starved
+  bits against 50). Its figures are the flow's own, on extracted wires.
+- Run 35 ran make at 8 threads at commits c030303 to 1e42714 (spare
+  flops held in place, trees 7 to 10): base, ECO and metal-only
+  revisions to the final layouts, with every own check of the base
+  passing, the ECO revision at 53.0 ps and the metal-only revision at
+  58.6 ps through the starved bits, and the sign-off's power check on
+  the base (81.8 mW at TT). The proof of the routed ECO netlist
+  against its synthesized netlist ended without an answer. See
+  2026-12-21_release_2_0.rst, sections 2 and 3.
+

@@ -1,0 +1,661 @@
+..
+   ===========================================================================
+   2026-12-21_release_2_0.rst : power recovery of release 2.0
+   ===========================================================================
+
+=====================================================
+Run record: power recovery of release 2.0
+=====================================================
+
+Release 2.0 gates the clock of every macro port and two register groups
+(doc/spec.rst, section 13). This record gives the power of release 1.1
+by unit and kind, the clock tree trials that placed the 20 macro clock
+gates, and the layouts and sign-off of the three revisions. Runs 33 to
+35 ran make at 8 threads in the working copy, each stage from the
+database of the stage before.
+
+1. Power of release 1.1
+=======================
+
+The table below is the output of ``python3 scripts/power_table.py
+build/signoff/lenc signoff/lenc.limits.toml`` in the clone of run 31
+(release 1.1, commit d0fb11d), from that run's base sign-off: its
+instance power (power/instances.tsv), the activity of its workload run
+(activity/activity.tcl) and its power_mw, to which the table adds up.
+It is generated; doc/spec.rst, section 13.1, types in its figures.
+
+Power in mW at the run's typical corner, from build/signoff/lenc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macro fixed share
+     - Macro clock pins
+     - Other macro pins, macro leakage
+     - Clock tree and gates
+     - Registers
+     - Logic
+     - Cell leakage
+     - Total
+   * - Tone lanes (4)
+     - 48.00
+     - 43.05
+     - 2.09
+     - 0.01
+     - 1.92
+     - 0.00
+     - 0.00
+     - 95.07
+   * - Codeword buffer and emitter
+     - 2.00
+     - 10.76
+     - 0.27
+     - 0.01
+     - 1.89
+     - 0.00
+     - 0.00
+     - 14.93
+   * - Parity engine
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.02
+     - 0.71
+     - 0.00
+     - 0.00
+     - 0.72
+   * - Descriptor table
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.66
+     - 0.00
+     - 0.00
+     - 0.66
+   * - Stream parser
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.41
+     - 0.00
+     - 0.00
+     - 0.41
+   * - Ingress
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.32
+     - 0.00
+     - 0.00
+     - 0.33
+   * - Stream outputs (4)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.66
+     - 0.00
+     - 0.00
+     - 0.66
+   * - LLR pass-through
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 1.17
+     - 0.00
+     - 0.00
+     - 1.17
+   * - Registers block
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.12
+     - 0.00
+     - 0.00
+     - 0.12
+   * - Halves, resets
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.04
+     - 0.00
+     - 0.00
+     - 0.04
+   * - Top level: tree, gates, port and repair buffers
+     - 0.00
+     - 0.00
+     - 0.00
+     - 8.86
+     - 0.04
+     - 4.54
+     - 0.07
+     - 13.51
+   * - Total
+     - 50.00
+     - 53.81
+     - 2.36
+     - 8.91
+     - 7.93
+     - 4.54
+     - 0.08
+     - 127.63
+
+Registers with a clock edge in every cycle: 4641, of which 3532
+change in at most 10% of cycles. The ten groups of most power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Holding
+     - Power (mW)
+   * - u_cwbuf.u_emitter.entry[][]
+     - 882
+     - 855
+     - 1.08
+   * - u_passthrough.llr_out[]
+     - 256
+     - 0
+     - 0.62
+   * - u_passthrough.llr_stage[]
+     - 256
+     - 0
+     - 0.55
+   * - u_desc.entry[].record[]
+     - 416
+     - 416
+     - 0.49
+   * - g_stream[].u_stream_out.out_data[]
+     - 256
+     - 256
+     - 0.32
+   * - g_stream[].u_stream_out.skid_data[]
+     - 256
+     - 256
+     - 0.31
+   * - g_stream[].u_lane.g_slice[].u_slice.head_tag[]
+     - 176
+     - 96
+     - 0.23
+   * - g_stream[].u_lane.g_slice[].u_slice.head_address[]
+     - 128
+     - 64
+     - 0.17
+   * - g_stream[].u_lane.g_slice[].u_slice.write_count[]
+     - 112
+     - 112
+     - 0.13
+   * - u_parity.lane_data[]
+     - 81
+     - 54
+     - 0.11
+
+Macro port activity: the share of cycles with an enable high, and
+the share of cycles with a clock edge at each clock pin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Cycles with an enable
+     - Cycles with a clock edge
+     - Clock pin power (mW)
+   * - g_stream[0].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[0].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[0].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[0].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[1].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[1].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[1].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[1].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[2].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[2].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[2].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[2].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[3].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[3].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[3].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - g_stream[3].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 100.0%
+     - 2.69
+   * - u_cwbuf.u_sram.u_macro_high
+     - ren_in 83.3%, wen_in 56.3%
+     - rclk 100.0%, wclk 100.0%
+     - 5.38
+   * - u_cwbuf.u_sram.u_macro_low
+     - ren_in 83.3%, wen_in 56.3%
+     - rclk 100.0%, wclk 100.0%
+     - 5.38
+
+2. Clock tree trials
+====================
+
+The clock tree stage (flow/cts.tcl) takes the 20 macro clock gates off
+the clock port before the tree is built and hangs each on a tree net
+after it. Its trials, each judged at the tree stage on estimated wires
+and the later ones on the routed layout, are listed below. "Macro
+clocks" is each macro clock's arrival at SS against the target of 50 ps
+before the registers' mean, at the tree stage; "spread" is that of the
+clk_core registers' arrivals at SS after the stage's own corrections;
+skew and lead are the own clock report's on the routed layout.
+
+.. list-table:: Trials of the macro gate step
+   :header-rows: 1
+
+   * - tree
+     - run
+     - change
+     - result
+     - reading
+   * - 1
+     - 33
+     - gates (ICGx1 of regular threshold, as synthesis maps) with a buffer at the macro pin, hung as the macro buffers of release 1.1
+     - macro clocks 327 to 391 ps for 305, 4,250 hold buffers at the tree stage
+     - the tree nets were ranked without the delay of gate and buffer, 70 to 80 ps at SS
+   * - 2
+     - 33
+     - ranked with the measured delay; nets up to 300 um away
+     - mean register arrival 404 ps against 355; the stage stopped
+     - gates on level-1 and level-2 nets with long wires loaded the trunk
+   * - 3
+     - 33
+     - ICGx2 of low threshold; no limit per net
+     - gate and buffer 52 to 62 ps; stopped at global route
+     - seven gates with their wires on one tree net slowed its registers
+   * - 4
+     - 33
+     - at most four gates a net (three tried first)
+     - spread 354 to 419 ps, own skew 62.5 ps at the tree stage
+     - the banks of stream 3 left without an early net; arbiter gates shifted by two buffers
+   * - 5
+     - 33
+     - gates with the fewest good nets first; gate shifts rounded down
+     - spread 342 to 408 ps, own skew 72.5 ps at the tree stage
+     - a net with four gates and 400 um of wire came out 15 to 20 ps late
+   * - 6
+     - 34
+     - a feed buffer (size 4) beside the tree net's driver carries the wire
+     - spread 348 to 369 ps; routed: skew 33.8 ps, lead 23.1 to 65.4 ps
+     - kept: the tree net sees one buffer input per gate
+   * - 7
+     - 35
+     - spare flops held in place (c030303)
+     - routed: lead -1.8 ps at SS (one macro clock late)
+     - seven gates found no net early enough within 160 um
+   * - 8
+     - 35
+     - reach 200 um, eight gates a net
+     - routed: lead -1.0 ps; 64 to 111 ps of slew at TT at eight gates' clock pins
+     - long feed wires too slow at the gates' clock pins
+   * - 9
+     - 35
+     - feed buffer of size 16; nets up to 320 um where none is early enough
+     - routed: lead 32.7 to 101.3 ps; slew over 60 ps from 160 um of wire on
+     - wires over 160 um still too slow
+   * - 10
+     - 35
+     - repeaters every 110 um (1e42714)
+     - routed: skew 28.1 ps, lead 14.7 to 87.3 ps, at most 28 ps of slew at TT at the gates
+     - kept
+
+Tree 10 is the clock tree of release 2.0. Its own clock report on the
+routed base (run 35) read:
+
+.. code-block:: text
+
+   clock_report: 20 SRAM clock pins; 762 macro input pins driven by a hold buffer
+   PASS   clk_core skew                          28.1 ps  limit 50 ps
+   PASS   clk_core port registers off mean       18.4 ps  limit 30 ps
+   PASS   clk_core SRAM clock lead, least        14.7 ps  least 0 ps     20 pins, 219.7 to 292.3 ps
+   PASS   clk_core SRAM clock lead, most         87.3 ps  limit 120 ps
+
+The same report on the routed base of release 1.1 (run 31's layout)
+counts 769 macro input pins driven by a hold buffer and fails every
+macro clock pin with "has no clock gate ahead of its buffer", which is
+the new check seen to fail on a bad input.
+
+3. Layouts of run 35
+====================
+
+Run 35 built the three revisions at 8 threads in the working copy. The
+flow's own timing on extracted wires, and the own checks:
+
+.. table:: Run 35 (flow figures)
+
+   ============================= ============== ============== ==============
+   figure                        base           ECO            metal-only
+   ============================= ============== ============== ==============
+   setup SS                      +42.8 ps       +42.7 ps       +42.4 ps
+   hold SS / FF                  31.4 / 11.5 ps 31.5 / 11.5 ps 31.3 / 11.5 ps
+   clk_core skew (own)           28.1 ps        36.5 ps        36.6 ps
+   SRAM clock lead at SS         14.7 to 87.3   14.6 to 86.7   14.5 to 87.1
+   hold-buffered macro inputs    762            766            766
+   through the starved bits, SS  n/a            53.0 ps        58.6 ps
+   cells of the change           n/a            215            none added,
+                                                               moved, removed
+                                                               or resized
+   SLVT share                    3.3%           3.3%           3.3%
+   ============================= ============== ============== ==============
+
+In the ECO revision the worst path through lane 0's starved bit ends at
+the enable pin of a macro clock gate (70.8 ps): the ECO's netlist
+shares a gate between the bank's macro enable, which the grant drives,
+and the gate's enable, so the starved bit reaches the gate's enable in
+the netlist, although the enable's function is the requests alone.
+Lane 2's worst path (53.0 ps) ends at a clock gate that synthesis
+inserted for registers loaded by the grant.
+
+The sign-off's power check alone on run 35's base (``signoff run
+signoff/lenc.toml --only power``) gave 81.8 mW at TT. Its table, made
+as in section 1:
+
+Power in mW at the run's typical corner, from the power check on run 35's base
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macro fixed share
+     - Macro clock pins
+     - Other macro pins, macro leakage
+     - Clock tree and gates
+     - Registers
+     - Logic
+     - Cell leakage
+     - Total
+   * - Tone lanes (4)
+     - 48.00
+     - 3.78
+     - 2.08
+     - 0.03
+     - 1.91
+     - 0.00
+     - 0.00
+     - 55.82
+   * - Codeword buffer and emitter
+     - 2.00
+     - 7.51
+     - 0.28
+     - 0.04
+     - 0.91
+     - 0.00
+     - 0.00
+     - 10.74
+   * - Parity engine
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.01
+     - 0.71
+     - 0.00
+     - 0.00
+     - 0.72
+   * - Descriptor table
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.17
+     - 0.00
+     - 0.00
+     - 0.18
+   * - Stream parser
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.41
+     - 0.00
+     - 0.00
+     - 0.41
+   * - Ingress
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.32
+     - 0.00
+     - 0.00
+     - 0.33
+   * - Stream outputs (4)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.66
+     - 0.00
+     - 0.00
+     - 0.66
+   * - LLR pass-through
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 1.12
+     - 0.00
+     - 0.00
+     - 1.12
+   * - Registers block
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.12
+     - 0.00
+     - 0.00
+     - 0.12
+   * - Halves, resets
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.04
+     - 0.00
+     - 0.00
+     - 0.04
+   * - Top level: tree, gates, port and repair buffers
+     - 0.00
+     - 0.00
+     - 0.00
+     - 7.11
+     - 0.04
+     - 4.45
+     - 0.05
+     - 11.64
+   * - Total
+     - 50.00
+     - 11.30
+     - 2.36
+     - 7.19
+     - 6.42
+     - 4.45
+     - 0.05
+     - 81.77
+
+Registers with a clock edge in every cycle: 3343, of which 2261
+change in at most 10% of cycles. The ten groups of most power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Holding
+     - Power (mW)
+   * - u_passthrough.llr_out[]
+     - 256
+     - 0
+     - 0.58
+   * - u_passthrough.llr_stage[]
+     - 256
+     - 0
+     - 0.54
+   * - g_stream[].u_stream_out.out_data[]
+     - 256
+     - 256
+     - 0.32
+   * - g_stream[].u_stream_out.skid_data[]
+     - 256
+     - 256
+     - 0.31
+   * - g_stream[].u_lane.g_slice[].u_slice.head_tag[]
+     - 176
+     - 96
+     - 0.23
+   * - g_stream[].u_lane.g_slice[].u_slice.head_address[]
+     - 128
+     - 64
+     - 0.17
+   * - g_stream[].u_lane.g_slice[].u_slice.write_count[]
+     - 112
+     - 112
+     - 0.13
+   * - u_parity.lane_data[]
+     - 81
+     - 54
+     - 0.11
+   * - u_cwbuf.write_data[]
+     - 81
+     - 54
+     - 0.11
+   * - u_ingress.info_data[]
+     - 81
+     - 54
+     - 0.10
+
+Macro port activity: the share of cycles with an enable high, and
+the share of cycles with a clock edge at each clock pin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Cycles with an enable
+     - Cycles with a clock edge
+     - Clock pin power (mW)
+   * - g_stream[0].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[0].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[0].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[0].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[1].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[1].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[1].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[1].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[2].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[2].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[2].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[2].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[3].u_lane.g_slice[0].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[3].u_lane.g_slice[1].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[3].u_lane.g_slice[2].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - g_stream[3].u_lane.g_slice[3].u_slice.u_bank.u_macro
+     - ce_in 8.7%
+     - clk 8.8%
+     - 0.24
+   * - u_cwbuf.u_sram.u_macro_high
+     - ren_in 83.3%, wen_in 56.3%
+     - rclk 83.3%, wclk 56.3%
+     - 3.76
+   * - u_cwbuf.u_sram.u_macro_low
+     - ren_in 83.3%, wen_in 56.3%
+     - rclk 83.3%, wclk 56.3%
+     - 3.76
