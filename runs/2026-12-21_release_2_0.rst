@@ -659,3 +659,42 @@ the share of cycles with a clock edge at each clock pin
      - ren_in 83.3%, wen_in 56.3%
      - rclk 83.3%, wclk 56.3%
      - 3.76
+
+4. Worst paths of the three layouts
+===================================
+
+`make worst-paths` ran on run 35's base, and scripts/worst_paths.tcl by
+hand under the flow's stage hook on the ECO and metal-only revisions'
+final databases with their extracted parasitics, in functional mode,
+setup at SS and hold at FF, each in a session of its own. Times in ps;
+"skew" is the capture clock's arrival less the launch clock's, and
+"port" the input delay of a port path. The five worst of each are
+below.
+
+.. code-block:: text
+
+   layout check     slack  logic  wire  skew   port   start -> end
+   base   setup SS   41.7  454.4   0.9  -55.2  401.8  desc_data[123] -> u_desc.u_check.entry_end[9]/D
+   base   setup SS   45.3  436.8   0.9  -55.2  401.8  desc_data[123] -> u_desc.u_check.entry_end[8]/D
+   base   setup SS   45.9  422.9   6.0  -56.0  402.5  desc_data[115] -> u_desc.u_check.order_fault[4]/D
+   base   setup SS   49.1  424.1   1.1  -53.6  401.9  desc_data[12] -> u_desc.u_check.field_fault[37]/D
+   base   setup SS   52.1  441.8   0.8  -53.6  402.0  desc_data[35] -> u_desc.u_check.field_fault[36]/D
+   base   hold FF    11.5   40.6   0.2   14.4    0.0  u_passthrough.llr_stage[41]/QN -> stream 0 slice 3 buffers[106]/SI
+   base   hold FF    11.7   39.3   0.1   12.9    0.0  u_desc.u_check.field_fault[25]/QN -> u_desc.u_check.pair_end[43]/SI
+   ECO    setup SS   42.4  454.5   0.9  -54.4  401.8  desc_data[123] -> u_desc.u_check.entry_end[9]/D
+   ECO    setup SS   53.0  802.7  12.0  -45.2    0.0  stream 2 u_read_ahead.level[4]/QN -> clockgate$_1096/ENA
+   ECO    hold FF    11.5   40.6   0.2   14.4    0.0  u_passthrough.llr_stage[41]/QN -> stream 0 slice 3 buffers[106]/SI
+   metal  setup SS   42.7  454.5   0.9  -54.1  401.8  desc_data[123] -> u_desc.u_check.entry_end[9]/D
+   metal  setup SS   54.8  418.8   8.0  -53.2  402.7  din_valid -> u_ingress.arrived[4]/D
+   metal  hold FF    11.5   40.6   0.2   14.4    0.0  u_passthrough.llr_stage[41]/QN -> stream 0 slice 3 buffers[106]/SI
+
+The descriptor checks from desc_data (0.4 ns of input budget, then
+about 430 ps of compare logic) are the worst setup paths of all three
+revisions, as in release 1.1's base, and they lose about 55 ps to skew
+as the report counts it (about 40 ps in release 1.1). The starved bit
+of lane 2 in the ECO revision is the next at 53.0 ps. Hold at FF is set
+by scan shift paths whose capture clock is 11 to 14 ps late; the
+input llr_in[245] of release 1.1 is no longer among the five worst.
+What would be tried next: the descriptor checks' compare could take a
+pipeline stage after the port register, which is an RTL change; the
+scan paths take hold buffers if a later tree makes them tighter.
