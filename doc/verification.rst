@@ -990,7 +990,20 @@ with the enable low outside reset``); that clock had an edge in
 at cycle 1, before the first reset, when the gates' enables are still
 unknown; it now starts at the first core reset.
 
-13.3 Weakness
+13.3 Mutants of the patched copies
+----------------------------------
+
+``signoff run signoff/lenc_eco.toml --only lock,design,bench,mutants``
+and the same for signoff/lenc_metal.toml, at commit 1e42714 with the
+copies of ``make eco-src metal-src``, at 4 threads, passed: 26 of 30
+over all modules (85% required) and 19 of 20 in control logic in each.
+The same gate mutant as in the base survives there (the test enable of
+the codeword buffer's upper write-clock gate held at 1), beside the
+parity lane's mask bit, the codeword buffer's write enable and the
+bank slice's paired-groups bit of section 9. The parser's survivor of
+the base is caught in both copies, whose writes can wait.
+
+13.4 Weakness
 -------------
 
 The macro models drive their read data unknown after a clock edge
