@@ -823,7 +823,8 @@ layout, and the revision must meet every target of the base revision.
 The starved bit runs from the level register through the compare and
 its repeaters, 12 to 118 um to the four arbiters, and through the write
 grant to the macro's enable and address pins, whose clock arrives 35
-to 65 ps early (section 10.1). In release 1.0 the ECO revision closed
+to 65 ps early by plan (section 10.1; 15 to 90 ps at SS in release 2.0,
+section 13.4). In release 1.0 the ECO revision closed
 these paths by repair alone. In the metal-only revision no cell may be
 sized or buffered, so a path that the change slows could not be mended
 there. The ECO revision of release 1.1 is therefore closed with at
