@@ -295,38 +295,38 @@ make handoff checks the three models against each other. Every
 clock-to-output and clock insertion arc and the minimum period must be
 longer at SS than at TT and longer at TT than at FF, and each model must
 carry its own corner's name and supply. The figures below come from
-make handoff in run 30 (`make signoff` in a clean clone at commit
-32a7ad9), where 2,374 arcs and periods of each revision were compared
+make handoff in run 36 (`make signoff` in a clean clone at commit
+a17e9aa), where 2,374 arcs and periods of each revision were compared
 and all were in order. Delays are read at the smallest input transition
 and load of each table.
 
-.. table:: Timing model figures (make handoff, run 30)
+.. table:: Timing model figures (make handoff, run 36)
 
    ======================================= ========== ========= ========= =========
    figure                                  revision   SS        TT        FF
    ======================================= ========== ========= ========= =========
-   clk_core to stream0_data[0], late rise  base       475.68    345.43    273.97
-                                           ECO        475.98    345.67    274.16
-                                           metal-only 475.96    345.66    274.16
-   clk_core insertion, rise, min to max    base       183 - 336 146 - 251 125 - 209
-                                           ECO        184 - 337 146 - 251 126 - 210
-                                           metal-only 184 - 337 146 - 251 126 - 210
-   clk_reg insertion, rise, min to max     base       303 - 318 228 - 239 187 - 195
-                                           ECO        303 - 318 228 - 239 187 - 195
-                                           metal-only 303 - 318 228 - 239 187 - 195
-   clk_core minimum period                 base       964.49    686.10    536.41
-                                           ECO        964.49    687.38    536.42
-                                           metal-only 965.45    687.37    536.42
+   clk_core to stream0_data[0], late rise  base       461.67    329.94    257.07
+                                           ECO        461.58    329.89    257.02
+                                           metal-only 461.59    329.90    257.03
+   clk_core insertion, rise, min to max    base       197 - 309 150 - 234 124 - 193
+                                           ECO        198 - 309 151 - 234 125 - 193
+                                           metal-only 197 - 310 151 - 234 125 - 193
+   clk_reg insertion, rise, min to max     base       289 - 302 220 - 229 180 - 187
+                                           ECO        289 - 302 220 - 229 180 - 187
+                                           metal-only 289 - 302 220 - 229 180 - 187
+   clk_core minimum period                 base       936.30    660.01    512.28
+                                           ECO        946.98    660.01    512.28
+                                           metal-only 941.42    660.01    512.28
    ======================================= ========== ========= ========= =========
 
-Against release 1.0 (run 22) the clock-to-output is 37 ps longer at SS
-and the clock insertion up to 26 ps longer, because the clock tree of
-release 1.1 reaches its registers later: clk_core's mean arrival at SS
-is 319.3 ps in run 30 against 301.0 ps in run 24, by the own clock
-report.
+Against release 1.1 (run 30) the clock-to-output is 14 ps shorter at
+SS and the clk_core insertion 27 ps shorter at its latest, because the
+clock tree of release 2.0 reaches its registers earlier: clk_core's
+mean arrival at SS is 307.0 ps in run 36 against 319.3 ps in run 30, by
+the own clock report, and its earliest arrival is 14 ps later.
 
 All figures are in ps. The FF model's clock-to-output is the fast
-corner's (274 ps against 476 ps at SS), since each model is written in
+corner's (257 ps against 462 ps at SS), since each model is written in
 a session with its own corner alone.
 
 9. Static IR drop
@@ -350,7 +350,10 @@ wrote, filler cells left out. The ECO revision's sign-off (run 22) gave
 the same worst drops on both rails. With the spare cells of release 1.1
 the base's sign-off in run 30 read 19.9 mV (2.84%) on VDD and 17.6 mV
 (2.51%) on VSS, at the same macro pins, with 127.6 mW at TT against
-128.0 mW in run 23.
+128.0 mW in run 23. With the macro clock gates of release 2.0 the power
+is 81.8 mW, and the base's sign-off in run 36 reads the drops of the
+second table, again worst at u_macro_low; the worst standard cells are
+read from that check's voltage files in the same way.
 
 .. table:: Static IR drop of the base revision (sign-off run 23)
 
@@ -361,12 +364,23 @@ the base's sign-off in run 30 read 19.9 mV (2.84%) on VDD and 17.6 mV
    VSS    17.5 mV, 2.51% u_cwbuf.u_sram.u_macro_low       8.1 mV, a tap cell at (77.1, 98.3) um
    ====== ============== ================================ ===================================
 
+.. table:: Static IR drop of the base revision, release 2.0 (sign-off run 36)
+
+   ====== ============== ================================ ===================================
+   rail   worst drop     worst instance                   worst standard cell
+   ====== ============== ================================ ===================================
+   VDD    14.9 mV, 2.13% u_cwbuf.u_sram.u_macro_low       5.6 mV, clkbuf_leaf_47_clk_core
+   VSS    13.1 mV, 1.88% u_cwbuf.u_sram.u_macro_low       6.1 mV, a cell at (78.1, 98.3) um
+   ====== ============== ================================ ===================================
+
 The drop is largest at the supply pins of the two codeword-buffer
 macros, u_macro_low at (77.4, 113.3) um and, next, u_macro_high beside
 it. The worst standard cells stand in the rows around the pair, at
 (78.6, 128.8) um on VDD and just south of it on VSS, and 269 of 85,422
 supply pins of standard and tap cells drop more than 6 mV on VDD. The
-block keeps 0.16% of the 3% on VDD.
+block kept 0.16% of the 3% on VDD in release 1.1, and keeps 0.87% in
+release 2.0, where no supply pin of a standard or tap cell drops more
+than 6 mV on VDD and 3 of 86,942 do on VSS.
 
 10. Test
 ========

@@ -769,7 +769,14 @@ connection of boundary flops, which adds no instance, until the 15
 clk_core chains are again within one flop of each other. The macros,
 pins, power grid and clock tree stay as in the base. The ECO database
 must be proved equivalent to the patched RTL and meet the targets of
-the base revision.
+the base revision. The proof has two steps: the ECO's synthesized
+netlist against the patched RTL, and the routed ECO netlist against
+that netlist. Since release 2.0 the second step ends without an answer
+in the project's equivalence tool (runs 35 and 36): the routed netlist
+comes from the base's synthesis, whose clock gates for the lanes'
+input registers are shared differently from the ECO synthesis's, and
+the tool pairs no registers across them. The sign-off's own
+equivalence check of each revision compares the same two netlists.
 
 12.6 Metal-only revision
 ------------------------
@@ -996,3 +1003,52 @@ macro clock behind its registers would need hold buffers on most of its
 inputs; a lead takes that much of the cycle from every path into the
 macro, and 120 ps is the largest lead of release 1.1 (111.9 ps at SS in
 run 31's layout) rounded up, with which every such path met its setup.
+
+13.5 Release 2.0 by unit and kind
+---------------------------------
+
+The table below gives the power of release 2.0's base in the same way,
+from its sign-off in run 36 (81.8 mW at TT, the same figure as the
+sign-off's power check on run 35's equal layout). Each tone bank has a
+clock edge in 8.8% of the workload's cycles and its enable high in
+8.7% (the core reset adds the rest), the codeword buffer's read clocks
+in 83.3% and its write clocks in 56.3%.
+
+.. table:: Power of release 2.0 in mW at TT (sign-off run 36, base)
+
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+   unit                                fixed macro macro tree  registers logic cell  total
+                                       share clock other gates                 leak.
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+   tone lanes (4)                      48.00 3.78  2.08  0.03  1.91      0.00  0.00  55.82
+   codeword buffer and emitter         2.00  7.51  0.28  0.04  0.91      0.00  0.00  10.74
+   parity engine                       0     0     0     0.01  0.71      0.00  0.00  0.72
+   descriptor table                    0     0     0     0.00  0.17      0.00  0.00  0.18
+   stream parser                       0     0     0     0.00  0.41      0.00  0.00  0.41
+   ingress                             0     0     0     0.00  0.32      0.00  0.00  0.33
+   stream outputs (4)                  0     0     0     0.00  0.66      0.00  0.00  0.66
+   LLR pass-through                    0     0     0     0.00  1.12      0.00  0.00  1.12
+   register file                       0     0     0     0.00  0.12      0.00  0.00  0.12
+   halves, resets                      0     0     0     0.00  0.04      0.00  0.00  0.04
+   top level: logic, tree, gates,      0     0     0     7.11  0.04      4.45  0.05  11.64
+   port and repair buffers
+   total                               50.00 11.30 2.36  7.19  6.42      4.45  0.05  81.77
+   =================================== ===== ===== ===== ===== ========= ===== ===== ======
+
+Against release 1.1 the macro clock pins fall from 53.8 to 11.3 mW, the
+clock tree and gates from 8.9 to 7.2 mW (by the instance tables, the
+tree's buffers from 6.6 to 5.0 mW and synthesis's clock gates from 1.7
+to 1.5 mW, while the buffers of the macro clocks rise from 0.4 to
+0.5 mW), and the registers from 7.9 to 6.4 mW, in the codeword buffer
+and emitter from 1.9 to 0.9 mW and in the descriptor table from 0.7 to
+0.2 mW. The fixed share
+of 50 mW is now 61% of the total. With every tone reader at its full
+rate a bank would be clocked in at most about 25% of the cycles, which
+the plan estimates at about 94 mW; that rate was not simulated, since
+the workload is locked.
+
+In run 36 the macro clocks of the routed base lead their registers'
+mean by 14.7 to 87.3 ps at SS and 11.7 to 53.0 ps at FF (own clock
+report), 762 macro inputs are driven by a hold buffer against 769 in
+release 1.1, the own clk_core skew is 28.1 ps against 46.9 ps, and the
+sign-off's clock-pin slew at TT is at most 36.2 ps.
