@@ -698,3 +698,72 @@ input llr_in[245] of release 1.1 is no longer among the five worst.
 What would be tried next: the descriptor checks' compare could take a
 pipeline stage after the port register, which is an RTL change; the
 scan paths take hold buffers if a later tree makes them tighter.
+
+5. Power of release 2.0
+=======================
+
+Run 36's base sign-off gave 81.77 mW at TT, the figure of the power
+check on run 35's equal layout, and scripts/power_table.py gives the
+same table from it (doc/spec.rst, section 13.5, types it in). By kind,
+against release 1.1 (section 1):
+
+.. code-block:: text
+
+   kind                              release 1.1   release 2.0
+   macro fixed share                       50.00         50.00
+   macro clock pins                        53.81         11.30
+   other macro pins, macro leakage          2.36          2.36
+   clock tree and gates                     8.91          7.19
+   registers                                7.93          6.42
+   logic                                    4.54          4.45
+   cell leakage                             0.07          0.05
+   total                                  127.62         81.77
+
+What this analysis leaves out or estimates:
+
+- The macros' power is what their typical-only Liberty views and the
+  limits' fixed share state; the sign-off notes that power and IR drop
+  are estimates for them.
+- Glitches are not counted, and the activity is that of the locked
+  workload run alone. The plan's bound with every tone reader at its
+  full rate (about 94 mW) was not simulated.
+- The netlist keeps unit names on registers and macros only, so logic,
+  tree buffers and synthesis's clock gates stand in one row.
+- The power of the ECO and metal-only revisions comes from their own
+  sign-offs (section 6) and was not split by unit.
+
+6. Sign-off run 36
+==================
+
+Run 36 was `make THREADS=8 signoff SIGNOFF_ARGS=--record` in a clean
+clone at commit a17e9aa, with an empty build folder and the locked
+limits beside the clone. It rebuilt the three revisions, whose final
+DEFs equal those of run 35, ran the project's own checks of each, and
+then the three sign-offs one after the other. The clone's tree was
+unchanged afterwards.
+
+6.1 Own checks
+--------------
+
+.. code-block:: text
+
+                        base                 ECO                  metal-only
+   clock report         skew 28.1 ps,        skew 36.5 ps,        skew 36.6 ps,
+                        SRAM lead 14.7-87.3  lead 14.6-86.7 ps    lead 14.5-87.1 ps
+                        ps, 762 hold-        766 hold-buffered    766 hold-buffered
+                        buffered macro pins  macro pins           macro pins
+   starved bits, SS     n/a                  53.0 ps (goal 50)    58.6 ps
+   SLVT share           3.3%                 3.3%                 3.3%
+   spare cells          932, 1.19%, pass     pass                 pass, 4 used
+   scan shift, xcheck   16 of 16, pass       16 of 16, pass       16 of 16, pass
+   gate monitor         12 of 12 runs        12 of 12 runs        12 of 12 runs
+   port paths           none                 none                 none
+   equivalence          placed against RTL:  synthesized against  synthesized against
+                        pass; routed against patched RTL: pass;   patched RTL: pass;
+                        placed: pass         routed against       routed against
+                                             synthesized: no      synthesized: no
+                                             answer (exit 2)      answer (exit 2)
+
+make signoff ended with "own checks failed in: signoff-eco-checks
+signoff-metal-checks", for the two proofs without an answer alone.
+
