@@ -739,8 +739,8 @@ Run 36 was `make THREADS=8 signoff SIGNOFF_ARGS=--record` in a clean
 clone at commit a17e9aa, with an empty build folder and the locked
 limits beside the clone. It rebuilt the three revisions, whose final
 DEFs equal those of run 35, ran the project's own checks of each, and
-then the three sign-offs one after the other. The clone's tree was
-unchanged afterwards.
+then the three sign-offs one after the other. The builds and own
+checks took 32 minutes. The clone's tree was unchanged afterwards.
 
 6.1 Own checks
 --------------
@@ -764,6 +764,81 @@ unchanged afterwards.
                                              synthesized: no      synthesized: no
                                              answer (exit 2)      answer (exit 2)
 
-make signoff ended with "own checks failed in: signoff-eco-checks
-signoff-metal-checks", for the two proofs without an answer alone.
+make signoff ended after 199 minutes with "make signoff: own checks
+failed in: signoff-eco-checks signoff-metal-checks", for the two
+proofs without an answer alone.
 
+6.2 Verdicts
+------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN lenc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lenc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lenc_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base's open item is the 'tool:' row of signoff/pending: its
+mutant check caught 25 of 30 (83.3%, 26 needed) and 19 of 20 in
+control logic, with the survivor of doc/verification.rst, section 9.
+Every other check of the three passed or had nothing to judge, the
+power goal included. The record check is not applicable in a run that
+writes the figures, and runs/signoff.csv now holds those of the three
+revisions. The base's sign-off took 55 minutes, the ECO's
+62 and the metal-only revision's 50.
+
+.. code-block:: text
+
+   figure                      base        ECO         metal-only
+   setup SS / TT / FF (ps)     +41.5 /     +42.1 /     +41.9 /
+                               +172.1 /    +172.2 /    +172.8 /
+                               +232.9      +232.9      +234.0
+   hold SS / TT / FF (ps)      +28.5 /     +28.9 /     +28.7 /
+                               +19.3 /     +19.2 /     +19.7 /
+                               +11.1       +11.0       +11.1
+   port skew (ps)              18.1        17.8        17.8
+   clock skew (ps)             29.9        36.2        36.3
+   clock-pin slew at TT (ps)   36.2        36.2        36.2
+   power at TT (mW)            81.77       81.78       81.78
+   IR drop VDD                 2.13%       2.13%       2.13%
+   cells synth. / placed       65,638 /    65,896 /    65,918 /
+                               78,383      78,555      78,555
+   ECO cells added / moved     n/a         215 / 0     n/a
+   metal-only cells changed    n/a         n/a         0; 20 nets re-routed
+   mutants all / control       83.3 / 95%  86.7 / 95%  86.7 / 95%
+
+7. Checks seen to fail
+======================
+
+Each new own check was run once on a bad input:
+
+- The own clock report on release 1.1's routed base (run 31's layout)
+  failed at each of its 20 macro clock pins, which have no clock gate
+  ahead of their buffers (section 2).
+- The macro clock gate monitor failed a copy with the test enable of
+  the codeword buffer's upper write-clock gate tied to 1 (32,374
+  failures in the workload run, doc/verification.rst, section 13.2).
+- scripts/power_table.py failed on a copy of run 31's report with its
+  power_mw raised by 1 mW ("the table adds up to 127.63 mW, the run
+  reports 128.63 mW").
+- The clock tree stage (flow/cts.tcl at commit a17e9aa) stopped with
+  "cts: 19 SRAM clock gates found, expected 20" on a copy of run 35's
+  placed database with one bank's macro clock pin disconnected, and
+  with "macro pin ... u_bank.u_macro/clk is on a clock port's net" on
+  release 1.1's placed database (run 31's clone), whose macro clocks
+  have no gates.
+
+8. Not run or open
+==================
+
+- The release bars (`--release`) were not applied: that run is to come
+  at the release commit, and the base's open 'tool:' row would make
+  its verdict SIGNOFF OPEN.
+- The second step of the ECO and metal-only two-step proofs ended
+  without an answer in runs 35 and 36. Tried by hand on run 35's ECO
+  netlists, in scratch job folders: naming the resets, letting a clock
+  gate stand for its enables, allowing cloned gates, the settled mode,
+  a search budget of 2,000 s, and renaming the routed netlist's
+  synthesis clock gates after the golden's; each ended without an
+  answer, with the lanes' input registers on clock gates that the two
+  syntheses share differently.
+- The power with every tone reader at its full rate was not simulated.

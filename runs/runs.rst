@@ -65,6 +65,9 @@ the kit's typical-only macro views and is an estimate.
    35  2026-12-21 1e42714 finish         +42.8  0     31.4 / 11.5  1        0     35,105    52%
    35  2026-12-21 1e42714 ECO finish     +42.7  0     31.5 / 11.5  n/a      0     35,123    52%
    35  2026-12-21 1e42714 metal finish   +42.4  0     31.3 / 11.5  n/a      0     35,123    52%
+   36  2026-12-21 a17e9aa sign-off       +41.5  0     28.5 / 11.1  1        0     35,105    52%
+   36  2026-12-21 a17e9aa ECO sign-off   +42.1  0     28.9 / 11.0  n/a      0     35,123    52%
+   36  2026-12-21 a17e9aa metal sign-off +41.9  0     28.7 / 11.1  n/a      0     35,123    52%
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -249,4 +252,12 @@ commit given, from synthesis on.
   the base (81.8 mW at TT). The proof of the routed ECO netlist
   against its synthesized netlist ended without an answer. See
   2026-12-21_release_2_0.rst, sections 2 and 3.
+- Run 36 ran `make THREADS=8 signoff SIGNOFF_ARGS=--record` in a clean
+  clone at commit a17e9aa in 199 minutes: the three layouts of
+  run 35 again (equal DEFs), every own check passing but the second
+  step of the ECO and metal-only proofs (no answer), and SIGNOFF OPEN
+  for lenc (27 passed, the mutant check open under its 'tool:' row),
+  SIGNOFF PASS for lenc_eco (29 passed) and SIGNOFF PASS for lenc_metal (29 passed), whose
+  figures are in runs/signoff.csv. Its rows give the sign-off's slack.
+  See 2026-12-21_release_2_0.rst, section 6.
 
