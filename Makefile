@@ -174,7 +174,7 @@ SIGNOFF_CONFIGS := signoff/lenc.toml signoff/lenc_eco.toml signoff/lenc_metal.to
 signoff-base-checks: backend equiv equiv-routed check-routed port-paths check-spares gate-monitor
 	$(MAKE) scan-check xcheck SCAN_NETLIST=$(BUILD)/final/$(TOP).v XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
 
-signoff-eco-checks: eco eco-check eco-equiv eco-gate-monitor
+signoff-eco-checks: eco eco-check eco-equiv eco-gate-monitor gates-as-enables-test
 
 signoff-metal-checks: metal metal-check metal-equiv metal-gate-monitor
 

@@ -771,12 +771,18 @@ pins, power grid and clock tree stay as in the base. The ECO database
 must be proved equivalent to the patched RTL and meet the targets of
 the base revision. The proof has two steps: the ECO's synthesized
 netlist against the patched RTL, and the routed ECO netlist against
-that netlist. Since release 2.0 the second step ends without an answer
-in the project's equivalence tool (runs 35 and 36): the routed netlist
-comes from the base's synthesis, whose clock gates for the lanes'
-input registers are shared differently from the ECO synthesis's, and
-the tool pairs no registers across them. The sign-off's own
-equivalence check of each revision compares the same two netlists.
+that netlist. The routed netlist comes from the base's synthesis,
+which puts equal enables, such as those of the lanes' input registers,
+onto other clock gates than the ECO's synthesis does, and a proof
+between the two netlists as they are ends without an answer (runs 35
+and 36). The second step therefore compares copies of both netlists in
+which each clock gate that drives flip-flops alone is read as their
+load enable (scripts/gates_as_enables.py): such a flip-flop moves to
+the gate's clock and takes (ENA | SE) ? D : Q, and its scan input the
+same choice. The copy takes the gates' enable timing for granted, which
+the sign-off's timing checks. The metal-only revision is proved the
+same way. The sign-off's own equivalence check of each revision
+compares the routed and synthesized netlists as they are.
 
 12.6 Metal-only revision
 ------------------------

@@ -1013,3 +1013,38 @@ no such edge and keeps its last word, so that stray sample would no
 longer show as unknown. A change that sampled the read word in a cycle
 after no read would now get the last word read, and would be seen only
 where the outputs then differ from the expected data.
+
+14. Clock gates read as enables
+===============================
+
+The second step of the ECO and metal-only proofs (specification,
+section 12.5) compares copies of the routed and synthesized netlists
+that scripts/gates_as_enables.py writes, in which each clock gate that
+drives flip-flops alone is read as their load enable. That reading is
+tested on its own. tests/gates_as_enables/gated.v holds two ICGx1
+gates, one driving two flip-flops directly and through a clock buffer
+and one driving a scan flip-flop, beside a flip-flop on the free clock.
+The bench tests/gates_as_enables/gated_tb.sv drives the netlist, with
+the kit's cell models, and the script's copy of it side by side in the
+four-state simulator for 4,000 cycles under random enables, test
+enables, scan enables and data, and compares their outputs before each
+rising edge. ``make gates-as-enables-test`` runs it; continuous
+integration and make signoff run it too.
+
+14.1 Results
+------------
+
+In the working copy on 2026-12-21, before the commit that adds it, the
+test passed in 2 s: gate A opened in 1,345 cycles, gate B in 2,230,
+and the scan flip-flop shifted in 574 of them (BENCH PASS).
+
+14.2 Checks seen to fail
+------------------------
+
+Two copies of the script, each run once by hand with the same bench:
+one fed ENA to both inputs of the enable's OR cell, leaving SE out,
+and one left the scan input without its enable. Both gave BENCH FAIL,
+the first difference at cycle 12 and at cycle 42. The proof itself
+was run once on a bad routed ECO netlist, one of whose clock gates
+had its ENA pin tied to scan_en: it ended without an answer (exit 2),
+which fails.

@@ -177,7 +177,8 @@ $(METAL_DIR)/starved_paths.rpt: $(METAL_STAMPS)/starved_paths
 # Equivalence with the twice-patched RTL
 # ============================================================================
 # In two steps, as for the ECO revision: the synthesized netlist against
-# the RTL, then the routed netlist against the synthesized one.
+# the RTL, then the routed netlist against the synthesized one, both with
+# their clock gates read as enables (flow/eco_equiv.mk).
 METAL_EQUIV_DIR    := $(METAL_DIR)/equiv
 METAL_EQUIV_SYNTH  := $(METAL_EQUIV_DIR)/synth
 METAL_EQUIV_ROUTED := $(METAL_EQUIV_DIR)/routed
@@ -204,14 +205,17 @@ $(METAL_EQUIV_SYNTH)/passed: $(METAL_STAMPS)/equiv_synth
 	@touch $@
 
 $(METAL_STAMPS)/equiv_routed: $(METAL_DIR)/6_1_final.odb $(METAL_NETLIST) FORCE
-	$(call stamp,$(METAL_FINAL)/$(TOP).v $(METAL_NETLIST) $(EQUIV_STAMP) tools/tools.mk,$(ECO_EQUIV_WALL))
+	$(call stamp,$(METAL_FINAL)/$(TOP).v $(METAL_NETLIST) $(EQUIV_STAMP) scripts/gates_as_enables.py tools/tools.mk,\
+	    $(ECO_EQUIV_WALL))
 
 $(METAL_EQUIV_ROUTED)/passed: private EQUIV_DIR     = $(METAL_EQUIV_ROUTED)
-$(METAL_EQUIV_ROUTED)/passed: private EQUIV_GOLDEN  = $(METAL_NETLIST)
-$(METAL_EQUIV_ROUTED)/passed: private EQUIV_NETLIST = $(METAL_FINAL)/$(TOP).v
+$(METAL_EQUIV_ROUTED)/passed: private EQUIV_GOLDEN  = $(METAL_EQUIV_ROUTED)/enables/golden.v
+$(METAL_EQUIV_ROUTED)/passed: private EQUIV_NETLIST = $(METAL_EQUIV_ROUTED)/enables/netlist.v
 $(METAL_EQUIV_ROUTED)/passed: private EQUIV_WALL    = $(ECO_EQUIV_WALL)
 $(METAL_EQUIV_ROUTED)/passed: $(METAL_STAMPS)/equiv_routed
-	@rm -rf $(METAL_EQUIV_DIR)/passed $(METAL_EQUIV_ROUTED) && mkdir -p $(METAL_EQUIV_ROUTED)
+	@rm -rf $(METAL_EQUIV_DIR)/passed $(METAL_EQUIV_ROUTED) && mkdir -p $(METAL_EQUIV_ROUTED)/enables
+	$(call metal_run,equiv_routed_enables,python3 scripts/gates_as_enables.py $(METAL_NETLIST) $(METAL_EQUIV_ROUTED)/enables/golden.v && \
+	    python3 scripts/gates_as_enables.py $(METAL_FINAL)/$(TOP).v $(METAL_EQUIV_ROUTED)/enables/netlist.v)
 	$(call metal_run,equiv_routed_job,$(EQUIV_NETLIST_JOB))
 	$(call metal_run,equiv_routed,cd $$(realpath $(METAL_EQUIV_ROUTED)) && timeout $(ECO_EQUIV_LIMIT) $(EQUIV_RUN))
 	@touch $@

@@ -150,3 +150,35 @@ $(4)/passed: $(STAMPS)/$(1)_gate_monitor
 endef
 
 $(eval $(call gate_monitor,base,design.json,$(RTL_FILES) design.json tb/lenc_tb.sv $(wildcard tests/cases/*/*),$(CHECKS_DIR)/gate_monitor))
+
+# ============================================================================
+# Clock gates read as enables
+# ============================================================================
+# The second step of the ECO and metal-only proofs compares netlist copies
+# in which scripts/gates_as_enables.py reads clock gates as load enables.
+# This test simulates a small netlist with the kit's cell models beside
+# the script's copy of it, under random enables, test enables and scan
+# enables, and passes when their outputs agree after every edge.
+GATED_DIR    := $(CHECKS_DIR)/gates_as_enables
+GATED_CELLS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+GATED_INPUTS := tests/gates_as_enables/gated.v tests/gates_as_enables/gated_tb.sv scripts/gates_as_enables.py
+
+.PHONY: gates-as-enables-test
+gates-as-enables-test: $(GATED_DIR)/passed
+
+$(STAMPS)/gates_as_enables: FORCE
+	$(call stamp,$(GATED_INPUTS) $(GATED_CELLS) tools/tools.mk,$(SIM_FOUR_STATE))
+
+$(GATED_DIR)/passed: $(STAMPS)/gates_as_enables
+	@rm -rf $(GATED_DIR) && mkdir -p $(GATED_DIR)
+	@test -n "$(GATED_CELLS)" || { echo "gates-as-enables-test: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	python3 scripts/gates_as_enables.py tests/gates_as_enables/gated.v $(GATED_DIR)/copy.v
+	sed 's/^module gated /module gated_enables /' $(GATED_DIR)/copy.v > $(GATED_DIR)/gated_enables.v
+	@grep -q '^module gated_enables ' $(GATED_DIR)/gated_enables.v || { echo "gates-as-enables-test: no module renamed"; exit 1; }
+	@{ printf -- '-v %s\n' $(GATED_CELLS); echo tests/gates_as_enables/gated.v; echo $(GATED_DIR)/gated_enables.v; \
+	   echo tests/gates_as_enables/gated_tb.sv; } > $(GATED_DIR)/files.f
+	@timeout 120 $(SIM_FOUR_STATE) -f $(GATED_DIR)/files.f --top gated_tb > $(GATED_DIR)/sim.log 2>&1 < /dev/null; \
+	status=$$?; grep -E '^(GATED|BENCH)' $(GATED_DIR)/sim.log | head -8; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(GATED_DIR)/sim.log && ! grep -q '^BENCH FAIL' $(GATED_DIR)/sim.log || \
+	    { echo "gates-as-enables-test: FAIL, see $(GATED_DIR)/sim.log"; exit 1; }
+	@touch $@
