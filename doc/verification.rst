@@ -1036,7 +1036,10 @@ integration and make signoff run it too.
 
 In the working copy on 2026-12-21, before the commit that adds it, the
 test passed in 2 s: gate A opened in 1,345 cycles, gate B in 2,230,
-and the scan flip-flop shifted in 574 of them (BENCH PASS).
+and the scan flip-flop shifted in 574 of them (BENCH PASS). It gave the
+same lines in continuous integration at commit dc289e1 and in run 38
+(runs/2026-12-21_release_2_0.rst, section 10), where the second step of
+the ECO and metal-only proofs passed on the copies.
 
 14.2 Checks seen to fail
 ------------------------

@@ -830,9 +830,8 @@ Each new own check was run once on a bad input:
 8. Not run or open
 ==================
 
-- The release bars (`--release`) were not applied: that run is to come
-  at the release commit, and the base's open 'tool:' row would make
-  its verdict SIGNOFF OPEN.
+- The release bars (`--release`) were not applied in run 36; run 37
+  applied them (section 9).
 - The second step of the ECO and metal-only two-step proofs ended
   without an answer in runs 35 and 36. Tried by hand on run 35's ECO
   netlists, in scratch job folders: naming the resets, letting a clock
@@ -840,5 +839,99 @@ Each new own check was run once on a bad input:
   a search budget of 2,000 s, and renaming the routed netlist's
   synthesis clock gates after the golden's; each ended without an
   answer, with the lanes' input registers on clock gates that the two
-  syntheses share differently.
+  syntheses share differently. Section 10 gives the step that passes.
 - The power with every tone reader at its full rate was not simulated.
+
+9. Sign-off run 37, release bars
+================================
+
+Run 37 was `make THREADS=8 signoff SIGNOFF_ARGS=--release` in a clean
+clone at commit b054547, with an empty build folder and the locked
+limits beside the clone. It took 224 minutes, with the trials of
+section 10 running beside it at 4 threads each. Before it, `signoff run
+signoff/lenc.toml --only mutants` with signoff 1.6d, in the working
+copy at the same commit (12 minutes at 8 cores), drew the same 30
+mutants as run 36 and again left mutant 22 a survivor: 25 of 30.
+
+It rebuilt the three layouts; their sign-off figures equal run 36's to
+the last digit given (setup at SS +41.5, +42.1 and +41.9 ps; hold at FF
++11.1, +11.0 and +11.1 ps; 81.77, 81.78 and 81.78 mW; IR drop 2.13%),
+and the record check passed in each. The own checks passed but the
+second step of the ECO and metal-only proofs, which ended without an
+answer as in runs 35 and 36 (exit 2 after 97 s and 106 s); make signoff
+ended with "make signoff: own checks failed in: signoff-eco-checks
+signoff-metal-checks".
+
+.. code-block:: text
+
+   SIGNOFF FAIL lenc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lenc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lenc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   FAIL  mutants      1 of 2 items passed, 1180 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The base's only failed check is the mutant check of its 'tool:' row,
+which the release bars do not take as pending. The ECO and metal-only
+revisions pass every check under the release bars. Commit b054547 is
+therefore release 2.0's candidate and not a signed-off release.
+
+10. Second proof step with clock gates read as enables
+======================================================
+
+Trials by hand in scratch job folders, on run 37's netlists, at 4
+threads each, beside run 37's sign-off:
+
+.. code-block:: text
+
+   trial                                             ECO                 metal-only
+   job as make ran it, unread spare registers        refused: needs the  not run
+   allowed                                           resets named
+   ... with resets and plain controls                refused: 15,233,
+                                                     then 1,443 (test
+                                                     mode held), then
+                                                     128 registers with
+                                                     no reset pin
+   resets named (8 cycles), test_mode held           no answer, search
+                                                     share 823 s used up
+   ... and gates as enables, cloned gates, 3,600 s   no answer at 2,246 s
+   middle netlist: the ECO patch applied to the      routed against it:  routed against it:
+   placed base (flow/eco_patch.py, 181 added,        equivalent in 11 s  equivalent
+   43 removed, 205 pins moved)                       it against the      it against the
+                                                     patched RTL, both   twice-patched RTL:
+                                                     syntheses' hints:   no answer
+                                                     no answer
+   both netlists copied with clock gates read as     equivalent          equivalent
+   enables (scripts/gates_as_enables.py)             in under a minute   in under a minute
+
+The diagnosis of the named-reset trial pointed at the clock pins of
+the lanes' beat_tail registers (224 points): in the ECO's synthesis one
+gate drives those of streams 2 and 3, in the base's one drives those of
+streams 0 and 3, with enables of the same function. The copies of the
+last trial move each flip-flop behind a clock gate that drives
+flip-flops alone to the gate's clock and give it (ENA | SE) ? D : Q, and
+its scan input the same choice (specification, section 12.5): 1,904
+gates read as the enables of 12,586 flip-flops in both netlists, 39
+gates kept (the 20 macro clock gates among them). Two middle-netlist
+trials with resets named were stopped without an answer when the last
+trial passed. The same proof on a copy of the routed ECO netlist with
+one gate's ENA pin tied to scan_en ended without an answer (exit 2).
+
+Run 38 was `make THREADS=8 -k signoff-eco-checks signoff-metal-checks`
+at commit dc289e1, in a clean clone holding a copy of run 37's build
+folder. It rebuilt no layout, reran the second step of both proofs and
+the new test of doc/verification.rst, section 14, and ended with exit 0
+in 2 minutes:
+
+.. code-block:: text
+
+   step                         ECO                    metal-only
+   gates read as enables        1,904 gates, 12,586    1,904 gates, 12,586
+                                flip-flops, 39 kept    flip-flops, 39 kept
+   routed against synthesized   EQUIVALENT (exit 0),   EQUIVALENT (exit 0),
+                                36 s, 39,394 points    30 s, 39,394 points
+   gates-as-enables test        BENCH PASS, 4,000 cycles
+
+Both steps of both proofs now pass. Run 37's verdicts stand for the
+layouts: the change adds an own check and a test, rewords the pending
+row, and touches no RTL, bench, constraint or layout script.

@@ -68,6 +68,10 @@ the kit's typical-only macro views and is an estimate.
    36  2026-12-21 a17e9aa sign-off       +41.5  0     28.5 / 11.1  1        0     35,105    52%
    36  2026-12-21 a17e9aa ECO sign-off   +42.1  0     28.9 / 11.0  n/a      0     35,123    52%
    36  2026-12-21 a17e9aa metal sign-off +41.9  0     28.7 / 11.1  n/a      0     35,123    52%
+   37  2026-12-21 b054547 sign-off       +41.5  0     28.5 / 11.1  1        0     35,105    52%
+   37  2026-12-21 b054547 ECO sign-off   +42.1  0     28.9 / 11.0  n/a      0     35,123    52%
+   37  2026-12-21 b054547 metal sign-off +41.9  0     28.7 / 11.1  n/a      0     35,123    52%
+   38  2026-12-21 dc289e1 own checks     n/a    n/a   n/a          n/a      n/a   n/a       n/a
    === ========== ======= ============== ====== ===== ============ ======== ===== ========= ====
 
 Runs 1 and 2 ran the stage scripts by hand in a scratch folder on a
@@ -261,3 +265,17 @@ commit given, from synthesis on.
   figures are in runs/signoff.csv. Its rows give the sign-off's slack.
   See 2026-12-21_release_2_0.rst, section 6.
 
+- Run 37 ran `make THREADS=8 signoff SIGNOFF_ARGS=--release` in a
+  clean clone at commit b054547 in 224 minutes: the same three layouts
+  and sign-off figures as run 36, SIGNOFF FAIL for lenc (28 passed; the
+  mutant check of its 'tool:' row failed, since the release bars take
+  no pending row), SIGNOFF PASS for lenc_eco (30 passed) and SIGNOFF
+  PASS for lenc_metal (30 passed), and the second step of the ECO and
+  metal-only proofs again without an answer. See
+  2026-12-21_release_2_0.rst, section 9.
+- Run 38 ran `make THREADS=8 -k signoff-eco-checks
+  signoff-metal-checks` at commit dc289e1 on a copy of run 37's build
+  folder: the second step of both proofs on copies with clock gates
+  read as enables, equivalent, and every other own check of both
+  revisions passing, in 2 minutes. See 2026-12-21_release_2_0.rst,
+  section 10.
