@@ -53,6 +53,10 @@ PNR_CHECKS_place        := clocked timed placement power_grid
 # and files without a time unit take the benches' one.
 SIM_FOUR_STATE = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 
+# Followed by a file name, the simulator dumps every signal of the run
+# into it as VCD (the power estimate's activity).
+SIM_VCD        = -vcd
+
 # ============================================================================
 # Equivalence
 # ============================================================================
