@@ -84,6 +84,13 @@ this in these ways:
 * Power at TT on the testbench's workload falls from 127.6 mW (release
   1.1, sign-off run 30) to the figure of the README's table, most of it
   the macros' fixed share of 50 mW that the limits add.
+* Power now follows the tone traffic. With every tone reader at its
+  full rate (tones of four bits, each bank clocked in 23.4% of cycles)
+  it is estimated at 89.1 mW at TT from RTL activity, against 81.8 mW
+  on the workload (doc/spec.rst, section 13.6, run 40). That figure is
+  an estimate and no sign-off figure; a supply budget should take it,
+  not the workload's, as the block's ceiling in function. The IR drop
+  of section 9 was computed at the workload's power only.
 * scan_en opens every macro clock gate, so in scan shift every macro
   is clocked in every cycle as before; a capture cycle clocks a macro
   only where its scan-loaded enable is high.

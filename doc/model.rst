@@ -60,6 +60,12 @@ The expected data of the testbench is generated as follows.
 
    make cases                     # or python3 model/make_cases.py
 
+``make cases-check`` writes them into the build folder and fails unless
+they equal the committed files; continuous integration runs it.
+``python3 model/make_cases.py --case fullrate --out DIR`` writes the
+case of the power estimate, which the bench does not run
+(doc/spec.rst, section 13.6).
+
 Each case is a folder tests/cases/<case>/ of text files for $readmemh.
 The first line of each file is a comment, and every other line holds one
 hexadecimal value. The information bits come from fixed seeds, so a

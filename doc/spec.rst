@@ -1050,11 +1050,67 @@ and emitter from 1.9 to 0.9 mW and in the descriptor table from 0.7 to
 0.2 mW. The fixed share
 of 50 mW is now 61% of the total. With every tone reader at its full
 rate a bank would be clocked in at most about 25% of the cycles, which
-the plan estimates at about 94 mW; that rate was not simulated, since
-the workload is locked.
+the plan estimates at about 94 mW; section 13.6 estimates it from RTL
+activity at 89.1 mW.
 
 In run 36 the macro clocks of the routed base lead their registers'
 mean by 14.7 to 87.3 ps at SS and 11.7 to 53.0 ps at FF (own clock
 report), 762 macro inputs are driven by a hold buffer against 769 in
 release 1.1, the own clk_core skew is 28.1 ps against 46.9 ps, and the
 sign-off's clock-pin slew at TT is at most 36.2 ps.
+
+13.6 Every tone reader at its full rate
+---------------------------------------
+
+The power goal is measured on the locked workload, whose tones of 12
+bits let each stream's reader read a tone in about one cycle of three.
+For the integration's supply and IR budgets, ``make power-estimate``
+(scripts/power_estimate.py, after ``make signoff``) estimates the power
+at TT of a case in which each reader reads a tone in every cycle: case
+fullrate of model/make_cases.py, the workload's two PPDUs with the same
+codes and codeword counts but tones of four bits. The bench's workload
+test runs both cases in the four-state simulator, inside the macro
+clock gate monitor, with a VCD dump, each from a folder whose
+tests/cases/workload holds the case. The estimate starts from the
+sign-off's instance power of the base on the workload and scales:
+
+- the macros' internal power, which is their clock-pin power, by each
+  macro's clock edges in the two runs (the gate monitor's counts), and
+  their pin switching by the same ratio, their leakage not;
+- the registers of each unit by the ratio of the unit's RTL bit
+  toggles per cycle in the two dumps, and the logic, which synthesis
+  flattens into the top level, by the ratio over the whole design;
+- nothing else: clock tree and gates, cell leakage and the fixed share
+  stay as measured.
+
+It fails unless the workload run passes, the full-rate run fails at most
+the bench's two throughput bars (set for tones of 12 bits), the gate
+monitor passes and reports all 20 macro clock pins in both runs, and
+each dump holds the design's signals. In run 40 (runs record of
+release 2.0, section 12) it gave:
+
+.. table:: Power in mW at TT, workload (sign-off run 37) and full rate (estimate, run 40)
+
+   =================================== ======== =========
+   kind                                workload full rate
+   =================================== ======== =========
+   macro fixed share                   50.00    50.00
+   macro clock pins                    11.30    17.01
+   other macro pins, macro leakage     2.36     2.39
+   clock tree and gates                7.19     7.19
+   registers                           6.42     7.46
+   logic                               4.45     5.04
+   cell leakage                        0.05     0.05
+   total                               81.77    89.14
+   =================================== ======== =========
+
+Each bank has a clock edge in 23.4% of the full-rate run's cycles
+against 8.8%, while the codeword buffer's read and write clocks fall to
+75.8% and 53.0% from 83.3% and 56.3%, since the readers hold the
+encoder to 15.45 coded bits per cycle for one user and 13.61 for 16.
+Those rates fail the bench's bars of 16 and 14, which are set for tones
+of 12 bits; four streams of tones of four bits need a third of the 14
+bits per cycle that tones of 12 bits need.
+The registers' figure is high, since their clock-pin share does not
+grow with the data; the tree's gated branches, which may clock more,
+were not scaled; and other bits per tone were not run.

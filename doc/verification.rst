@@ -1051,3 +1051,54 @@ the first difference at cycle 12 and at cycle 42. The proof itself
 was run once on a bad routed ECO netlist, one of whose clock gates
 had its ENA pin tied to scan_en: it ended without an answer (exit 2),
 which fails.
+
+15. Testbench cases and the power estimate
+==========================================
+
+15.1 Cases against the reference model
+--------------------------------------
+
+``make cases`` writes the expected data of every bench and ECO case
+into tests/cases with the reference model (model/make_cases.py).
+``make cases-check`` writes them into the build folder instead and
+fails unless each case folder equals its committed copy file for file;
+continuous integration runs it. In the working copy on 2026-12-21 all
+eight cases (banks, codes, eco, eco_reset, ofdma, single, small,
+workload) were equal. The check was seen to fail once, in a scratch
+clone with one line of tests/cases/ofdma/din.hex changed and
+tests/cases/small/symbols.hex removed: "cases-check: 8 cases, 2 differ"
+and exit 2. The model also writes a case that the bench does not run,
+fullrate, only on request (``--case fullrate``), for the power
+estimate.
+
+15.2 Power estimate
+-------------------
+
+``make power-estimate`` (specification, section 13.6) is an estimate
+beside the sign-off's power, not a check of it: it scales the
+sign-off's instance power of the workload by the RTL activity of two
+runs of the bench inside the gate monitor. It fails when a run is cut
+off or fails otherwise than expected, when a macro clock pin is missing
+from either run, or when a dump holds none of the design's signals. It
+was run once (run 40, runs/2026-12-21_release_2_0.rst section 12) and
+seen to fail on four bad inputs, each a copy of run 40's logs or dumps,
+with exit 1:
+
+.. table:: Bad inputs of the power estimate
+
+   ============================================ ================================================
+   bad input                                    outcome
+   ============================================ ================================================
+   an output word mismatch added to the         "failures beyond the throughput bars"
+   full-rate run's log
+   the line of one macro clock pin taken out    "19 of 20 macro clock pins reported"
+   of the workload run's log
+   the full-rate run's log cut off before the   "the gate monitor did not pass"
+   monitor's final lines
+   the design's scope renamed in the workload   "no signal under lenc_gate_monitor.tb.dut"
+   run's dump
+   ============================================ ================================================
+
+The figures it gives rest on the scaling of the specification's
+section 13.6, whose register term is high and whose clock tree term is
+not scaled; no gate-level activity of the full-rate case was simulated.

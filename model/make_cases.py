@@ -3,6 +3,7 @@
 # make_cases.py : expected-data files of the testbench cases
 # ============================================================================
 
+import argparse
 import random
 import sys
 import zlib
@@ -346,6 +347,35 @@ ECO_CASES = (
 
 
 # ----------------------------------------------------------------------------
+# Cases of the power estimate
+# ----------------------------------------------------------------------------
+
+def case_fullrate(generator):
+    # The workload's two PPDUs, a single user over every stream and subblock
+    # and then 16 users of one subblock each, with the same codes and
+    # codeword counts but tones of four bits in place of twelve. At about 16
+    # coded bits per cycle each of the four streams' tone readers then has
+    # to read a tone in every cycle, its full rate; fewer bits per tone
+    # would leave the encoder waiting for the readers instead. The bench
+    # does not run this case: the power estimate (scripts/power_estimate.py)
+    # writes it outside tests/cases and runs it as the workload.
+    full_band = ppdu(generator, [
+        user(0, L648, R12, 871, streams=(0, 3), subblocks=(0, 3), ru_size=RU980, bpt=4),
+    ])
+    sixteen = []
+    for index in range(16):
+        subblock = index // 4
+        sixteen.append(user(index, L648, R12, 52, streams=(0, 3), subblocks=(subblock, subblock),
+                            ru_size=RU234, tone_start=234 * (index % 4), bpt=4))
+    return [full_band, ppdu(generator, sixteen)]
+
+
+POWER_CASES = (
+    ("fullrate", case_fullrate),
+)
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -356,8 +386,8 @@ def write_hex(path, values, digits):
             file.write("%0*x\n" % (digits, int(value)))
 
 
-def write_case(name, ppdus):
-    folder = CASES_DIRECTORY / name
+def write_case(name, ppdus, root=CASES_DIRECTORY):
+    folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
     outcome = block_model.run(ppdus)
     if outcome.discarded:
@@ -406,9 +436,20 @@ def last_symbol_fill(descriptors, last):
 
 
 def main():
-    for name, build in CASES + ECO_CASES:
+    parser = argparse.ArgumentParser(description="write the expected data of the testbench cases")
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY,
+                        help="folder that receives a folder for each case (default: tests/cases)")
+    parser.add_argument("--case", action="append", default=[],
+                        help="write only this case; may be repeated (default: every bench and ECO case)")
+    args = parser.parse_args()
+    known = dict(CASES + ECO_CASES + POWER_CASES)
+    names = args.case or [name for name, _ in CASES + ECO_CASES]
+    unknown = [name for name in names if name not in known]
+    if unknown:
+        parser.error("unknown case %s; known: %s" % (", ".join(unknown), ", ".join(known)))
+    for name in names:
         generator = random.Random(zlib.crc32(name.encode()))
-        write_case(name, build(generator))
+        write_case(name, known[name](generator), args.out)
     return 0
 
 

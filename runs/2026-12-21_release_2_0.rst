@@ -840,7 +840,9 @@ Each new own check was run once on a bad input:
   synthesis clock gates after the golden's; each ended without an
   answer, with the lanes' input registers on clock gates that the two
   syntheses share differently. Section 10 gives the step that passes.
-- The power with every tone reader at its full rate was not simulated.
+- The power with every tone reader at its full rate was not simulated
+  at gate level; section 12 gives an estimate from RTL activity
+  (run 40).
 
 9. Sign-off run 37, release bars
 ================================
@@ -935,3 +937,89 @@ in 2 minutes:
 Both steps of both proofs now pass. Run 37's verdicts stand for the
 layouts: the change adds an own check and a test, rewords the pending
 row, and touches no RTL, bench, constraint or layout script.
+
+11. Mutant check tried again, run 39
+====================================
+
+Run 39 was `signoff run signoff/lenc.toml --only mutants -j 8 --out
+DIR` with signoff 1.6d, in a clean clone at commit 901e838 (351 s). It
+drew the same 30 mutants and 20 control mutants as runs 36 and 37 and
+left the same survivors: 25 of 30 over all modules, mutant 22 (the test
+enable of u_cwbuf.u_sram.u_gate_write_high held at 1) among them, and
+SIGNOFF PARTIAL with the check open under its 'tool:' row. The row
+stays.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 351 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+12. Power with every tone reader at its full rate, run 40
+=========================================================
+
+The sign-off measures power on the locked workload, in which each tone
+bank has a clock edge in 8.8% of cycles. The plan's figure for every
+tone reader at its full rate, about 94 mW, was arithmetic. Run 40 was
+`make THREADS=4 power-estimate` with the scripts of the commit that
+adds this section, in the clean clone of run 37 (commit b054547 with
+those scripts copied in), whose build folder holds run 37's sign-off of
+the base (81.77 mW). It took 2 minutes 12 seconds.
+
+The estimate (scripts/power_estimate.py, specification section 13.6)
+runs the bench's workload test twice in the four-state simulator,
+inside the macro clock gate monitor and with a VCD dump: once on the
+locked workload and once on the case fullrate of model/make_cases.py,
+the workload's two PPDUs with tones of four bits in place of twelve, so
+that each of the four streams' readers has to read a tone in every
+cycle. It scales the sign-off's instance power of the base by what the
+two runs show: the macros' internal power by each macro's clock edges,
+the registers of each unit by the unit's RTL bit toggles per cycle, and
+the logic by the toggles of the whole design; the clock tree, the cell
+leakage and the fixed share stay. The result is an estimate from RTL
+activity, not a sign-off figure.
+
+.. code-block:: text
+
+   run        cycles   coded bits per cycle    bank clock   codeword buffer clocks
+                       one user   16 users     edges        read / write
+   workload   74,087   16.98      16.39        8.8%         83.3% / 56.3%
+   fullrate   83,251   15.45      13.61        23.4%        75.8% / 53.0%
+
+   kind, mW at TT                      workload (sign-off)   full rate (estimate)
+   macro fixed share                   50.00                 50.00
+   macro clock pins                    11.30                 17.01
+   other macro pins, macro leakage      2.36                  2.39
+   clock tree and gates                 7.19                  7.19
+   registers                            6.42                  7.46
+   logic                                4.45                  5.04
+   cell leakage                         0.05                  0.05
+   total                               81.77                 89.14
+
+   RTL bit toggles per cycle, full rate against workload: tone lanes
+   1.41, codeword buffer and emitter 1.27, whole design 1.13
+
+In the full-rate case the readers hold the encoder to 15.45 and 13.61
+coded bits per cycle, so the bench's workload test fails its two
+throughput bars, which are set for tones of 12 bits (16 and 14 bits per
+cycle); the needed rate falls with the bits per tone. Every output word
+matched the model and the gate monitor passed. The codeword buffer's
+clocks run less than in the workload for the same reason, which takes
+0.58 mW off the banks' rise of 6.30 mW.
+
+What the estimate leaves out or overstates:
+
+- Register power holds the clock pins' share, which does not grow
+  with the data, so scaling it by the toggle ratio overstates it.
+- The clock tree is taken as unchanged; the synthesis clock gates'
+  branches clock more where more registers load.
+- Other bits per tone were not run. At more than four bits a reader
+  needs a tone in fewer than every cycle; at fewer, the readers slow
+  the encoder further.
+- A gate-level activity run of the routed netlist was tried first and
+  not used: the simulator's compiled mode did not end the workload run
+  within 30 minutes, and Verilator took 48 minutes to build it and
+  failed the workload run at cycle 11,154 with the kit's cell models
+  (tools/README.rst). The cause of that mismatch was not sought.
+
+The estimate was seen to fail on four bad inputs, each a copy of run
+40's logs or dumps (doc/verification.rst, section 15).

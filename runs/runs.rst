@@ -279,3 +279,12 @@ commit given, from synthesis on.
   read as enables, equivalent, and every other own check of both
   revisions passing, in 2 minutes. See 2026-12-21_release_2_0.rst,
   section 10.
+- Run 39 ran `signoff run signoff/lenc.toml --only mutants -j 8` with
+  signoff 1.6d in a clean clone at commit 901e838 in 351 s: the same
+  draw and survivors as runs 36 and 37, 25 of 30, the check open under
+  its 'tool:' row. See 2026-12-21_release_2_0.rst, section 11.
+- Run 40 ran `make THREADS=4 power-estimate` on run 37's clone and
+  sign-off of the base, with the estimate's scripts copied in, in 2
+  minutes: 89.14 mW at TT estimated with every tone reader at its full
+  rate, against the sign-off's 81.77 mW on the workload. See
+  2026-12-21_release_2_0.rst, section 12.

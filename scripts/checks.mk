@@ -182,3 +182,33 @@ $(GATED_DIR)/passed: $(STAMPS)/gates_as_enables
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(GATED_DIR)/sim.log && ! grep -q '^BENCH FAIL' $(GATED_DIR)/sim.log || \
 	    { echo "gates-as-enables-test: FAIL, see $(GATED_DIR)/sim.log"; exit 1; }
 	@touch $@
+
+# ============================================================================
+# Testbench cases
+# ============================================================================
+# make cases writes the expected data of every case of the bench and of
+# the ECO cases into tests/cases. cases-check writes them into the build
+# folder instead and fails unless each folder equals its committed copy,
+# so that the committed data and the reference model cannot part.
+CASES_DIR := $(CHECKS_DIR)/cases
+
+.PHONY: cases cases-check
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)
+	@python3 model/make_cases.py --out $(CASES_DIR) > $(CHECKS_DIR)/cases.log 2>&1 || \
+	    { tail -5 $(CHECKS_DIR)/cases.log; echo "cases-check: FAIL, the model failed"; exit 1; }
+	@written=$$(ls $(CASES_DIR)); test -n "$$written" || { echo "cases-check: FAIL, no case written"; exit 1; }; \
+	differ=0; \
+	for name in $$written; do \
+	  if diff -r -q $(CASES_DIR)/$$name tests/cases/$$name > $(CHECKS_DIR)/cases_$$name.diff 2>&1; then \
+	    echo "cases-check $$name: equal"; \
+	  else \
+	    differ=$$((differ + 1)); echo "cases-check $$name: FAIL, differs from tests/cases/$$name"; \
+	    head -5 $(CHECKS_DIR)/cases_$$name.diff; \
+	  fi; \
+	done; \
+	echo "cases-check: $$(echo $$written | wc -w) cases, $$differ differ"; \
+	test $$differ -eq 0

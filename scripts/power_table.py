@@ -62,12 +62,14 @@ def unit_of(name):
     raise ValueError(name)
 
 
-def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: power_table.py SIGNOFF_RUN_DIR [LIMITS.toml]")
-    run = sys.argv[1]
-    limits = sys.argv[2] if len(sys.argv) == 3 else "signoff/lenc.limits.toml"
+def read_run(run, limits):
+    """The instance power of one sign-off run by unit and kind.
 
+    Returns the run's power_mw, the table {unit: {kind: mW}}, the macros as
+    tuples (name, unit, clock edge shares, enable shares, internal,
+    switching, leakage), internal, switching and leakage in mW, and the
+    register groups clocked in every cycle {group: [flops, holding, mW]}.
+    """
     with open(limits, "rb") as handle:
         fixed_mw = tomllib.load(handle)["power"]["macro_mw"]
     with open(f"{run}/report.json") as handle:
@@ -110,8 +112,9 @@ def main():
                 if not pins:
                     sys.exit(f"power_table: no clock pin activity for {name}")
                 enables = [pin for pin in ("ce_in", "ren_in", "wen_in") if f"{name}.{pin}" in activity]
-                macros.append((name, {pin: activity[f"{name}.{pin}"][0] / PERIOD_EDGES for pin in pins},
-                               {pin: activity[f"{name}.{pin}"][1] for pin in enables}, internal))
+                macros.append((name, unit, {pin: activity[f"{name}.{pin}"][0] / PERIOD_EDGES for pin in pins},
+                               {pin: activity[f"{name}.{pin}"][1] for pin in enables},
+                               internal, switching, leakage))
                 continue
             row["leakage"] += leakage
             if cell.startswith("ICG") or TREE_NAMES.match(name):
@@ -130,13 +133,23 @@ def main():
             else:
                 row["logic"] += internal + switching
 
-    # ========================================================================
-    # Unit table
-    # ========================================================================
     total = sum(sum(row.values()) for row in table.values())
     if abs(total - reported) > 0.05:
         sys.exit(f"power_table: the table adds up to {total:.2f} mW, the run reports {reported:.2f} mW")
+    return reported, table, macros, groups
 
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: power_table.py SIGNOFF_RUN_DIR [LIMITS.toml]")
+    run = sys.argv[1]
+    limits = sys.argv[2] if len(sys.argv) == 3 else "signoff/lenc.limits.toml"
+    reported, table, macros, groups = read_run(run, limits)
+    total = sum(sum(row.values()) for row in table.values())
+
+    # ========================================================================
+    # Unit table
+    # ========================================================================
     heads = ["Unit"] + [label for _, label in KINDS] + ["Total"]
     rows = []
     for _, unit in UNITS:
@@ -193,7 +206,7 @@ def main():
     print("     - Cycles with an enable")
     print("     - Cycles with a clock edge")
     print("     - Clock pin power (mW)")
-    for name, clocks, enables, internal in sorted(macros):
+    for name, _, clocks, enables, internal, _, _ in sorted(macros):
         enable_text = ", ".join(f"{pin} {share * 100:.1f}%" for pin, share in enables.items())
         clock_text = ", ".join(f"{pin} {share * 100:.1f}%" for pin, share in clocks.items())
         print(f"   * - {name}")

@@ -88,3 +88,57 @@ doc/clock_tree.png: $(BUILD)/6_1_final.odb flow/routed_picture.tcl
 	$(call run,clock_tree_picture,QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(TOP).def IMAGE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/routed_picture.tcl)
 	$(call png_note,$@,$(TREE_NOTE))
+
+# ============================================================================
+# Power with every tone reader at its full rate
+# ============================================================================
+# The sign-off measures power on the bench's workload alone. This
+# estimate scales the sign-off's instance power of the base (POWER_RUN,
+# which make signoff leaves) by the RTL activity of the workload and of
+# the full-rate case of model/make_cases.py (scripts/power_estimate.py).
+# Each case runs in the four-state simulator inside the macro clock gate
+# monitor, with a VCD dump, in a folder whose tests/cases/workload holds
+# it, since the bench reads its case by that name.
+POWER_RUN    ?= build/signoff/lenc
+POWER_DIR    := $(BUILD)/power_estimate
+POWER_LIMIT  ?= 600
+POWER_INPUTS  = $(RTL_FILES) design.json tb/lenc_tb.sv tb/lenc_gate_monitor.sv $(MACRO_MODELS) $(GATE_CELLS) \
+                $(wildcard model/*.py) tests/cases/workload/* tools/tools.mk
+
+.PHONY: power-estimate
+power-estimate: $(POWER_DIR)/estimate.rst
+
+$(STAMPS)/power_sim: FORCE
+	$(call stamp,$(POWER_INPUTS),$(SIM_FOUR_STATE) $(SIM_VCD) $(POWER_LIMIT))
+
+# $(call power_case,name,command that writes the case into the folder named last)
+define power_case
+$(POWER_DIR)/$(1)/monitor.log: $(STAMPS)/power_sim
+	@rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)/tests/cases
+	@test -n "$$(GATE_CELLS)" || { echo "power-estimate: no cell models in $$(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(2) $(POWER_DIR)/$(1)/tests/cases/workload
+	@{ printf -- '-v %s\n' $$(abspath $$(GATE_CELLS)); printf '%s\n' $$(abspath $(MACRO_MODELS)); \
+	   python3 -c '$$(GATE_FILES)' design.json | xargs realpath; realpath tb/lenc_gate_monitor.sv; } \
+	   > $(POWER_DIR)/$(1)/files.f
+	@echo "power-estimate: simulating $(1)"
+	@cd $(POWER_DIR)/$(1) && timeout $(POWER_LIMIT) $(SIM_FOUR_STATE) -f files.f --top lenc_gate_monitor \
+	    $(SIM_VCD) activity.vcd +test=workload > monitor.log.part 2>&1 < /dev/null; \
+	echo "simulator exit $$$$?" >> monitor.log.part; mv monitor.log.part monitor.log
+	@grep -E '^(BENCH|FIGURE|simulator exit)' $(POWER_DIR)/$(1)/monitor.log | tail -4
+endef
+
+$(eval $(call power_case,workload,cp -r tests/cases/workload))
+$(eval $(call power_case,fullrate,python3 model/make_cases.py --case fullrate --out $(POWER_DIR)/fullrate > /dev/null && \
+                                  mv $(POWER_DIR)/fullrate/fullrate))
+
+$(STAMPS)/power_estimate: FORCE
+	@test -f $(POWER_RUN)/report.json || \
+	    { echo "power-estimate: no sign-off run of the base in $(POWER_RUN); run make signoff first"; exit 1; }
+	$(call stamp,$(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	    signoff/lenc.limits.toml scripts/power_estimate.py scripts/power_table.py)
+
+$(POWER_DIR)/estimate.rst: $(STAMPS)/power_estimate $(POWER_DIR)/workload/monitor.log $(POWER_DIR)/fullrate/monitor.log
+	$(call run,power_estimate,python3 scripts/power_estimate.py --run $(POWER_RUN) --limits signoff/lenc.limits.toml \
+	    --workload $(POWER_DIR)/workload --fullrate $(POWER_DIR)/fullrate > $@.part)
+	@mv $@.part $@
+	@tail -1 $@
