@@ -208,3 +208,4 @@ include flow/eco.mk
 include flow/eco_equiv.mk
 include flow/metal.mk
 include flow/handoff.mk
+include scripts/power.mk

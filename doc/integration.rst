@@ -86,8 +86,9 @@ this in these ways:
   the macros' fixed share of 50 mW that the limits add.
 * Power now follows the tone traffic. With every tone reader at its
   full rate (tones of four bits, each bank clocked in 23.4% of cycles)
-  it is estimated at 89.1 mW at TT from RTL activity, against 81.8 mW
-  on the workload (doc/spec.rst, section 13.6, run 40). That figure is
+  it is estimated at 89.1 mW at TT from RTL activity (89.2 mW in the
+  ECO and metal-only revisions), against 81.8 mW on the workload
+  (doc/spec.rst, section 13.6, run 41). That figure is
   an estimate and no sign-off figure; a supply budget should take it,
   not the workload's, as the block's ceiling in function. The IR drop
   of section 9 was computed at the workload's power only.

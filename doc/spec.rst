@@ -1066,13 +1066,15 @@ The power goal is measured on the locked workload, whose tones of 12
 bits let each stream's reader read a tone in about one cycle of three.
 For the integration's supply and IR budgets, ``make power-estimate``
 (scripts/power_estimate.py, after ``make signoff``) estimates the power
-at TT of a case in which each reader reads a tone in every cycle: case
+at TT of each revision in a case in which each reader reads a tone in
+every cycle: case
 fullrate of model/make_cases.py, the workload's two PPDUs with the same
 codes and codeword counts but tones of four bits. The bench's workload
-test runs both cases in the four-state simulator, inside the macro
+test runs both cases on the revision's sources (the patched copies for
+the ECO and metal-only revisions) in the four-state simulator, inside the macro
 clock gate monitor, with a VCD dump, each from a folder whose
 tests/cases/workload holds the case. The estimate starts from the
-sign-off's instance power of the base on the workload and scales:
+sign-off's instance power of the revision on the workload and scales:
 
 - the macros' internal power, which is their clock-pin power, by each
   macro's clock edges in the two runs (the gate monitor's counts), and
@@ -1086,10 +1088,10 @@ sign-off's instance power of the base on the workload and scales:
 It fails unless the workload run passes, the full-rate run fails at most
 the bench's two throughput bars (set for tones of 12 bits), the gate
 monitor passes and reports all 20 macro clock pins in both runs, and
-each dump holds the design's signals. In run 40 (runs record of
-release 2.0, section 12) it gave:
+each dump holds the design's signals. For the base, run 41 (runs record
+of release 2.0, section 12) gave:
 
-.. table:: Power in mW at TT, workload (sign-off run 37) and full rate (estimate, run 40)
+.. table:: Power in mW at TT of the base, workload (sign-off run 37) and full rate (estimate, run 41)
 
    =================================== ======== =========
    kind                                workload full rate
@@ -1113,4 +1115,6 @@ of 12 bits; four streams of tones of four bits need a third of the 14
 bits per cycle that tones of 12 bits need.
 The registers' figure is high, since their clock-pin share does not
 grow with the data; the tree's gated branches, which may clock more,
-were not scaled; and other bits per tone were not run.
+were not scaled; and other bits per tone were not run. The ECO and
+metal-only revisions gave the same clock shares and toggle ratios, and
+89.15 mW from their sign-off's 81.78 mW.

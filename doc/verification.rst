@@ -1080,9 +1080,9 @@ sign-off's instance power of the workload by the RTL activity of two
 runs of the bench inside the gate monitor. It fails when a run is cut
 off or fails otherwise than expected, when a macro clock pin is missing
 from either run, or when a dump holds none of the design's signals. It
-was run once (run 40, runs/2026-12-21_release_2_0.rst section 12) and
-seen to fail on four bad inputs, each a copy of run 40's logs or dumps,
-with exit 1:
+ran on the base in run 40 and on the three revisions in run 41
+(runs/2026-12-21_release_2_0.rst, section 12), and was seen to fail on
+four bad inputs, each a copy of run 40's logs or dumps, with exit 1:
 
 .. table:: Bad inputs of the power estimate
 

@@ -842,7 +842,7 @@ Each new own check was run once on a bad input:
   syntheses share differently. Section 10 gives the step that passes.
 - The power with every tone reader at its full rate was not simulated
   at gate level; section 12 gives an estimate from RTL activity
-  (run 40).
+  (runs 40 and 41).
 
 9. Sign-off run 37, release bars
 ================================
@@ -954,8 +954,8 @@ stays.
    OPEN  mutants      1 of 2 items passed, 351 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-12. Power with every tone reader at its full rate, run 40
-=========================================================
+12. Power with every tone reader at its full rate, runs 40 and 41
+==================================================================
 
 The sign-off measures power on the locked workload, in which each tone
 bank has a clock edge in 8.8% of cycles. The plan's figure for every
@@ -1023,3 +1023,16 @@ What the estimate leaves out or overstates:
 
 The estimate was seen to fail on four bad inputs, each a copy of run
 40's logs or dumps (doc/verification.rst, section 15).
+
+Run 41 was `make THREADS=4 power-estimate` in the same clone with the
+rules of scripts/power.mk, which run the estimate for each revision on
+its own sources (the patched copies for the ECO and metal-only
+revisions) and from its own sign-off of run 37. It took 7 minutes. The
+base gave run 40's figures again; the ECO and metal-only revisions gave
+the same clock shares, cycles and toggle ratios as the base:
+
+.. code-block:: text
+
+   base:  power_estimate: workload 81.77 mW (sign-off 81.77 mW), full rate 89.14 mW
+   eco:   power_estimate: workload 81.78 mW (sign-off 81.78 mW), full rate 89.15 mW
+   metal: power_estimate: workload 81.78 mW (sign-off 81.78 mW), full rate 89.15 mW

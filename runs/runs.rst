@@ -288,3 +288,7 @@ commit given, from synthesis on.
   minutes: 89.14 mW at TT estimated with every tone reader at its full
   rate, against the sign-off's 81.77 mW on the workload. See
   2026-12-21_release_2_0.rst, section 12.
+- Run 41 ran `make THREADS=4 power-estimate` with scripts/power.mk in
+  the same clone, for each revision on its own sources and sign-off,
+  in 7 minutes: 89.14 mW for the base and 89.15 mW for the ECO and
+  metal-only revisions. See 2026-12-21_release_2_0.rst, section 12.
