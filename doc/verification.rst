@@ -1071,7 +1071,18 @@ and exit 2. The model also writes a case that the bench does not run,
 fullrate, only on request (``--case fullrate``), for the power
 estimate.
 
-15.2 Power estimate
+15.2 Documents
+--------------
+
+``make docs-check`` (scripts/check_docs.py) parses every committed
+reStructuredText file with docutils and fails on any message of level
+warning or above; continuous integration runs it. It passed on all 23
+documents in the working copy on 2026-12-21, and was seen to fail on
+the README of commit 0ef745d, whose open-items list an edit had broken
+("Bullet list ends without a blank line", exit 1), on a missing file
+and on an empty file list.
+
+15.3 Power estimate
 -------------------
 
 ``make power-estimate`` (specification, section 13.6) is an estimate

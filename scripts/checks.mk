@@ -212,3 +212,13 @@ cases-check:
 	done; \
 	echo "cases-check: $$(echo $$written | wc -w) cases, $$differ differ"; \
 	test $$differ -eq 0
+
+# ============================================================================
+# Documents
+# ============================================================================
+# Every committed reStructuredText file parses without a warning.
+.PHONY: docs-check
+docs-check:
+	@files=$$(git ls-files '*.rst' 2>/dev/null || true); \
+	test -n "$$files" || { echo "docs-check: FAIL, no document found (git ls-files)"; exit 1; }; \
+	python3 scripts/check_docs.py $$files
