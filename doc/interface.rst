@@ -184,14 +184,18 @@ A PPDU is valid when every descriptor of it meets the rules below.
   disjoint tone ranges, in ascending tone order with ascending user
   index.
 
-desc_ready is high when the block is out of reset, CTRL.ENABLE is 1 and
-no accepted PPDU is in flight. It falls after the descriptor that closes
-a valid PPDU and rises again in the cycle after the last word of that
+A PPDU is in flight from the transfer of its closing descriptor, when
+the PPDU is valid, until it completes (section 8). desc_ready is high
+when the block is out of reset, CTRL.ENABLE is 1 and no PPDU is in
+flight. It falls in the cycle after the descriptor that closes a valid
+PPDU and rises again in the cycle after the last word of that
 PPDU's last symbol has been transferred on every stream in use. A
 descriptor for any user that arrives while a PPDU is in flight therefore
 waits. When the closing descriptor completes an invalid PPDU, the whole
 PPDU is discarded, ERROR.DESC is set, no request is made for it and
-desc_ready stays high.
+desc_ready stays high. A CTRL.ENABLE write acts on desc_ready from the
+second core edge after the clk_reg edge that completes it: desc_ready
+changes after the first.
 
 5. Symbols and the codeword requests
 ====================================
@@ -367,8 +371,11 @@ The transmit front end takes each stream through an input FIFO. Its
 depth is derived below for a front end that takes a stream at the
 real-time rate of the targets, 3,920 tones in a symbol of 13,440
 cycles, or one word per 13.7 cycles, and keeps ready high while the
-FIFO has room. The block reads a symbol in 3,920 cycles, so in steady
-state the FIFO is full when a stall begins.
+FIFO has room. While the stream is taken at once and no write waits for
+its banks, the block reads a symbol in at most 3,949 cycles: 3,920 tone
+cycles, 2 lost at each change of subblock and up to 23 at each change
+of symbol (specification, section 6.3). In steady state the FIFO is
+therefore full when a stall begins.
 
 In the base revision a stall lasts up to 126 cycles of writes, 3
 cycles of read latency and 3 more until the first new word holds its
@@ -380,9 +387,9 @@ therefore needs 8 words.
 
 In the ECO revision a stream is granted at least one tone per two
 cycles whenever it holds fewer than two words, which is faster than
-the front end takes them. Its next word is complete within 7 cycles of
-a word being taken, before the front end asks for the next one, so
-arbitration adds nothing to the FIFO. This holds for a front end that
+the front end takes them. Its stream's valid is high again within 7
+cycles of a word's transfer, before the front end asks for the next
+one, so arbitration adds nothing to the FIFO. This holds for a front end that
 takes at most one word per 10 cycles. The FIFO then needs only the two
 words that a registered ready leaves in flight.
 
@@ -452,17 +459,17 @@ ERROR and COMMAND it writes 0 to the bits of that byte.
    ======== ============== ===== ========== =============================================
 
 A symbol is completed when its last word has been transferred on every
-stream in use, and a PPDU when its last symbol is completed. Each event
-reaches its register at most four core cycles after it happens in the
-core. A word with a wrong din_user raises its event when the ingress
-uses the word, which can be up to one codeword after the word's
-transfer. Each
+stream in use, and a PPDU when its last symbol is completed. Each event,
+and each change of STATUS.BUSY, reaches its register at most four core
+cycles after it happens in the core. A word with a wrong din_user
+raises its event when the ingress uses the word, which is before the
+fourth word after it is transferred and before the PPDU completes. Each
 counter increments by exactly one for each event, and a COMMAND write
 with CLEAR_COUNTS set clears both counters exactly once. An event in
 the same core cycle as the clear is counted after it, so the counter
 reads 1. PPDU_COUNT, SYMBOL_COUNT and STATUS.BUSY are kept in the core
-domain and read 0 while the core is in reset, and STATUS.CORE_RESET
-then reads 1.
+domain and read 0 in a read accepted at any edge at which the core is
+in reset, and STATUS.CORE_RESET then reads 1.
 
 9. Requests that meet
 =====================

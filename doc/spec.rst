@@ -45,7 +45,8 @@ of the table.
    lenc_ingress          64-bit words to Z-bit sub-blocks with shortening zeros            clk_core
    lenc_parity           ROWS shifter lanes, row sums, base matrices, parity recursion     clk_core
    lenc_cwbuf            codeword buffer on two 64x64 macros, coded-bit emitter            clk_core
-   lenc_parser           stream and segment parser, 48 bits per cycle                      clk_core
+   lenc_parser           stream and segment parser, eight groups of s bits per cycle       clk_core
+                         (48 bits at 12 bits per tone)
    lenc_halves           bank-half ownership, symbol and PPDU completion                   clk_core
    lenc_lane (x4)        one stream: four bank slices, tone-order reader, read-ahead       clk_core
    lenc_stream_out (x4)  output register and skid buffer of one stream                     clk_core
@@ -197,8 +198,10 @@ held in logic.
 -----------------------
 
 A codeword takes max(k_b, ceil(K / 64)) + (ceil(m_b / ROWS) - 1) x k_b
-+ m_b + 2 cycles in the engine. The table below gives the cycles and the
-coded bits per cycle of each code for the two allowed values of ROWS.
++ m_b + 2 cycles in the engine. Codewords of one code follow at most
+this many cycles apart while the engine sets the pace. The table below
+gives the cycles and the coded bits per cycle of each code for the two
+allowed values of ROWS.
 The codeword buffer emits at most 48 bits per cycle, which bounds the
 high-rate codes.
 
@@ -252,12 +255,12 @@ exhausted. The PPDU ends after the first symbol at whose end every
 member is exhausted.
 
 A symbol touches at most two extra codewords per user, one at each end.
-The worst symbol of the targets (16 users on 242-tone RUs, 648-bit rate
-1/2, four streams at 12 bits per tone) carries 188,160 bits in 290.4
-codewords, which take 11,035 cycles at ROWS = 8, plus 16 x 2 x 38 =
-1,216 cycles of re-encoding, or 12,251 cycles against the 13,440 of one
-symbol at 14 bits per cycle. At ROWS = 12 the same symbol takes 8,382
-cycles.
+The worst symbol of the targets (16 users, one on each stream and 80 MHz
+subblock with its 980 tones, 648-bit rate 1/2 at 12 bits per tone)
+carries 188,160 bits in 290.4 codewords, which take 11,035 cycles at
+ROWS = 8, plus 16 x 2 x 38 = 1,216 cycles of re-encoding, or 12,251
+cycles against the 13,440 of one symbol at 14 bits per cycle. At
+ROWS = 12 the same symbol takes 8,382 cycles.
 
 6. Parser and tone banks
 ========================
@@ -269,7 +272,8 @@ The parser takes one chunk per cycle and sends its groups, with the
 destination of each, on one pipelined 48-bit bus along the middle band.
 The destination of every group follows from the rules of the interface
 specification, section 6.1. Each lane takes the groups of its stream,
-so a single-stream user can use the full 48 bits per cycle.
+so a single-stream user can use all eight groups of s bits per cycle
+(48 bits at 12 bits per tone).
 
 6.2 Bank slices
 ---------------
@@ -294,9 +298,18 @@ order, one tone per cycle. For the tone t of a member's RU it computes
 the parser index k = (t mod D) x (N_sd / D) + floor(t / D), the inverse
 of the tone mapping, and reads word base + floor(k / 8) of the bank.
 A tone that no member holds on the stream enters the read-ahead FIFO as
-zero without a read. Four tones make one output word, so a full-band
-symbol takes 3,920 read cycles, which is below the writer's time at
-every load that the throughput targets name.
+zero without a read. Four tones make one output word.
+
+The reader scans the 16 user records of a subblock and an end marker,
+one per cycle, and restarts the scan at subblock 0 for each symbol. It
+loses 2 cycles at each change of subblock and up to 23 at each change
+of symbol: up to 4 to drain its pipeline and the bank's request
+register, and up to 19 to restart the scan, 3 and one for each record
+it passes over before the first member of subblock 0 on its stream or
+the end marker. While every output is ready and no write waits for its
+banks, a full-band symbol therefore takes at most 3,920 + 3 x 2 + 23 =
+3,949 cycles, which is below the writer's time at every load that the
+throughput targets name.
 
 6.4 Port arbitration and read-ahead
 -----------------------------------
