@@ -292,3 +292,7 @@ commit given, from synthesis on.
   the same clone, for each revision on its own sources and sign-off,
   in 7 minutes: 89.14 mW for the base and 89.15 mW for the ECO and
   metal-only revisions. See 2026-12-21_release_2_0.rst, section 12.
+- Run 42 ran `signoff run signoff/lenc.toml --only mutants -j 8` with
+  signoff 1.6d in a clean clone at commit 0efc3b2 in 317 s: the same
+  draw and survivors as run 39, 25 of 30, the check open under its
+  'tool:' row.
